@@ -1,0 +1,448 @@
+.. ===================================================================
+.. interface.rst - ports, word formats and registers of lusaka_crs
+.. ===================================================================
+
+====================================
+Lusaka-CRS interface specification
+====================================
+
+Lusaka-CRS receives the zero-suppressed hits of one 256 x 256-pixel
+sensor sector and a list of regions of interest (ROIs) for each frame.
+It finds the charge clusters of the frame and sends one 128-bit record
+for each cluster whose seed lies inside an ROI. This document gives
+everything that is seen at the ports and registers. All figures and
+rules needed to verify the block are stated here once.
+
+1 Ports
+=======
+
+1.1 Port list
+-------------
+
+The ports of ``lusaka_crs`` are listed below. Every valid/ready
+interface transfers one word on each rising edge of ``clk`` at which
+both valid and ready are high.
+
+============== ===== ========= ==============================================
+Port           Dir   Width     Function
+============== ===== ========= ==============================================
+``clk``        in    1         core clock, 850 MHz
+``rst_n``      in    1         core reset, active low, asynchronous
+``hit_valid``  in    1         hit word valid
+``hit_ready``  out   1         hit word accepted
+``hit_data``   in    32        hit word (section 3)
+``roi_valid``  in    1         ROI word valid
+``roi_ready``  out   1         ROI word accepted
+``roi_data``   in    32        ROI word (section 4)
+``rec_valid``  out   1         record valid
+``rec_ready``  in    1         record accepted
+``rec_data``   out   128       cluster record (section 6)
+``reg_clk``    in    1         register-port clock, 100 MHz
+``reg_rst_n``  in    1         register-port reset, active low, asynchronous
+``reg_req``    in    1         access request, four-phase
+``reg_write``  in    1         1 for a write, 0 for a read
+``reg_addr``   in    8         register word address
+``reg_wdata``  in    32        write data
+``reg_ack``    out   1         access acknowledge
+``reg_rdata``  out   32        read data, valid while ``reg_ack`` is high
+``scan_en``    in    1         scan shift enable, 0 in functional mode
+``test_mode``  in    1         test mode, 0 in functional mode
+``scan_in``    in    8         scan chain inputs
+``scan_out``   out   8         scan chain outputs
+============== ===== ========= ==============================================
+
+1.2 Parameter
+-------------
+
+``NUM_ENGINES`` sets the number of cluster engines that are built. It
+is 4 or 5, and the value chosen from the first synthesis is given in
+the specification. The engine-enable register (section 7.3) selects
+which of the built engines take seeds.
+
+2 Clocks and resets
+===================
+
+2.1 Clock domains
+-----------------
+
+Every register behind the hit, ROI and record interfaces, the
+register file and all 21 memories run on ``clk``. The register port
+runs on ``reg_clk``, which is asynchronous to ``clk``. The two
+domains exchange an access through a four-phase request and
+acknowledge (section 7.1).
+
+2.2 Reset behaviour
+-------------------
+
+Each reset is asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The synchronizer output is
+called the internal reset below. It is asserted at once when the
+reset pin falls, and released on the second rising edge of the
+domain's clock after the pin rises.
+
+The effect of each reset on its own is given in the following table.
+
+=================== =========================================== ===========================================
+Item                Core reset (``rst_n`` low)                  Register-port reset (``reg_rst_n`` low)
+=================== =========================================== ===========================================
+``hit_ready``       0 while the internal reset is asserted      unaffected
+``roi_ready``       0 while the internal reset is asserted      unaffected
+``rec_valid``       0 while the internal reset is asserted      unaffected
+``reg_ack``         unaffected, see section 7.2                 0 while the internal reset is asserted
+Frame store         both pages emptied, the frame in progress   unaffected
+                    is lost
+ROI lists           both lists emptied                          unaffected
+Engines, queues     emptied, queued records are lost            unaffected
+Registers           thresholds, engine enable and counters take unaffected
+                    their reset values
+=================== =========================================== ===========================================
+
+In the first ``clk`` cycle after the core's internal reset is
+released, ``hit_ready`` and ``roi_ready`` are 1, so a word that is
+offered then is taken at that edge. A register access may start in
+the first ``reg_clk`` cycle after the register-port reset is
+released. A transfer at the edge where a reset is asserted is
+undefined, and the sender must repeat it.
+
+After a core reset the first frame to arrive is handled as a new
+frame. Its frame number is taken from its end-of-frame word, and it is
+paired with its ROI list by that number (section 5), so a reset of
+either side recovers at the next complete frame.
+
+3 Hit interface
+===============
+
+3.1 Hit word
+------------
+
+A hit word carries one pixel. An end-of-frame word closes the frame.
+The two formats are given below.
+
+=========== ============================= =============================
+Bits        Pixel word (bit 31 = 0)       End-of-frame word (bit 31 = 1)
+=========== ============================= =============================
+``[7:0]``   column, 0 to 255              frame number, 0 to 255
+``[15:8]``  row, 0 to 255                 ignored
+``[19:16]`` charge, 0 to 15               ignored
+``[30:20]`` ignored                       ignored
+``[31]``    0                             1
+=========== ============================= =============================
+
+3.2 Order and drops
+-------------------
+
+The hits of a frame arrive in increasing row and, within a row, in
+increasing column. A pixel word whose position (row x 256 + column) is
+not greater than that of the last stored hit of the same frame is
+dropped and counted in ``DROPPED_HITS``. Every other pixel word is
+stored and counted in ``HITS``. A hit of charge 0 is stored as a zero
+pixel and never becomes a candidate.
+
+3.3 Pages and zero fill
+-----------------------
+
+The frame store has two pages, each a full 256 x 256 image of 4-bit
+pixels. The writer takes a free page at the first word of a frame and
+writes every pixel of it, filling the pixels that had no hit with 0.
+An end-of-frame word makes the page full and records its frame number.
+It is counted in ``FRAMES``. The frame that follows goes to the other
+page. While no page is free, ``hit_ready`` stays 0.
+
+3.4 Candidates
+--------------
+
+A stored hit whose charge is not 0 and is at least the page's seed
+threshold is a candidate. Candidates are kept in arrival order, up to
+1,024 a page, and each is counted in ``CANDIDATES``. Candidates past
+the 1,024th of a page are dropped and counted in ``CAND_OVERFLOW``.
+
+3.5 Threshold copies
+--------------------
+
+Each page keeps its own copy of the seed and neighbour thresholds. The
+copy is taken from the ``THRESH`` register when the writer accepts the
+first word (pixel or end-of-frame) of the frame, and it serves both
+candidate logging and the search of that page. A ``THRESH`` write that
+is acknowledged before the first word of a frame is accepted applies
+to that frame. A write that is requested after the first word of a
+frame is accepted applies from the next frame on. Between those two
+points, the frame that takes the new value is not defined.
+
+3.6 Rate
+--------
+
+The writer accepts one word a cycle while it is not filling. It writes
+one 32-pixel word a cycle and holds ``hit_ready`` at 0 while it fills
+words that have no hit, so a frame takes at least 2,048 cycles of
+writing. The search of the previous frame runs at the same time on
+the other page.
+
+4 ROI interface
+===============
+
+4.1 ROI word
+------------
+
+An ROI word holds one inclusive rectangle. A word whose column low
+exceeds its column high closes the list of the frame. Both formats are
+given below.
+
+=========== ============================= ==============================
+Bits        Rectangle word                Closing word
+=========== ============================= ==============================
+``[7:0]``   column low                    any value greater than [15:8]
+``[15:8]``  column high                   any value less than [7:0]
+``[23:16]`` row low                       frame number
+``[31:24]`` row high                      ignored
+=========== ============================= ==============================
+
+A rectangle whose row low exceeds its row high contains no pixel.
+
+4.2 Lists
+---------
+
+The block holds two ROI lists. A list takes rectangle words in
+arrival order, and its closing word ends it. The first 16 rectangles
+of a list are kept, with index 0 to 15 in arrival order. Rectangles
+past the 16th are dropped and counted in ``DROPPED_RECTS``. While
+both lists hold words that the search has not released, ``roi_ready``
+stays 0. A list of no rectangles is allowed and admits no seed.
+
+5 Pairing of frames and lists
+=============================
+
+A full page is searched with the closed list that has the same frame
+number. The search takes the oldest full page (frame F) and the oldest
+closed list (frame L) and compares them by the 8-bit difference
+D = (F - L) mod 256.
+
+============ ================================================ =====================
+D            Action                                           Counter
+============ ================================================ =====================
+0            the page is searched with the list               none
+1 to 127     the list is stale: it is released unused, and    ``STALE_LISTS``
+             the page waits for the next closed list
+128 to 255   the page has no list: it is released unsearched  ``UNPAIRED_PAGES``
+             and produces no record, and the list is kept
+============ ================================================ =====================
+
+While no closed list exists, a full page waits. A lost end-of-frame
+word therefore merges two frames into one page, which takes the later
+frame number and is searched with that frame's list after the earlier
+list is dropped as stale.
+
+6 Search and records
+====================
+
+6.1 Seeds
+---------
+
+The candidates of a page are tested in list order against the
+rectangles of its list. A candidate inside at least one rectangle is a
+seed, counted in ``ROI_SEEDS``, and its ROI index is the lowest index
+of a rectangle that contains it. A candidate outside every rectangle
+is skipped without a count.
+
+6.2 Cluster rule
+----------------
+
+The records of a page are exactly those of the following procedure,
+applied to its seeds one at a time in list order. P is the page's
+image as it stands at that point, with earlier clusters cleared. A
+pixel outside the sector reads 0. Ts and Tn are the page's seed and
+neighbour thresholds.
+
+1. The seed pixel q0 = P(row, column) is read. If q0 is 0 or less
+   than Ts, the seed is consumed and counted in ``CONSUMED``.
+2. If any of the eight neighbours of the seed is greater than q0, the
+   seed is dropped as not a maximum and counted in ``NONMAX``.
+3. The region is the 12 x 12 pixels at row and column offsets -5 to
+   +6 from the seed. The mask starts as the seed alone. Each step adds
+   every region pixel whose charge is greater than Tn and which is one
+   of the eight neighbours of a mask pixel. Growth stops after the
+   first step that adds nothing, or after the eleventh step.
+4. A record is made from the mask (section 6.3), and every pixel of
+   the mask is set to 0 in P.
+
+The step-limit flag is set when the eleventh step added at least one
+pixel. The edge flag is set when the mask holds a pixel at offset -5
+or +6 in row or column. The seed is part of the mask whatever its
+charge against Tn.
+
+Seeds of one page may be processed in parallel, but two seeds that lie
+within 12 pixels of each other in both row and column are always
+processed in list order, and seeds further apart touch disjoint
+regions. The records of a page are therefore those of the procedure
+above, and only their order is free.
+
+6.3 Record word
+---------------
+
+The record fields are listed below. Offsets are dx = column - seed
+column and dy = row - seed row, and q is the charge of a mask pixel.
+The moments are sums over the mask.
+
+============= ========= ========================================== ==========
+Bits          Field     Content                                    Type
+============= ========= ========================================== ==========
+``[7:0]``     frame     frame number of the page                   unsigned
+``[15:8]``    row       seed row                                   unsigned
+``[23:16]``   column    seed column                                unsigned
+``[27:24]``   seed      seed charge q0                             unsigned
+``[35:28]``   count     mask pixels, 1 to 144                      unsigned
+``[47:36]``   total     sum of q, at most 2,160                    unsigned
+``[51:48]``   roi       ROI index that admitted the seed           unsigned
+``[64:52]``   mx        sum of q x dx                              signed
+``[77:65]``   my        sum of q x dy                              signed
+``[92:78]``   mxx       sum of q x dx x dx                         unsigned
+``[107:93]``  myy       sum of q x dy x dy                         unsigned
+``[122:108]`` mxy       sum of q x dx x dy                         signed
+``[123]``     edge      mask reached the region edge               flag
+``[124]``     limit     eleventh growth step still added pixels    flag
+``[127:125]`` reserved  0                                          none
+============= ========= ========================================== ==========
+
+Signed fields are two's complement. A record is counted in
+``RECORDS``, and also in ``EDGE_RECORDS`` and ``LIMIT_RECORDS`` when
+its flags are set. The field widths hold the extremes of a full region
+of charge 15 (mx from -2,700 to 1,080, mxx up to 26,280, mxy from
+-9,450 to 9,990).
+
+6.4 Record order and back-pressure
+----------------------------------
+
+Every record of frame N leaves before any record of frame N+1. The
+order of records within a frame is free. Records wait in a 256-entry
+queue. ``rec_ready`` acts in the cycle in which it is sampled: a
+record moves at each rising edge at which ``rec_valid`` and
+``rec_ready`` are both high, and ``rec_data`` holds its value while
+``rec_valid`` is high and ``rec_ready`` low. When the queue is full,
+the engines wait, and the search and then the hit interface stall
+behind them. No record is lost or repeated under any pattern of
+``rec_ready``.
+
+7 Register port
+===============
+
+7.1 Protocol
+------------
+
+An access is a four-phase handshake on ``reg_clk``. The host raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` valid,
+holds all four stable until ``reg_ack`` is high, then lowers
+``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` falls, and
+the host starts no new access until ``reg_ack`` is low. ``reg_rdata``
+is valid while ``reg_ack`` is high. An access takes about 3
+``reg_clk`` and 4 ``clk`` cycles in each direction. The request is
+registered on ``reg_clk`` together with ``reg_write``, ``reg_addr``
+and ``reg_wdata``, passes a two-stage synchronizer into the ``clk``
+domain, and is performed in the ``clk`` cycle after it leaves the
+synchronizer. The acknowledge returns through a two-stage
+synchronizer on ``reg_clk``, and the read data is captured on
+``reg_clk`` with it. A write therefore takes effect in the ``clk``
+domain about two ``reg_clk`` cycles before ``reg_ack`` rises.
+
+7.2 Accesses during a reset
+---------------------------
+
+A core reset alone leaves the register-port domain running. An access
+that is waiting for the core while the core is in reset completes
+after the core reset ends, and it is acknowledged then. An access that
+reached the core just before a core reset may be performed once more
+after it. Counters clear by write and not by read, so a repeated
+access changes nothing that the host sees.
+
+A register-port reset alone drops the acknowledgement of an access in
+flight. If the request had already reached the core, the access is
+performed there, and the core is otherwise untouched.
+
+7.3 Register map
+----------------
+
+Addresses are word addresses on ``reg_addr``. Unlisted addresses read
+0 and ignore writes. The registers are listed below.
+
+======== ================ ==== ==================================================== =============
+Address  Name             Type Content                                              Reset
+======== ================ ==== ==================================================== =============
+0x00     ``ID``           RO   0x4C435253                                           0x4C435253
+0x01     ``THRESH``       RW   [3:0] seed threshold Ts, [11:8] neighbour            0x00000104
+                               threshold Tn, other bits 0
+0x02     ``ENGINE_EN``    RW   bit e enables engine e, for e below NUM_ENGINES      all built
+                                                                                    engines on
+0x03     ``STATUS``       RO   [3:0] NUM_ENGINES, [5:4] page 0 state,               none
+                               [7:6] page 1 state (0 free, 1 filling, 2 full,
+                               3 searching), [8] a closed ROI list waits
+0x10     ``FRAMES``       CNT  end-of-frame words accepted                          0
+0x11     ``HITS``         CNT  pixel words stored                                   0
+0x12     ``DROPPED_HITS`` CNT  pixel words dropped as out of order                  0
+0x13     ``CANDIDATES``   CNT  candidates logged                                    0
+0x14     ``CAND_OVERFLOW``CNT  candidates dropped past 1,024 a page                 0
+0x15     ``DROPPED_RECTS``CNT  rectangles dropped past 16 a list                    0
+0x16     ``STALE_LISTS``  CNT  ROI lists released unused                            0
+0x17     ``UNPAIRED_PAGES`` CNT pages released without a list                       0
+0x18     ``ROI_SEEDS``    CNT  candidates inside an ROI                             0
+0x19     ``DISPATCHED``   CNT  seeds sent to an engine                              0
+0x1A     ``CONSUMED``     CNT  seeds dropped as consumed                            0
+0x1B     ``NONMAX``       CNT  seeds dropped as not a 3 x 3 maximum                 0
+0x1C     ``HOLDS``        CNT  seeds put in the hold buffer                         0
+0x1D     ``RECORDS``      CNT  records queued                                       0
+0x1E     ``EDGE_RECORDS`` CNT  records with the edge flag                           0
+0x1F     ``LIMIT_RECORDS``CNT  records with the step-limit flag                     0
+======== ================ ==== ==================================================== =============
+
+A counter (CNT) is 32 bits and wraps. A write of any value clears it.
+When a clear and an event meet in one cycle, the clear wins and the
+event is not counted.
+
+Only ``DISPATCHED`` and ``HOLDS`` depend on timing. A seed that is
+held and lies under the mask of the cluster that held it is dropped
+as consumed without an engine load, so the split between
+``DISPATCHED`` and ``CONSUMED`` depends on timing, while ``CONSUMED``
+itself does not. After every page is searched, ``ROI_SEEDS`` equals
+``CONSUMED`` + ``NONMAX`` + ``RECORDS``, and ``DISPATCHED`` lies
+between ``NONMAX`` + ``RECORDS`` and ``ROI_SEEDS``.
+
+7.4 Engine enable
+-----------------
+
+A seed is dispatched only to an enabled engine. An engine that is
+disabled while it works finishes its cluster. With no engine enabled,
+the search stops until one is enabled.
+
+8 Requests that meet
+====================
+
+The outcome of each case in which requests meet on one address or
+resource is given below.
+
+================================== ==========================================================
+Case                               Outcome
+================================== ==========================================================
+Two engines clear one word         Each clear is an atomic read-modify-write at the bank, so
+                                   both take effect in either order.
+Writer page and search page        Always different pages. A page is written only while it
+                                   is filling and read only while it is searched.
+Two engines on one bank            Round-robin arbitration at the bank. Only latency
+                                   changes.
+Records of one frame               Order free. Frames stay in order.
+Register access in core reset      Completes after the core reset ends (section 7.2).
+Register access in port reset      Acknowledge dropped, core side completes (section 7.2).
+Threshold write in mid-frame       Applies from the next frame (section 3.5).
+Engine-enable write in mid-search  Applies to the next dispatch (section 7.4).
+Counter clear with an event        The clear wins.
+Stale ROI list                     Released and counted (section 5).
+Lost end-of-frame word             Two frames merge, recovered at the next (section 5).
+Out-of-order hit                   Dropped and counted (section 3.2).
+Candidate past 1,024               Dropped and counted (section 3.4).
+Rectangle past 16                  Dropped and counted (section 4.2).
+Transfer at a reset edge           Undefined.
+================================== ==========================================================
+
+9 Test ports
+============
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift
+mode both are 1 and both clocks run at 100 MHz. Eight scan chains run
+from ``scan_in[i]`` to ``scan_out[i]``. In the RTL the scan outputs
+are 0, and the chains are stitched in the layout.
