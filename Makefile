@@ -5,4 +5,5 @@
 BUILD ?= build
 
 include tools/tools.mk
+include tb/bench.mk
 -include flow/flow.mk

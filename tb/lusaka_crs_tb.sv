@@ -1,0 +1,895 @@
+// ===================================================================
+// lusaka_crs_tb.sv - self-checking top-level testbench
+// ===================================================================
+
+`timescale 1ns/1ps
+
+module lusaka_crs_tb;
+
+  // =================================================================
+  // Sizes and script codes
+  // =================================================================
+
+  localparam int MAX_HITS    = 16384;
+  localparam int MAX_ROIS    = 2048;
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_GROUPS  = 64;
+  localparam int MAX_OPS     = 2048;
+  localparam int MAX_ERRORS  = 20;
+
+  localparam logic [7:0] OP_START           = 8'h01;
+  localparam logic [7:0] OP_END             = 8'h02;
+  localparam logic [7:0] OP_HITS            = 8'h10;
+  localparam logic [7:0] OP_ROIS            = 8'h11;
+  localparam logic [7:0] OP_WAIT_HITS       = 8'h12;
+  localparam logic [7:0] OP_WAIT_ROIS       = 8'h13;
+  localparam logic [7:0] OP_WAIT_RECORDS    = 8'h14;
+  localparam logic [7:0] OP_WAIT_CYCLES     = 8'h15;
+  localparam logic [7:0] OP_WAIT_STATUS     = 8'h16;
+  localparam logic [7:0] OP_WRITE           = 8'h20;
+  localparam logic [7:0] OP_READ            = 8'h21;
+  localparam logic [7:0] OP_READ_RANGE      = 8'h22;
+  localparam logic [7:0] OP_READ_ENGINES    = 8'h23;
+  localparam logic [7:0] OP_READ_STATUS     = 8'h24;
+  localparam logic [7:0] OP_LEARN_ENGINES   = 8'h25;
+  localparam logic [7:0] OP_READ_SHOW       = 8'h26;
+  localparam logic [7:0] OP_READ_BACKGROUND = 8'h27;
+  localparam logic [7:0] OP_JOIN_BACKGROUND = 8'h28;
+  localparam logic [7:0] OP_READY           = 8'h30;
+  localparam logic [7:0] OP_CORE_RESET      = 8'h40;
+  localparam logic [7:0] OP_CORE_RELEASE    = 8'h41;
+  localparam logic [7:0] OP_REG_RESET_WRITE = 8'h42;
+
+  localparam logic [31:0] ID_VALUE     = 32'h4C435253;
+  localparam logic [7:0]  ADDR_ID      = 8'h00;
+  localparam logic [7:0]  ADDR_ENGINES = 8'h02;
+  localparam logic [7:0]  ADDR_STATUS  = 8'h03;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+
+  // =================================================================
+  // Device under test
+  // =================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         hit_valid;
+  wire          hit_ready;
+  logic [31:0]  hit_data;
+  logic         roi_valid;
+  wire          roi_ready;
+  logic [31:0]  roi_data;
+  wire          rec_valid;
+  logic         rec_ready;
+  wire  [127:0] rec_data;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+
+  lusaka_crs dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hit_valid (hit_valid),
+    .hit_ready (hit_ready),
+    .hit_data  (hit_data),
+    .roi_valid (roi_valid),
+    .roi_ready (roi_ready),
+    .roi_data  (roi_data),
+    .rec_valid (rec_valid),
+    .rec_ready (rec_ready),
+    .rec_data  (rec_data),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // =================================================================
+  // Clocks
+  // =================================================================
+
+  real period_ns = 1.176;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts off the clk grid to keep the two clocks unrelated
+  initial begin
+    reg_clk = 1'b0;
+    #3.3;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // =================================================================
+  // Case data
+  // =================================================================
+
+  string test_name;
+
+  logic [47:0]  hit_words    [MAX_HITS];
+  logic [47:0]  roi_words    [MAX_ROIS];
+  logic [127:0] record_words [MAX_RECORDS];
+  logic [55:0]  group_words  [MAX_GROUPS];
+  logic [79:0]  script       [MAX_OPS];
+
+  int group_count;
+  int group_first [MAX_GROUPS];
+  int record_count;
+  int records_received = 0;
+
+  // =================================================================
+  // Errors and end of run
+  // =================================================================
+
+  int    errors = 0;
+  int    op_index = 0;
+  string op_note = "start";
+  bit    finished = 1'b0;
+
+  // $finish ends the run only at the end of the time step, so every
+  // process stops reporting once it has been called
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("test=%s: %0d records received in %0d clk cycles", test_name, records_received, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test=%s", errors, test_name);
+      $error("testbench found %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    if (finished)
+      return;
+    errors++;
+    $display("BENCH FAIL [cycle %0d, op %0d %s] %s", cycle, op_index, op_note, message);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endtask
+
+  // =================================================================
+  // Reset shadows
+  // =================================================================
+
+  // Bench copies of the two reset synchronizers. The internal reset is
+  // asserted with the pin and released on the second edge after it rises.
+  logic [1:0] core_sync;
+  logic [1:0] reg_sync;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      core_sync <= 2'b00;
+    else
+      core_sync <= {core_sync[0], 1'b1};
+
+  always @(posedge reg_clk or negedge reg_rst_n)
+    if (!reg_rst_n)
+      reg_sync <= 2'b00;
+    else
+      reg_sync <= {reg_sync[0], 1'b1};
+
+  wire core_in_reset = !core_sync[1];
+  wire reg_in_reset  = !reg_sync[1];
+
+  bit checks_on = 1'b0;
+
+  // =================================================================
+  // Hit and ROI drivers
+  // =================================================================
+
+  int  hit_limit = 0;
+  int  hit_next = 0;
+  int  hit_gap = 0;
+  bit  hit_gap_loaded = 1'b0;
+  longint hit_accept_cycle [MAX_HITS];
+
+  always @(posedge clk) begin
+    if (hit_valid && hit_ready) begin
+      hit_accept_cycle[hit_next] = cycle;
+      hit_next++;
+    end
+
+    if ((hit_valid && hit_ready) || !hit_valid) begin
+      if (hit_next < hit_limit) begin
+        if (!hit_gap_loaded) begin
+          hit_gap = int'(hit_words[hit_next][47:32]);
+          hit_gap_loaded = 1'b1;
+        end
+        if (hit_gap > 0) begin
+          hit_gap--;
+          hit_valid <= 1'b0;
+        end else begin
+          hit_valid <= 1'b1;
+          hit_data <= hit_words[hit_next][31:0];
+          hit_gap_loaded = 1'b0;
+        end
+      end else begin
+        hit_valid <= 1'b0;
+      end
+    end
+  end
+
+  int  roi_limit = 0;
+  int  roi_next = 0;
+  int  roi_gap = 0;
+  bit  roi_gap_loaded = 1'b0;
+  longint roi_accept_cycle [MAX_ROIS];
+
+  always @(posedge clk) begin
+    if (roi_valid && roi_ready) begin
+      roi_accept_cycle[roi_next] = cycle;
+      roi_next++;
+    end
+
+    if ((roi_valid && roi_ready) || !roi_valid) begin
+      if (roi_next < roi_limit) begin
+        if (!roi_gap_loaded) begin
+          roi_gap = int'(roi_words[roi_next][47:32]);
+          roi_gap_loaded = 1'b1;
+        end
+        if (roi_gap > 0) begin
+          roi_gap--;
+          roi_valid <= 1'b0;
+        end else begin
+          roi_valid <= 1'b1;
+          roi_data <= roi_words[roi_next][31:0];
+          roi_gap_loaded = 1'b0;
+        end
+      end else begin
+        roi_valid <= 1'b0;
+      end
+    end
+  end
+
+  // =================================================================
+  // Record ready
+  // =================================================================
+
+  int          ready_mode = READY_ALWAYS;
+  logic [7:0]  ready_probability = 8'd0;
+  logic [31:0] ready_state = 32'h1;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      READY_ALWAYS: rec_ready <= 1'b1;
+      READY_RANDOM: begin
+        ready_state = xorshift(ready_state);
+        rec_ready <= ready_state[15:8] < ready_probability;
+      end
+      default: rec_ready <= 1'b0;
+    endcase
+  end
+
+  // =================================================================
+  // Record scoreboard
+  // =================================================================
+
+  bit     matched [MAX_RECORDS];
+  int     group_received [MAX_GROUPS];
+  longint group_end_cycle [MAX_GROUPS];
+  int     current_group = 0;
+
+  function automatic string record_text(input logic [127:0] r);
+    return $sformatf("frame %0d row %0d column %0d seed %0d count %0d total %0d roi %0d mx %0d my %0d mxx %0d myy %0d mxy %0d edge %0d limit %0d reserved %0d",
+                     r[7:0], r[15:8], r[23:16], r[27:24], r[35:28], r[47:36], r[51:48],
+                     $signed(r[64:52]), $signed(r[77:65]), r[92:78], r[107:93],
+                     $signed(r[122:108]), r[123], r[124], r[127:125]);
+  endfunction
+
+  function automatic string field_differences(input logic [127:0] got, input logic [127:0] want);
+    string names [15];
+    int    low [15];
+    int    width [15];
+    string text;
+    logic [127:0] diff;
+    names = '{"frame", "row", "column", "seed", "count", "total", "roi", "mx", "my",
+              "mxx", "myy", "mxy", "edge", "limit", "reserved"};
+    low   = '{0, 8, 16, 24, 28, 36, 48, 52, 65, 78, 93, 108, 123, 124, 125};
+    width = '{8, 8, 8, 4, 8, 12, 4, 13, 13, 15, 15, 15, 1, 1, 3};
+    text = "";
+    diff = got ^ want;
+    for (int f = 0; f < 15; f++)
+      if (((diff >> low[f]) & ((128'd1 << width[f]) - 1)) != 0)
+        text = {text, " ", names[f]};
+    return text;
+  endfunction
+
+  task automatic take_record(input logic [127:0] data);
+    int first;
+    int found;
+    int near;
+
+    records_received++;
+    if (current_group >= group_count) begin
+      fail({"extra record: ", record_text(data)});
+      return;
+    end
+
+    first = group_first[current_group];
+    found = -1;
+    near = -1;
+    for (int i = first; i < first + int'(group_words[current_group][15:0]); i++) begin
+      if (!matched[i] && record_words[i] == data)
+        found = i;
+      if (!matched[i] && record_words[i][23:0] == data[23:0])
+        near = i;
+    end
+
+    if (found < 0) begin
+      for (int i = 0; i < record_count; i++)
+        if (!matched[i] && record_words[i] == data)
+          found = i;
+      if (found >= 0)
+        fail($sformatf("record of a later frame while frame %0d is not complete: %s",
+                       group_words[current_group][23:16], record_text(data)));
+      else if (near >= 0)
+        fail($sformatf("record differs in%s\n  received %s\n  expected %s",
+                       field_differences(data, record_words[near]), record_text(data),
+                       record_text(record_words[near])));
+      else
+        fail({"unexpected record: ", record_text(data)});
+      return;
+    end
+
+    matched[found] = 1'b1;
+    group_received[current_group]++;
+    if (group_received[current_group] == int'(group_words[current_group][15:0])) begin
+      group_end_cycle[current_group] = cycle;
+      current_group++;
+    end
+  endtask
+
+  // Stability while stalled, and outputs held low in core reset
+  bit           stalled = 1'b0;
+  logic [127:0] stalled_data;
+
+  bit     release_check = 1'b0;
+  int     release_flags = 0;
+  int     core_releases = 0;
+
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if (core_in_reset) begin
+        if (hit_ready)
+          fail("hit_ready high while the core reset is asserted");
+        if (roi_ready)
+          fail("roi_ready high while the core reset is asserted");
+        if (rec_valid)
+          fail("rec_valid high while the core reset is asserted");
+        stalled = 1'b0;
+      end else begin
+        if (release_check) begin
+          release_check = 1'b0;
+          core_releases++;
+          if ((release_flags & 1) != 0 && !(hit_valid && hit_ready))
+            fail("hit word not taken in the first cycle after the core reset");
+          if ((release_flags & 2) != 0 && !(roi_valid && roi_ready))
+            fail("ROI word not taken in the first cycle after the core reset");
+        end
+
+        if (stalled && !rec_valid)
+          fail("rec_valid fell while rec_ready was low");
+        else if (stalled && rec_data != stalled_data)
+          fail("rec_data changed while rec_valid was high and rec_ready low");
+
+        if (rec_valid && rec_ready)
+          take_record(rec_data);
+
+        stalled = rec_valid && !rec_ready;
+        stalled_data = rec_data;
+      end
+    end
+  end
+
+  // =================================================================
+  // Register port
+  // =================================================================
+
+  int          reg_latency = 0;
+  bit          reg_prev_req = 1'b0;
+  bit          reg_prev_ack = 1'b0;
+  logic [31:0] reg_prev_rdata = 32'd0;
+
+  // The acknowledge rises only on a request and falls only after the
+  // request has fallen. Read data holds while it is high.
+  always @(posedge reg_clk) begin
+    if (checks_on) begin
+      if (reg_in_reset) begin
+        if (reg_ack)
+          fail("reg_ack high while the register-port reset is asserted");
+      end else begin
+        if (!reg_prev_ack && reg_ack && !reg_prev_req)
+          fail("reg_ack rose without a request");
+        if (reg_prev_ack && !reg_ack && reg_prev_req)
+          fail("reg_ack fell while the request was high");
+        if (reg_prev_ack && reg_ack && !reg_write && reg_rdata != reg_prev_rdata)
+          fail("reg_rdata changed while reg_ack was high");
+      end
+    end
+    reg_prev_req = reg_req;
+    reg_prev_ack = reg_ack;
+    reg_prev_rdata = reg_rdata;
+  end
+
+  task automatic reg_access(input logic write, input logic [7:0] address,
+                            input logic [31:0] data, output logic [31:0] value);
+    int waited;
+
+    @(posedge reg_clk);
+    while (reg_ack)
+      @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack);
+    reg_latency = waited;
+    value = reg_rdata;
+
+    reg_req <= 1'b0;
+    do
+      @(posedge reg_clk);
+    while (reg_ack);
+  endtask
+
+  task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read_word(input logic [7:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'd0, value);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read_word(address, value);
+    if (value !== expected)
+      fail($sformatf("register 0x%02h read 0x%08h, expected 0x%08h", address, value, expected));
+  endtask
+
+  int          num_engines = 0;
+  logic [31:0] all_engines = 32'd0;
+
+  function automatic bit status_matches(input logic [31:0] value, input logic [31:0] first,
+                                        input logic [31:0] second);
+    return value[8:4] == first[4:0] || value[8:4] == second[4:0];
+  endfunction
+
+  // Background read across a core reset
+  bit          background_done = 1'b1;
+
+  task automatic background_read(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    int          releases;
+    releases = core_releases;
+    reg_read_word(address, value);
+    if (core_releases == releases || core_in_reset)
+      fail("register access started in the core reset was acknowledged before the reset ended");
+    if (value !== expected)
+      fail($sformatf("register 0x%02h read 0x%08h across the core reset, expected 0x%08h",
+                     address, value, expected));
+    background_done = 1'b1;
+  endtask
+
+  // Write in flight when the register-port reset falls, then an access
+  // in the first reg_clk cycle after the release
+  task automatic reg_reset_write(input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] expected);
+    logic [31:0] value;
+    int          lead;
+    bit          acknowledged;
+
+    // A plain access gives the latency. The reset then falls two reg_clk
+    // cycles before the acknowledge would rise, once the write has reached
+    // the core but before the acknowledge is back.
+    reg_read_word(ADDR_ID, value);
+    lead = reg_latency - 2;
+    if (lead < 1)
+      lead = 1;
+
+    @(posedge reg_clk);
+    while (reg_ack)
+      @(posedge reg_clk);
+    reg_req   <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    repeat (lead)
+      @(posedge reg_clk);
+    #2.0;
+    acknowledged = reg_ack;
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    #0.1;
+    if (reg_ack)
+      fail("reg_ack not low at once when the register-port reset fell");
+    $display("register-port reset %0d reg_clk cycles into a write, acknowledge %s", lead,
+             acknowledged ? "already seen" : "not yet seen");
+
+    repeat (3)
+      @(posedge reg_clk);
+    #3.0;
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+
+    reg_req   <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr  <= address;
+    do
+      @(posedge reg_clk);
+    while (!reg_ack);
+    value = reg_rdata;
+    reg_req <= 1'b0;
+    do
+      @(posedge reg_clk);
+    while (reg_ack);
+
+    if (address == ADDR_ENGINES)
+      expected = expected & all_engines;
+    if (value !== expected)
+      fail($sformatf("register 0x%02h read 0x%08h after the register-port reset, expected 0x%08h",
+                     address, value, expected));
+  endtask
+
+  // =================================================================
+  // Watchdog
+  // =================================================================
+
+  longint watchdog_cycles = 0;
+
+  always @(posedge clk)
+    if (watchdog_cycles != 0 && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles: hits %0d/%0d, ROI words %0d/%0d, records %0d/%0d",
+                     cycle, hit_next, hit_limit, roi_next, roi_limit, records_received, record_count));
+      finish_run();
+    end
+
+  // =================================================================
+  // Figure of the sustained run
+  // =================================================================
+
+  task automatic print_figure();
+    longint total;
+    longint start;
+    longint finish;
+    int     end_word;
+    int     close_word;
+    real    figure;
+
+    total = 0;
+    for (int g = 0; g < group_count; g++) begin
+      end_word   = int'(group_words[g][39:24]);
+      close_word = int'(group_words[g][55:40]);
+      start = hit_accept_cycle[end_word];
+      if (roi_accept_cycle[close_word] > start)
+        start = roi_accept_cycle[close_word];
+      if (g > 0 && group_end_cycle[g - 1] > start)
+        start = group_end_cycle[g - 1];
+      finish = group_end_cycle[g];
+      total += finish - start;
+      $display("frame %0d: %0d records, search %0d cycles", group_words[g][23:16],
+               group_words[g][15:0], finish - start);
+    end
+    figure = real'(total) / real'(record_count);
+    $display("FIGURE cycles_per_cluster %0.2f", figure);
+  endtask
+
+  // =================================================================
+  // Control script
+  // =================================================================
+
+  task automatic load_case();
+    string folder;
+    int    total;
+
+    for (int i = 0; i < MAX_HITS; i++)
+      hit_words[i] = '0;
+    for (int i = 0; i < MAX_ROIS; i++)
+      roi_words[i] = '0;
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      record_words[i] = '0;
+      matched[i] = 1'b0;
+    end
+    for (int i = 0; i < MAX_GROUPS; i++) begin
+      group_words[i] = '0;
+      group_received[i] = 0;
+      group_end_cycle[i] = 0;
+    end
+    for (int i = 0; i < MAX_OPS; i++)
+      script[i] = '0;
+
+    folder = {"tests/cases/", test_name, "/"};
+    $readmemh({folder, "hits.hex"}, hit_words);
+    $readmemh({folder, "rois.hex"}, roi_words);
+    $readmemh({folder, "records.hex"}, record_words);
+    $readmemh({folder, "groups.hex"}, group_words);
+    $readmemh({folder, "script.hex"}, script);
+
+    group_count = 0;
+    total = 0;
+    while (group_count < MAX_GROUPS && group_words[group_count][15:0] != 0) begin
+      group_first[group_count] = total;
+      total += int'(group_words[group_count][15:0]);
+      group_count++;
+    end
+    record_count = total;
+  endtask
+
+  task automatic run_script();
+    logic [79:0] op;
+    logic [7:0]  code;
+    logic [7:0]  address;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] value;
+    int          polls;
+
+    while (!finished) begin
+      op = script[op_index];
+      code = op[79:72];
+      address = op[71:64];
+      a = op[63:32];
+      b = op[31:0];
+
+      case (code)
+        OP_HITS: begin
+          op_note = "hits";
+          hit_limit = int'(a);
+        end
+        OP_ROIS: begin
+          op_note = "rois";
+          roi_limit = int'(a);
+        end
+        OP_WAIT_HITS: begin
+          op_note = "wait for hit words";
+          while (hit_next < int'(a))
+            @(posedge clk);
+        end
+        OP_WAIT_ROIS: begin
+          op_note = "wait for ROI words";
+          while (roi_next < int'(a))
+            @(posedge clk);
+        end
+        OP_WAIT_RECORDS: begin
+          op_note = "wait for records";
+          while (records_received < int'(a))
+            @(posedge clk);
+        end
+        OP_WAIT_CYCLES: begin
+          op_note = "wait";
+          repeat (int'(a))
+            @(posedge clk);
+        end
+        OP_WAIT_STATUS: begin
+          op_note = "wait for STATUS";
+          polls = 0;
+          reg_read_word(ADDR_STATUS, value);
+          while (!status_matches(value, a, b)) begin
+            polls++;
+            repeat (20)
+              @(posedge clk);
+            reg_read_word(ADDR_STATUS, value);
+          end
+        end
+        OP_WRITE: begin
+          op_note = $sformatf("write 0x%02h", address);
+          reg_write_word(address, a);
+        end
+        OP_READ: begin
+          op_note = $sformatf("read 0x%02h", address);
+          reg_expect(address, a);
+        end
+        OP_READ_RANGE: begin
+          op_note = $sformatf("read 0x%02h", address);
+          reg_read_word(address, value);
+          if (value < a || value > b)
+            fail($sformatf("register 0x%02h read %0d, expected %0d to %0d", address, value, a, b));
+        end
+        OP_READ_ENGINES: begin
+          op_note = "read ENGINE_EN";
+          reg_expect(ADDR_ENGINES, a & all_engines);
+        end
+        OP_READ_STATUS: begin
+          op_note = "read STATUS";
+          reg_read_word(ADDR_STATUS, value);
+          if (value[3:0] != num_engines[3:0] || value[31:9] != 0 || !status_matches(value, a, b))
+            fail($sformatf("STATUS read 0x%08h, expected NUM_ENGINES %0d and page states 0x%02h or 0x%02h",
+                           value, num_engines, a[4:0], b[4:0]));
+        end
+        OP_LEARN_ENGINES: begin
+          op_note = "read NUM_ENGINES";
+          reg_read_word(ADDR_STATUS, value);
+          num_engines = int'(value[3:0]);
+          all_engines = (32'd1 << num_engines) - 1;
+          if (num_engines != 4 && num_engines != 5)
+            fail($sformatf("STATUS gives NUM_ENGINES %0d, expected 4 or 5", num_engines));
+        end
+        OP_READ_SHOW: begin
+          op_note = $sformatf("read 0x%02h", address);
+          reg_read_word(address, value);
+          $display("register 0x%02h = %0d", address, value);
+        end
+        OP_READ_BACKGROUND: begin
+          op_note = "start a read";
+          background_done = 1'b0;
+
+          // Copies taken now, because the forked read starts after this
+          // process has moved on to the next operation
+          fork
+            automatic logic [7:0]  read_address = address;
+            automatic logic [31:0] read_expected = a;
+            background_read(read_address, read_expected);
+          join_none
+        end
+        OP_JOIN_BACKGROUND: begin
+          op_note = "finish the read";
+          while (!background_done)
+            @(posedge clk);
+        end
+        OP_READY: begin
+          op_note = "record ready";
+          ready_mode = int'(address);
+          ready_probability = a[7:0];
+          ready_state = (b == 0) ? 32'h1 : b;
+        end
+        OP_CORE_RESET: begin
+          op_note = "core reset";
+          @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+
+          // The frame in progress is lost: both senders drop the rest of
+          // it and go on with the words given
+          if (a != 32'hFFFFFFFF && b != 32'hFFFFFFFF)
+            $display("core reset falls with %0d hit words and %0d ROI words of the frame unsent",
+                     int'(a) - hit_next, int'(b) - roi_next);
+          if (a != 32'hFFFFFFFF) begin
+            hit_next = int'(a);
+            hit_gap_loaded = 1'b0;
+            hit_valid = 1'b0;
+          end
+          if (b != 32'hFFFFFFFF) begin
+            roi_next = int'(b);
+            roi_gap_loaded = 1'b0;
+            roi_valid = 1'b0;
+          end
+
+          #0.1;
+          if (hit_ready || roi_ready || rec_valid)
+            fail("hit_ready, roi_ready or rec_valid not low at once when the core reset fell");
+        end
+        OP_CORE_RELEASE: begin
+          op_note = "core reset release";
+          @(posedge clk);
+          #(period_ns * 0.4);
+          release_flags = int'(a);
+          release_check = 1'b1;
+          rst_n = 1'b1;
+          while (release_check)
+            @(posedge clk);
+        end
+        OP_REG_RESET_WRITE: begin
+          op_note = "register-port reset";
+          reg_reset_write(address, a, b);
+        end
+        OP_END: begin
+          op_note = "drain";
+          while (records_received < record_count)
+            @(posedge clk);
+          repeat (int'(b))
+            @(posedge clk);
+          if (current_group != group_count)
+            fail($sformatf("%0d of %0d frames complete", current_group, group_count));
+          if ((a & 1) != 0)
+            print_figure();
+          finish_run();
+        end
+        default: begin
+          fail($sformatf("script word %0d has no operation (0x%02h)", op_index, code));
+          finish_run();
+        end
+      endcase
+      op_index++;
+    end
+  endtask
+
+  initial begin : control
+    logic [79:0] first;
+
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    hit_valid = 1'b0;
+    hit_data  = 32'd0;
+    roi_valid = 1'b0;
+    roi_data  = 32'd0;
+    rec_ready = 1'b0;
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_addr  = 8'd0;
+    reg_wdata = 32'd0;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = 8'd0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    load_case();
+    first = script[0];
+    if (first[79:72] != OP_START || first[63:32] != ID_VALUE) begin
+      $display("BENCH FAIL no case data for test=%s in tests/cases", test_name);
+      $error("missing case data");
+      $finish;
+    end
+    watchdog_cycles = longint'(first[31:0]);
+    $display("test=%s: %0d records in %0d frames, clk period %0.3f ns",
+             test_name, record_count, group_count, period_ns);
+
+    // Both resets from the start, released apart
+    #1.0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (8)
+      @(posedge clk);
+    checks_on = 1'b1;
+    repeat (30)
+      @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    @(posedge reg_clk);
+    #3.0;
+    reg_rst_n = 1'b1;
+    repeat (4)
+      @(posedge reg_clk);
+
+    op_index = 1;
+    run_script();
+  end
+
+endmodule
