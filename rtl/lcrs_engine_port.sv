@@ -1,0 +1,120 @@
+// ===================================================================
+// lcrs_engine_port.sv - engine request sequence for one bank
+// ===================================================================
+
+module lcrs_engine_port (
+    input  logic        clk,
+    input  logic        reset,
+
+    // Read plan, followed while idle and taken at dispatch
+    input  logic        idle,
+    input  logic        start,
+    input  logic        start_first_ok,
+    input  logic        start_second_ok,
+    input  logic [4:0]  start_first_div,
+    input  logic [4:0]  start_second_div,
+    input  logic [2:0]  start_word0,
+    input  logic        start_two_words,
+
+    // Seed words, stable after dispatch
+    input  logic [2:0]  word0,
+    input  logic [2:0]  word1,
+
+    // Read cancel and clear plan
+    input  logic        cancel,
+    input  logic        clear_start,
+    input  logic [3:0]  clear_slots,
+    input  logic [11:0] first_mask,
+    input  logic [11:0] second_mask,
+
+    // Bank side
+    output logic        req_valid,
+    output logic [7:0]  req_addr,
+    output logic        req_clear,
+    output logic [11:0] req_mask,
+    input  logic        gnt,
+    input  logic        rd_valid,
+
+    output logic        hit_first,
+    output logic        hit_second
+);
+
+    logic [4:0]  first_div;
+    logic [4:0]  second_div;
+    logic [3:0]  remaining;
+    logic        current_second;
+    logic        returning_second;
+    logic        returning_clear;
+
+    logic [3:0]  read_slots;
+    logic [3:0]  source;
+    logic [1:0]  next_slot;
+    logic [3:0]  next_bit;
+    logic        advance;
+
+    // Slots in request order: first row word 0 and 1, second row word 0 and 1
+    assign read_slots = {start_second_ok & start_two_words, start_second_ok,
+                         start_first_ok & start_two_words, start_first_ok};
+
+    assign advance = gnt && req_valid;
+    assign source = clear_start ? clear_slots : remaining;
+
+    // Lowest slot left
+    always_comb begin
+        if (source[0]) begin
+            next_slot = 2'd0;
+        end else if (source[1]) begin
+            next_slot = 2'd1;
+        end else if (source[2]) begin
+            next_slot = 2'd2;
+        end else begin
+            next_slot = 2'd3;
+        end
+    end
+
+    assign next_bit = 4'b0001 << next_slot;
+
+    // Request state
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            req_valid <= 1'b0;
+            req_clear <= 1'b0;
+            remaining <= 4'b0000;
+        end else if (start) begin
+            req_valid <= start_first_ok || start_second_ok;
+            req_clear <= 1'b0;
+            remaining <= read_slots & (start_first_ok ? 4'b1110 : 4'b1011);
+        end else if (cancel) begin
+            req_valid <= 1'b0;
+            remaining <= 4'b0000;
+        end else if (clear_start || advance) begin
+            req_valid <= |source;
+            req_clear <= req_clear || clear_start;
+            remaining <= source & ~next_bit;
+        end
+    end
+
+    // Request word
+    always_ff @(posedge clk) begin
+        if (idle) begin
+            first_div <= start_first_div;
+            second_div <= start_second_div;
+            current_second <= !start_first_ok;
+            req_addr <= {start_first_ok ? start_first_div : start_second_div, start_word0};
+        end else if (clear_start || advance) begin
+            current_second <= next_slot[1];
+            req_addr <= {next_slot[1] ? second_div : first_div, next_slot[0] ? word1 : word0};
+            req_mask <= next_slot[1] ? second_mask : first_mask;
+        end
+    end
+
+    // Returning window
+    always_ff @(posedge clk) begin
+        returning_second <= current_second;
+        returning_clear <= req_clear;
+    end
+
+    assign hit_first = rd_valid && !returning_clear && !returning_second;
+    assign hit_second = rd_valid && !returning_clear && returning_second;
+
+endmodule
