@@ -1,0 +1,98 @@
+# ===================================================================
+# flow.mk - layout flow through placement, checks and picture
+# ===================================================================
+
+FLOW_DIR       ?= $(BUILD)/flow
+FLOW_NETLIST   ?= $(BUILD)/synth/lusaka_crs.v
+FLOW_SDC       ?= constraints/lusaka_crs_func.sdc
+FLOW_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD       ?= openroad
+
+FLOW_COMMON    := flow/settings.tcl flow/common.tcl
+FLOW_SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
+FLOW_ENV       := PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_BUILD=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) \
+                  SDC_FILE=$(FLOW_SDC) THREADS=$(THREADS)
+
+# -------------------------------------------------------------------
+# Stages and their inputs
+# -------------------------------------------------------------------
+FLOW_STAGES    := floorplan scan_swap pdn place_global scan_stitch place_detail
+
+floorplan_inputs    := flow/floorplan.tcl flow/engine_regions.tcl $(FLOW_NETLIST) $(FLOW_SDC_FILES)
+scan_swap_inputs    := flow/scan_swap.tcl $(FLOW_DIR)/floorplan.odb
+pdn_inputs          := flow/pdn.tcl $(FLOW_DIR)/scan_swap.odb
+place_global_inputs := flow/place_global.tcl $(FLOW_DIR)/pdn.odb $(FLOW_SDC_FILES)
+scan_stitch_inputs  := flow/scan_stitch.tcl $(FLOW_DIR)/place_global.odb
+place_detail_inputs := flow/place_detail.tcl $(FLOW_DIR)/scan_stitch.odb $(FLOW_SDC_FILES)
+report_inputs       := flow/report_timing.tcl $(FLOW_DIR)/place_detail.odb $(FLOW_SDC_FILES)
+
+# A stage runs again when the content of an input changes, not its date.
+# Its stamp holds the checksums of the inputs and is rewritten only when
+# they differ.
+define flow_stamp
+$(FLOW_DIR)/$(1).md5: $(2) $(FLOW_COMMON) FORCE
+	@mkdir -p $(FLOW_DIR)
+	@md5sum $(2) $(FLOW_COMMON) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define flow_stage
+$(call flow_stamp,$(1),$($(1)_inputs))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
+	$(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 \
+	    || { grep -v '^read ' $(FLOW_DIR)/$(1).log | tail -20; exit 1; }
+	@grep -h 'done in' $(FLOW_DIR)/$(1).log
+endef
+
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+$(eval $(call flow_stamp,report,$(report_inputs)))
+
+# -------------------------------------------------------------------
+# Reports, picture and checks
+# -------------------------------------------------------------------
+$(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/report.md5
+	$(FLOW_ENV) $(PNR_RUN) flow/report_timing.tcl > $(FLOW_DIR)/report_timing.log 2>&1 \
+	    || { grep -v '^read ' $(FLOW_DIR)/report_timing.log | tail -20; exit 1; }
+	@cat $@
+
+# The router draws no pictures, so the open viewer draws the DEF
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place_detail.def PICTURE_PNG=$(abspath $@) \
+	    $(FLOW_ENV) $(OPENROAD) -no_splash -gui flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	@test -s $@ || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+
+CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan.def
+CHECK_PLACED_DEF    ?= $(FLOW_DIR)/place_detail.def
+
+.PHONY: flow-check
+flow-check:
+	@CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_PLACED_DEF=$(CHECK_PLACED_DEF) \
+	    $(FLOW_ENV) $(PNR_RUN) flow/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(FLOW_DIR)/check_floorplan.log; exit $$status
+
+# -------------------------------------------------------------------
+# Targets
+# -------------------------------------------------------------------
+.PHONY: flow flow-ci flow-floorplan flow-pdn flow-place flow-report flow-picture flow-times flow-clean FORCE
+
+flow: flow-report flow-picture
+	@$(MAKE) --no-print-directory flow-check
+	@$(MAKE) --no-print-directory flow-times
+
+# CI runs through global placement
+flow-ci: $(FLOW_DIR)/place_global.odb
+
+flow-floorplan: $(FLOW_DIR)/floorplan.odb
+flow-pdn: $(FLOW_DIR)/pdn.odb
+flow-place: $(FLOW_DIR)/place_detail.odb
+flow-report: $(FLOW_DIR)/reports/summary.txt
+flow-picture: $(FLOW_DIR)/placed.png
+
+flow-times:
+	@grep -h 'done in' $(foreach stage,$(FLOW_STAGES) report_timing,$(FLOW_DIR)/$(stage).log) 2>/dev/null
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.log $(FLOW_DIR)/reports
+
+FORCE:

@@ -1,0 +1,140 @@
+# ===================================================================
+# settings.tcl - layout settings of lusaka_crs, by stage
+# ===================================================================
+
+# -------------------------------------------------------------------
+# Design, kit and run
+# -------------------------------------------------------------------
+set design             lusaka_crs
+set platform           $::env(PLATFORM_DIR)
+set build              $::env(FLOW_BUILD)
+set netlist            $::env(NETLIST)
+set sdc_file           $::env(SDC_FILE)
+set threads            $::env(THREADS)
+
+set tech_lef           $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs          {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_lefs         [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_256x32.lef]
+
+# Setup corner (SS, 0.63 V, 100 C)
+set liberty_files      {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*]
+    }
+}
+lappend liberty_files $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram7_256x32.lib
+
+set dont_use           {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# -------------------------------------------------------------------
+# Floorplan
+# -------------------------------------------------------------------
+set site               asap7sc7p5t
+set utilization        0.52
+set aspect_ratio       1.6
+set core_margin        2.16
+# Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um, sites (0.054 um)
+# and M5 tracks (0.048 um) every 0.432 um
+set core_step_y        2.16
+set core_step_x        0.432
+# Sized from the netlist while empty, frozen by {width height}
+set core_size          {}
+
+set bank_macro         fakeram_256x128
+set candidate_macro    fakeram7_256x32
+set bank_pattern       {^u_xbar[./]g_bank\\?\[([0-7])\\?\][./]u_port[./]u_page([01])[./]u_ram$}
+set candidate_pattern  {^u_ingress[./]u_list([01])_(even|odd)[./]u_ram$}
+set record_pattern     {^u_recq[./]u_store[./]u_ram$}
+
+set strip_width        25.0
+set pair_channel       12.0
+# Least gap between tiers, rounded up to the 2.16 um grid (2.4 um)
+set tier_gap           2.0
+set macro_halo         2.0
+set mouth_depth        4.0
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# -------------------------------------------------------------------
+# Pins
+# -------------------------------------------------------------------
+set pin_edges          {
+    left   {hit_*}
+    right  {rec_*}
+    top    {roi_* reg_*}
+    bottom {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set clock_pin_span     10.0
+set pin_layers_h       M4
+set pin_layers_v       M5
+
+# -------------------------------------------------------------------
+# Routing layers and the M7 reservation
+# -------------------------------------------------------------------
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set top_signal_layer   M7
+set reserve_layer      M7
+set reserve_every      3
+set reserve_phase      2
+
+# -------------------------------------------------------------------
+# Engine regions
+# -------------------------------------------------------------------
+set engine_pattern     {^g_engine\\?\[([0-9]+)\\?\][./]u_engine[./]}
+# Engine cells stay inside their region, and other cells may enter it
+set engine_region_type INCLUSIVE
+set engine_density     0.45
+set engine_side        4.0
+set engine_gap         4.0
+set centre_north       40.0
+set centre_south       12.0
+
+# -------------------------------------------------------------------
+# Power grid
+# -------------------------------------------------------------------
+set rail_width         0.018
+set m5_width           0.12
+set m5_spacing         0.072
+# A multiple of three M7 tracks (0.192 um), so every M5 strap sees the
+# reserved tracks at the same phase
+set m5_pitch           5.376
+# The stacks from M5 to M8 land on M6 as wide as the M8 strap, and the
+# kit's only wide via from M5 to M6 wants 0.288 um there
+set m8_width           0.288
+set m8_pitch           5.4
+set m9_width           1.6
+set m9_pitch           25.0
+set feed_pitch         50.0
+set m8_resistance      0.0084
+set m9_resistance      0.0089
+set stack_cut_pitch    {0.34 0.08}
+set m8_m9_cut_pitch    0.114
+set macro_grid_halo    2.0
+
+# -------------------------------------------------------------------
+# Placement and scan
+# -------------------------------------------------------------------
+set place_density      0.60
+set scan_chains        8
+set scan_flop_from     {^DFFHQNx([0-9])_ASAP7_75t_(.*)$}
+set scan_flop_to       {SDFHx\1_ASAP7_75t_\2}
+set scan_flop_master   {^SDFH}
+set scan_tie_cell      TIELOx1_ASAP7_75t_R
+set lockup_cell        DLLx1_ASAP7_75t_R
+set scan_out_buffer    BUFx4f_ASAP7_75t_R
+set scan_en_buffer     BUFx4f_ASAP7_75t_R
+set scan_en_fanout     24
+set sync_first_stage   {stage\\?\[0\\?\]}
+set chain_tolerance    2
+
+# -------------------------------------------------------------------
+# Reports
+# -------------------------------------------------------------------
+set worst_endpoints    20
+set rudy_bin           5.0
