@@ -55,28 +55,29 @@ module lcrs_engine (
     // Seed context
     // ---------------------------------------------------------------
 
-    logic [7:0]  seed_row;
-    logic [7:0]  seed_col;
-    logic [3:0]  seed_roi;
-    logic [7:0]  frame;
-    logic [3:0]  seed_thr;
-    logic [3:0]  nbr_thr;
-    logic [2:0]  word0;
-    logic [2:0]  word1;
-    logic        two_words;
-    logic [7:0]  lane_shift;
-    logic [11:0] word0_columns;
+    logic [7:0]      seed_row;
+    logic [7:0]      seed_col;
+    logic [3:0]      seed_roi;
+    logic [7:0]      frame;
+    logic [3:0]      seed_thr;
+    logic [3:0]      nbr_thr;
+    logic [2:0]      word0;
+    logic [2:0]      word1;
+    logic            two_words;
+    logic [7:0]      lane_shift;
+    logic [11:0]     word0_columns;
+    logic [11:0]     row_ok;
 
-    logic [2:0]  plan_low;
-    logic [11:0] plan_row_ok;
-    logic [2:0]  plan_word0;
-    logic [2:0]  plan_word1;
-    logic        plan_two_words;
-    logic [11:0] plan_word0_columns;
-    logic [7:0]  plan_first_ok;
-    logic [7:0]  plan_second_ok;
-    logic [7:0][4:0] plan_first_div;
-    logic [7:0][4:0] plan_second_div;
+    logic [2:0]      plan_low;
+    logic [11:0]     plan_row_ok;
+    logic [2:0]      plan_word0;
+    logic [2:0]      plan_word1;
+    logic            plan_two_words;
+    logic [11:0]     plan_word0_columns;
+    logic [7:0]      plan_first_ok;
+    logic [7:0]      plan_second_ok;
+    logic [7:0][4:0] plan_first_group;
+    logic [7:0]      plan_second_below;
 
     // Region rows inside the sector
     always_comb begin
@@ -92,38 +93,24 @@ module lcrs_engine (
     end
 
     // Bank b holds region row lane + 1 and, for lanes 0 to 2 and 7, a second
-    // row, where lane = (b - (disp_row - 4)) mod 8. Their word rows lie within
-    // two of disp_row div 8.
+    // row, where lane = (b - (disp_row - 4)) mod 8. The row group (row div 8)
+    // of the first lies within one of the seed's.
     assign plan_low = disp_row[2:0] ^ 3'b100;
 
     always_comb begin
         logic [2:0] lane;
-        logic [4:0] below;
-        logic [4:0] above_one;
-        logic [4:0] below_two;
-        logic [4:0] above_two;
+        logic [4:0] group;
         logic       wrapped;
-        below = disp_row[7:3] - 5'd1;
-        above_one = disp_row[7:3] + 5'd1;
-        below_two = disp_row[7:3] - 5'd2;
-        above_two = disp_row[7:3] + 5'd2;
+        group = disp_row[7:3];
         for (int b = 0; b < 8; b++) begin
             lane = 3'(b) - plan_low;
             wrapped = 3'(b) < plan_low;
             case ({wrapped, disp_row[2]})
-                2'b00: begin
-                    plan_first_div[b] = below;
-                    plan_second_div[b] = (lane == 3'd7) ? below_two : disp_row[7:3];
-                end
-                2'b11: begin
-                    plan_first_div[b] = above_one;
-                    plan_second_div[b] = (lane == 3'd7) ? disp_row[7:3] : above_two;
-                end
-                default: begin
-                    plan_first_div[b] = disp_row[7:3];
-                    plan_second_div[b] = (lane == 3'd7) ? below : above_one;
-                end
+                2'b00: plan_first_group[b] = group - 5'd1;
+                2'b11: plan_first_group[b] = group + 5'd1;
+                default: plan_first_group[b] = group;
             endcase
+            plan_second_below[b] = lane == 3'd7;
             plan_first_ok[b] = plan_row_ok[lane + 4'd1];
             if (lane <= 3'd2) begin
                 plan_second_ok[b] = plan_row_ok[lane + 4'd9];
@@ -164,6 +151,7 @@ module lcrs_engine (
             word1 <= plan_word1;
             lane_shift <= 8'd1 << plan_low;
             word0_columns <= plan_word0_columns;
+            row_ok <= plan_row_ok;
         end
     end
 
@@ -174,6 +162,7 @@ module lcrs_engine (
     // Control
     // ---------------------------------------------------------------
 
+    logic        dispatch;
     logic        fresh;
     logic        busy;
     logic        seed_ready;
@@ -200,7 +189,7 @@ module lcrs_engine (
         state_next = state;
         case (state)
             IDLE: begin
-                if (disp_valid) begin
+                if (dispatch) begin
                     state_next = LOAD;
                 end
             end
@@ -248,10 +237,10 @@ module lcrs_engine (
             rec_valid <= 1'b0;
         end else begin
             state <= state_next;
-            fresh <= state == IDLE && disp_valid;
+            fresh <= dispatch;
             eng_done <= state != DONE && state_next == DONE;
-            ev_consumed <= state == LOAD && seed_ready && consumed;
-            ev_nonmax <= state == LOAD && seed_ready && !consumed && nonmax;
+            ev_consumed <= seed_ready && consumed;
+            ev_nonmax <= seed_ready && !consumed && nonmax;
             clear_start <= final_now;
             if (finishing) begin
                 rec_valid <= 1'b1;
@@ -264,9 +253,10 @@ module lcrs_engine (
     // Clears load a cycle after the mask is final, which keeps the stop
     // detect off the request registers. The record waits until no clear is
     // left, so the last one is written before eng_done.
-    assign final_now = (step && !changed) || state == FINAL;
+    assign final_now = (step && !changed && !(seed_ready && drop)) || state == FINAL;
     assign clears_done = !(|req_valid);
     assign rec_taken = !rec_valid || rec_ready;
+    assign dispatch = state == IDLE && disp_valid;
     assign busy = state != IDLE;
 
     // ---------------------------------------------------------------
@@ -288,7 +278,6 @@ module lcrs_engine (
     logic [11:0][47:0] row_pixels;
     logic [11:0]       row_hit;
     logic [11:0][1:0]  row_pending;
-    logic [11:0]       row_ok;
 
     lcrs_clock_gate u_region_gate (
         .clk         (clk),
@@ -332,12 +321,8 @@ module lcrs_engine (
         end
     end
 
-    // Rows inside the sector
     always_comb begin
-        logic [8:0] shifted_row;
         for (int i = 0; i < 12; i++) begin
-            shifted_row = {1'b0, seed_row} + 9'(i);
-            row_ok[i] = shifted_row >= 9'd5 && shifted_row <= 9'd260;
             row_loaded[i] = row_pending[i] == 2'd0;
         end
     end
@@ -399,8 +384,9 @@ module lcrs_engine (
     // ---------------------------------------------------------------
 
     // Step k reaches rows 5 - k to 5 + k, so it waits only for those. The
-    // first step runs with the seed test and counts only if the seed stays.
-    assign step = (state == GROW || (seed_ready && !drop)) && &(row_loaded | ~needed);
+    // first step runs with the seed test. After a drop its mask is never
+    // used, which keeps the seed test off the growth registers.
+    assign step = (state == GROW || seed_ready) && &(row_loaded | ~needed);
 
     lcrs_engine_grow u_grow (
         .mask    (mask),
@@ -484,7 +470,7 @@ module lcrs_engine (
     always_ff @(posedge clk) begin
         if (reset) begin
             eng_cluster <= 1'b0;
-        end else if (state == LOAD && seed_ready) begin
+        end else if (seed_ready) begin
             eng_cluster <= !drop;
         end
     end
@@ -538,16 +524,16 @@ module lcrs_engine (
             .clk              (clk),
             .reset            (reset),
             .idle             (state == IDLE),
-            .start            (disp_valid),
+            .start            (dispatch),
             .start_first_ok   (plan_first_ok[b]),
             .start_second_ok  (plan_second_ok[b]),
-            .start_first_div  (plan_first_div[b]),
-            .start_second_div (plan_second_div[b]),
+            .start_first_group  (plan_first_group[b]),
+            .start_second_below (plan_second_below[b]),
             .start_word0      (plan_word0),
             .start_two_words  (plan_two_words),
             .word0            (word0),
             .word1            (word1),
-            .cancel           (state == LOAD && seed_ready && drop),
+            .cancel           (seed_ready && drop),
             .clear_start      (clear_start),
             .clear_slots      (clear_slots[b]),
             .first_mask       (first_mask[b]),

@@ -30,17 +30,19 @@ module lcrs_engine_moments (
     logic [1:0][3:0]       pixels_next;
     logic [1:0][4:0][4:0]  pair_sum;
     logic [1:0][4:0][4:0]  pair_difference;
-    logic [1:0][3:0]       centre;
-    logic [1:0][3:0]       outer;
-    logic [1:0][3:0]       pixels_early;
+    logic [1:0][3:0]       seed_column;
+    logic [1:0][3:0]       last_column;
+    logic [1:0][3:0]       pixels_staged;
 
     logic [1:0][7:0]       charge_next;
     logic [1:0][9:0]       first_next;
-    logic [1:0][11:0]      second_next;
+    logic [1:0][8:0]       square_inner_next;
+    logic [1:0][10:0]      square_outer_next;
     logic [1:0][3:0]       pixels;
     logic [1:0][7:0]       charge;
     logic [1:0][9:0]       first;
-    logic [1:0][11:0]      second;
+    logic [1:0][8:0]       square_inner;
+    logic [1:0][10:0]      square_outer;
 
     logic                  rows_valid;
     logic                  rows_last;
@@ -103,35 +105,37 @@ module lcrs_engine_moments (
     always_ff @(posedge clk) begin
         pair_sum <= pair_sum_next;
         pair_difference <= pair_difference_next;
-        pixels_early <= pixels_next;
+        pixels_staged <= pixels_next;
         for (int k = 0; k < 2; k++) begin
-            centre[k] <= rows[k][23:20];
-            outer[k] <= rows[k][47:44];
+            seed_column[k] <= rows[k][23:20];
+            last_column[k] <= rows[k][47:44];
         end
     end
 
-    // Row sums: charge, column offset and its square
+    // Row sums: charge, column offset and its square, the square in two
+    // parts to keep the adder trees short
     always_comb begin
         for (int k = 0; k < 2; k++) begin
             charge_next[k] = {3'b000, pair_sum[k][0]} + {3'b000, pair_sum[k][1]} + {3'b000, pair_sum[k][2]}
-                             + {3'b000, pair_sum[k][3]} + {3'b000, pair_sum[k][4]} + {4'b0000, centre[k]}
-                             + {4'b0000, outer[k]};
+                             + {3'b000, pair_sum[k][3]} + {3'b000, pair_sum[k][4]} + {4'b0000, seed_column[k]}
+                             + {4'b0000, last_column[k]};
             first_next[k] = 10'(signed'(pair_difference[k][0])) * 10'sd5
                             + 10'(signed'(pair_difference[k][1])) * 10'sd4
                             + 10'(signed'(pair_difference[k][2])) * 10'sd3
                             + 10'(signed'(pair_difference[k][3])) * 10'sd2
-                            + 10'(signed'(pair_difference[k][4])) + 10'(outer[k]) * 10'd6;
-            second_next[k] = 12'(pair_sum[k][0]) * 12'd25 + 12'(pair_sum[k][1]) * 12'd16
-                             + 12'(pair_sum[k][2]) * 12'd9 + 12'(pair_sum[k][3]) * 12'd4
-                             + 12'(pair_sum[k][4]) + 12'(outer[k]) * 12'd36;
+                            + 10'(signed'(pair_difference[k][4])) + 10'(last_column[k]) * 10'd6;
+            square_inner_next[k] = 9'(pair_sum[k][2]) * 9'd9 + 9'(pair_sum[k][3]) * 9'd4 + 9'(pair_sum[k][4]);
+            square_outer_next[k] = 11'(pair_sum[k][0]) * 11'd25 + 11'(pair_sum[k][1]) * 11'd16
+                                   + 11'(last_column[k]) * 11'd36;
         end
     end
 
     always_ff @(posedge clk) begin
-        pixels <= pixels_early;
+        pixels <= pixels_staged;
         charge <= charge_next;
         first <= first_next;
-        second <= second_next;
+        square_inner <= square_inner_next;
+        square_outer <= square_outer_next;
     end
 
     // Sums
@@ -149,14 +153,16 @@ module lcrs_engine_moments (
             column_difference <= '0;
         end else if (sums_valid) begin
             count <= count + {4'b0000, pixels[0]} + {4'b0000, pixels[1]};
-            mxx <= mxx + {3'b000, second[0]} + {3'b000, second[1]};
+            mxx <= mxx + {6'd0, square_inner[0]} + {4'd0, square_outer[0]}
+                   + {6'd0, square_inner[1]} + {4'd0, square_outer[1]};
             mx <= mx + {{3{first[0][9]}}, first[0]} + {{3{first[1][9]}}, first[1]};
             total <= total + {4'b0000, charge[0]} + {4'b0000, charge[1]};
             offset_sum <= offset_sum + {1'b0, total};
             myy <= myy + {1'b0, offset_sum, 1'b0} + {3'b000, total};
             row_difference <= row_difference + {4'b0000, charge[0]} - {4'b0000, charge[1]};
             my <= my + {row_difference[11], row_difference};
-            column_difference <= column_difference + {{3{first[0][9]}}, first[0]} - {{3{first[1][9]}}, first[1]};
+            column_difference <= column_difference + {{3{first[0][9]}}, first[0]}
+                                 - {{3{first[1][9]}}, first[1]};
             mxy <= mxy + {{2{column_difference[12]}}, column_difference};
         end
     end

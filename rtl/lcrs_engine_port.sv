@@ -11,8 +11,8 @@ module lcrs_engine_port (
     input  logic        start,
     input  logic        start_first_ok,
     input  logic        start_second_ok,
-    input  logic [4:0]  start_first_div,
-    input  logic [4:0]  start_second_div,
+    input  logic [4:0]  start_first_group,
+    input  logic        start_second_below,
     input  logic [2:0]  start_word0,
     input  logic        start_two_words,
 
@@ -39,10 +39,13 @@ module lcrs_engine_port (
     output logic        hit_second
 );
 
-    logic [4:0]  first_div;
-    logic [4:0]  second_div;
+    logic [4:0]  first_group;
+    logic [4:0]  second_group;
+    logic        second_below;
     logic [3:0]  remaining;
     logic        current_second;
+    logic        granted_second;
+    logic        granted_clear;
     logic        returning_second;
     logic        returning_clear;
 
@@ -55,6 +58,10 @@ module lcrs_engine_port (
     // Slots in request order: first row word 0 and 1, second row word 0 and 1
     assign read_slots = {start_second_ok & start_two_words, start_second_ok,
                          start_first_ok & start_two_words, start_first_ok};
+
+    // The second row lies eight rows below or above the first. Where the first
+    // is outside the sector the second is row group 0 or 31.
+    assign second_group = second_below ? first_group - 5'd1 : first_group + 5'd1;
 
     assign advance = gnt && req_valid;
     assign source = clear_start ? clear_slots : remaining;
@@ -97,21 +104,29 @@ module lcrs_engine_port (
     // Request word
     always_ff @(posedge clk) begin
         if (idle) begin
-            first_div <= start_first_div;
-            second_div <= start_second_div;
+            first_group <= start_first_group;
+            second_below <= start_second_below;
             current_second <= !start_first_ok;
-            req_addr <= {start_first_ok ? start_first_div : start_second_div, start_word0};
+            if (start_first_ok) begin
+                req_addr <= {start_first_group, start_word0};
+            end else begin
+                req_addr <= {{5{start_second_below}}, start_word0};
+            end
         end else if (clear_start || advance) begin
             current_second <= next_slot[1];
-            req_addr <= {next_slot[1] ? second_div : first_div, next_slot[0] ? word1 : word0};
+            req_addr <= {next_slot[1] ? second_group : first_group, next_slot[0] ? word1 : word0};
             req_mask <= next_slot[1] ? second_mask : first_mask;
         end
     end
 
     // Returning window
+    // The bank port registers the window once before it arrives, so the
+    // request kind travels two cycles behind its grant.
     always_ff @(posedge clk) begin
-        returning_second <= current_second;
-        returning_clear <= req_clear;
+        granted_second <= current_second;
+        granted_clear <= req_clear;
+        returning_second <= granted_second;
+        returning_clear <= granted_clear;
     end
 
     assign hit_first = rd_valid && !returning_clear && !returning_second;
