@@ -40,6 +40,7 @@ module lcrs_bank_port #(
 
     // Registered at the grant
     logic [1:0]             read_page;
+    logic [NUM_ENGINES-1:0] read_engine;
     logic                   write_back;
     logic                   clear_page;
     logic [7:0]             held_addr;
@@ -126,12 +127,12 @@ module lcrs_bank_port #(
     always_ff @(posedge clk) begin
         if (reset) begin
             read_page <= '0;
-            rd_valid <= '0;
+            read_engine <= '0;
             write_back <= 1'b0;
         end else begin
             read_page[0] <= granted && !grant_clear && !search_page;
             read_page[1] <= granted && !grant_clear && search_page;
-            rd_valid <= gnt & ~req_clear;
+            read_engine <= gnt & ~req_clear;
             write_back <= granted && grant_clear;
         end
     end
@@ -239,6 +240,22 @@ module lcrs_bank_port #(
     assign step2 = shift[1] ? step4[14:2] : step4[12:0];
     assign step1 = shift[0] ? step2[12:1] : step2[11:0];
 
-    assign rd_pixels = step1;
+    // Window register
+    // The window is registered here in the read cycle, and the engines
+    // register it again a cycle later. The wire from the bank blocks to
+    // the engines then has a cycle of its own.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            rd_valid <= '0;
+        end else begin
+            rd_valid <= read_engine;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (|read_engine) begin
+            rd_pixels <= step1;
+        end
+    end
 
 endmodule
