@@ -356,6 +356,12 @@ A register-port reset alone drops the acknowledgement of an access in
 flight. If the request had already reached the core, the access is
 performed there, and the core is otherwise untouched.
 
+A read that the core repeats after a core reset can change the read
+data in the ``reg_clk`` cycle in which the data is captured. In that
+window of about one flip-flop setup time the captured word may mix
+the values from before and after the reset. A host that reads a
+register across a core reset must read it again.
+
 7.3 Register map
 ----------------
 

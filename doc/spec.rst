@@ -202,9 +202,15 @@ free enabled engine, and it stays at the check while no engine is
 free. A held seed whose mask has cleared is dispatched ahead of new
 seeds. Its entries' waits on it move to the engine that takes it.
 
-When an engine ends a cluster with a record, the matcher drops, as
-consumed, every held seed that lies under the returned mask, before it
-clears the waits on that engine. The search of a page ends when all
+When an engine ends a cluster with a record, the matcher copies the
+returned mask and seed, and checks the held seeds against the copy,
+one a cycle in a three-stage pipeline. Every held seed under the mask
+is dropped as consumed. Later seeds inside that region are held for
+the same check, so none is dispatched before it. The engine itself is
+free again in the cycle after ``eng_done``. If it ends a second
+cluster before the checks of the first are done, the remaining checks
+are abandoned, and those seeds are dispatched and dropped by the
+engine as consumed, which gives the same records and counts. The search of a page ends when all
 its candidates are read and tested, the queue and hold buffer are
 empty and every engine is idle. The matcher then releases the page and
 the list. The signals are listed below.
@@ -307,12 +313,19 @@ from the prefetch whenever it is empty or ``rec_ready`` is high, so
 --------------------------
 
 The register file lives in the ``clk`` domain. The ``reg_clk`` side
-registers the request with its write flag, address and data, and the
-core takes them when the synchronized request rises. The core
-performs the access in one cycle, registers the read data and raises
+registers the request every cycle, and it loads the write flag,
+address and data only in the cycle in which the request starts. The
+host may change them as it lowers ``reg_req``, and a core reset can
+make the core repeat an access after that point, so the fields must
+not follow the pins. The core performs the access in the cycle after
+the synchronized request rises, registers the read data and raises
 its acknowledge, which it lowers once the synchronized request falls.
 The ``reg_clk`` side captures the read data when the synchronized
-acknowledge rises. The request, acknowledge and reset cross through
+acknowledge rises while the request is high. ``reg_ack`` is set only
+then, and cleared only once both the request and the synchronized
+acknowledge are low. Taken straight from the synchronizer, a core
+reset in mid-access would give a late acknowledge pulse that the host
+would take for its next access. The request, acknowledge and reset cross through
 ``lcrs_sync`` and ``lcrs_reset_sync``, and the data crossings are
 qualified by them.
 

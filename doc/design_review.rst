@@ -1,0 +1,125 @@
+.. ===================================================================
+.. design_review.rst - review findings and the tests that cover them
+.. ===================================================================
+
+==========================
+Lusaka-CRS design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through
+it and reported only faults that they could show. Every finding was
+fixed in the plan, and each is covered by a bench run or a layout run.
+Faults found later are added below the first ten rows.
+
+1 Findings of the plan review
+=============================
+
+The findings are listed below with their failing case, severity, fix
+and covering test. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4 x 4 cluster with four candidates (9, 14, 11, 10). Each
+       non-peak candidate took a full 9-cycle load before its drop, so
+       one cluster cost 54 to 57 engine cycles and four engines gave
+       13.5 to 14.3 cycles a cluster, 18.5 with six candidates.
+     - high
+     - The engine reads the three seed rows first and drops a seed
+       after about five cycles. A finished engine returns its mask,
+       and the matcher drops held seeds under it without a load. The
+       hold buffer has 24 entries.
+     - ``workload`` (``FIGURE cycles_per_cluster``, at most 12) and
+       ``cluster_six`` (one cluster with six candidates, drop
+       counters against the model)
+   * - R2
+     - ``rec_ready`` 0, 1, 1, 0 with two records queued. A registered
+       ready sends the first record twice and loses the second.
+     - high
+     - ``rec_ready`` drives the load enable of the record output
+       register directly. Hit and ROI inputs stay registered behind
+       two-entry skid buffers.
+     - ``backpressure`` (random ``rec_ready``, each record exactly
+       once)
+   * - R3
+     - Seed threshold 0 and a 3 x 3 cluster with all nine pixels
+       logged. After the peak's clear, the later candidates read 0,
+       pass as maxima and give records of charge 0.
+     - high
+     - A seed is consumed when its pixel is 0 or below the seed
+       threshold, and a hit of charge 0 is never logged.
+     - ``thresholds`` (seed threshold 0 against the model)
+   * - R4
+     - 150 clusters of 2 to 6 candidates give up to 900 candidates a
+       frame, and a 512-entry list lost every cluster below about row
+       218.
+     - high
+     - A candidate is row and column only, two to a word, 1,024 a
+       page.
+     - ``workload``, and ``overflow`` (1,025 candidates, overflow
+       counter and records against the model)
+   * - R5
+     - All engines busy, candidates (100, 40) and (100, 41) both of
+       charge 15. The first passes the hold check and waits, the
+       second sees nothing in progress, and both clusters are built.
+     - medium
+     - A seed is in progress from the cycle it passes the hold check,
+       and the check sees every stage up to the engine. Dispatch
+       happens in the cycle of the pass.
+     - ``equal_peaks`` (adjacent equal saturated peaks with every
+       engine busy, against the model)
+   * - R6
+     - Seed threshold 6 during frame 7's ingress and 9 written before
+       its search. A candidate of charge 7 is dropped as consumed.
+     - medium
+     - Each page keeps its own copy of both thresholds, taken when its
+       ingress starts.
+     - ``thresholds`` (both thresholds written in mid-frame)
+   * - R7
+     - ``rst_n`` falls just after an edge with a hit transfer in
+       progress, and ``hit_ready`` stays high to the next edge. On
+       release ready rose a cycle late. A register-port reset changed
+       a core register without an acknowledge.
+     - medium
+     - The asynchronously asserted synchronizer output gates the ready
+       and valid outputs at the pins, and ready flip-flops reset to 1.
+       A request that reached the core completes there.
+     - ``core_reset`` and ``reg_reset`` (each reset alone in
+       mid-traffic, a transfer or access in the first cycle after
+       release)
+   * - R8
+     - A core reset alone in mid-frame, or one lost end-of-frame
+       word. Pairing by count searches every later frame with the
+       previous frame's list.
+     - medium
+     - End-of-frame and closing words carry the frame number, and the
+       matcher pairs by number and counts what it drops.
+     - ``core_reset`` (recovery after the reset) and ``lost_eof``
+   * - R9
+     - 900 candidates a frame with about 75 inside ROIs take 900
+       matcher cycles at one candidate a cycle, 12.0 cycles a record
+       before any stall.
+     - medium
+     - The matcher reads and tests two candidates a cycle.
+     - ``workload`` (figure), and ``cluster_six``
+   * - R10
+     - A four-engine build above about 53,800 placed instances is
+       nearer 50,000 with three engines, which cannot run the
+       four-engine workload.
+     - medium
+     - ``NUM_ENGINES`` is 4 or 5 only. A count far from 50,000
+       corrects the planned size.
+     - First synthesis count and the choice, in the run records
+
+2 Faults found later
+====================
+
+No fault has been found after the plan review yet.

@@ -1,0 +1,22 @@
+.. ===================================================================
+.. README.rst - run table of lusaka_crs
+.. ===================================================================
+
+==========
+Run table
+==========
+
+Each run that decided something has a record in this folder. The
+table gives the stage each run reached and its main figures. Timing
+is at SS in ``func`` mode, with the parasitics of the stage reached.
+
+===== ============================ =========== ========= ========== ======= ========== ===== ===========
+Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold    Overflow   DRC   Cell area
+===== ============================ =========== ========= ========== ======= ========== ===== ===========
+001   synthesis                    f2dc78d     -185      -338.6     n/a     n/a        n/a   9,993 um2
+002   detailed placement           9074128     -864.5    -10.1      n/a     n/a        n/a   12,126 um2
+===== ============================ =========== ========= ========== ======= ========== ===== ===========
+
+Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
+Hold is not judged before the clock tree, and overflow and DRC only
+after routing.
