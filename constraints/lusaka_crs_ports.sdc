@@ -36,7 +36,9 @@ set core_edge [at_mean_arrival clk]
 set hit_inputs  [get_ports {hit_valid hit_data[*]}]
 set roi_inputs  [get_ports {roi_valid roi_data[*]}]
 set rec_inputs  [get_ports rec_ready]
-set test_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {rst_n scan_en test_mode
+                             scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                             scan_in[4] scan_in[5] scan_in[6]}]
 
 set_input_delay {*}$core_edge -max $hit_budget $hit_inputs
 set_input_delay {*}$core_edge -min 0           $hit_inputs
@@ -50,7 +52,8 @@ set_input_delay {*}$core_edge -min 0                        $test_inputs
 set hit_outputs  [get_ports hit_ready]
 set roi_outputs  [get_ports roi_ready]
 set rec_outputs  [get_ports {rec_valid rec_data[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                              scan_out[4] scan_out[5] scan_out[6]}]
 
 set_output_delay {*}$core_edge -max $hit_budget $hit_outputs
 set_output_delay {*}$core_edge -min 0           $hit_outputs
@@ -75,6 +78,17 @@ set_input_delay  {*}$port_edge -max $port_budget $port_inputs
 set_input_delay  {*}$port_edge -min 0            $port_inputs
 set_output_delay {*}$port_edge -max $port_budget $port_outputs
 set_output_delay {*}$port_edge -min 0            $port_outputs
+
+# Scan chain 7 holds the reg_clk flip-flops alone, so its ports are timed
+# on reg_clk, at half its period like the other test ports. On clk they
+# would make scan paths between the clocks.
+set port_scan_input  [get_ports {scan_in[7]}]
+set port_scan_output [get_ports {scan_out[7]}]
+
+set_input_delay  {*}$port_edge -max [expr {$reg_clk_period / 2}] $port_scan_input
+set_input_delay  {*}$port_edge -min 0                            $port_scan_input
+set_output_delay {*}$port_edge -max [expr {$reg_clk_period / 2}] $port_scan_output
+set_output_delay {*}$port_edge -min 0                            $port_scan_output
 
 # -------------------------------------------------------------------
 # Register-port crossing

@@ -318,10 +318,11 @@ foreach inst [$block getInsts] {
         dict set scan_flops [$inst getName] 0
     }
 }
-# Scan inputs, lockup latches and the scan output that a chain net leads
-# to, through buffers and inverters
+
+# Scan inputs and the scan output that a chain net leads to, through
+# buffers and inverters
 proc chain_next {net scan_out} {
-    global scan_flop_master lockup_cell
+    global scan_flop_master
     set found {}
     set queue [list $net]
     while {[llength $queue] > 0} {
@@ -339,8 +340,6 @@ proc chain_next {net scan_out} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI" && [regexp $scan_flop_master $master]} {
                 lappend found [list flop $inst]
-            } elseif {$master eq $lockup_cell && $pin eq "D"} {
-                lappend found [list lockup $inst]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -353,6 +352,9 @@ proc chain_next {net scan_out} {
     return $found
 }
 
+# Chains run on one clock each, the register-port chain on reg_clk and
+# the others on clk, and only the clk chains are balanced
+set core_lengths {}
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -361,10 +363,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend faults "chain $chain has no scan ports"
         continue
     }
+    set expected [expr {$chain == $port_chain ? $port_clock : $core_clock}]
     set net [$scan_in getNet]
     set length 0
-    set previous_clock ""
-    set after_lockup 0
+    set clocks {}
     set last ""
     set ended 0
     while {$net ne "NULL"} {
@@ -378,23 +380,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set ended 1
             break
         }
-        if {$kind eq "lockup"} {
-            set after_lockup 1
-            set net [[$inst findITerm Q] getNet]
-            continue
-        }
         set name [$inst getName]
         if {[dict get $scan_flops $name]} {
             lappend faults "$name is on two chains"
             break
         }
         dict set scan_flops $name 1
-        set clock [clock_port [$inst findITerm CLK]]
-        if {$previous_clock ne "" && $clock ne $previous_clock && !$after_lockup} {
-            lappend faults "chain $chain goes from $previous_clock to $clock without a lockup"
-        }
-        set previous_clock $clock
-        set after_lockup 0
+        dict incr clocks [clock_port [$inst findITerm CLK]]
         set last $name
         incr length
         set net [[$inst findITerm QN] getNet]
@@ -402,10 +394,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {!$ended} {
         lappend faults "chain $chain does not reach scan_out\[$chain\]"
     }
+    if {[dict size $clocks] > 1} {
+        lappend faults "chain $chain mixes clocks: $clocks"
+    } elseif {$length > 0 && [dict keys $clocks] ne $expected} {
+        lappend faults "chain $chain runs on '[dict keys $clocks]', not $expected"
+    }
     if {[regexp $sync_first_stage $last]} {
         lappend faults "chain $chain ends on a synchronizer's first stage, $last"
     }
     lappend lengths $length
+    if {$chain != $port_chain} {
+        lappend core_lengths $length
+    }
 }
 set loose 0
 dict for {name stitched} $scan_flops {
@@ -416,13 +416,14 @@ dict for {name stitched} $scan_flops {
 if {$loose > 0} {
     lappend faults "$loose scan flip-flops on no chain"
 }
-if {[llength $lengths] == $scan_chains} {
-    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+if {[llength $core_lengths] > 0} {
+    set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
     if {$spread > $chain_tolerance} {
-        lappend faults "chain lengths $lengths differ by $spread"
+        lappend faults "$core_clock chain lengths $core_lengths differ by $spread"
     }
 }
-check "scan chains" $faults "lengths $lengths, [dict size $scan_flops] scan flip-flops"
+check "scan chains" $faults "lengths $lengths, chain $port_chain on $port_clock alone,\
+    [dict size $scan_flops] scan flip-flops"
 
 if {$failures > 0} {
     puts "CHECK FAILED: $failures checks"

@@ -72,16 +72,35 @@ flow-check:
 	    status=$$?; grep -E '^(PASS|FAIL|CHECK)' $(FLOW_DIR)/check_floorplan.log; exit $$status
 
 # -------------------------------------------------------------------
+# Continuous integration
+# -------------------------------------------------------------------
+
+# CI runs through global placement and scan stitching, whose stage
+# writes the placed DEF and the stitched netlist
+CI_DEF         := $(FLOW_DIR)/scan_stitch.def
+CI_NETLIST     := $(FLOW_DIR)/scan_stitch.v
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/lusaka_crs.toml
+EARLY_DIR      ?= $(BUILD)/signoff/early
+
+.PHONY: flow-ci flow-early flow-equiv
+
+flow-ci: $(FLOW_DIR)/scan_stitch.odb
+
+flow-early: flow-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF) --out $(EARLY_DIR) -j $(THREADS)
+
+flow-equiv: flow-ci
+	$(MAKE) --no-print-directory equiv NETLIST=$(CI_NETLIST)
+
+# -------------------------------------------------------------------
 # Targets
 # -------------------------------------------------------------------
-.PHONY: flow flow-ci flow-floorplan flow-pdn flow-place flow-report flow-picture flow-times flow-clean FORCE
+.PHONY: flow flow-floorplan flow-pdn flow-place flow-report flow-picture flow-times flow-clean FORCE
 
 flow: flow-report flow-picture
 	@$(MAKE) --no-print-directory flow-check
 	@$(MAKE) --no-print-directory flow-times
-
-# CI runs through global placement
-flow-ci: $(FLOW_DIR)/place_global.odb
 
 flow-floorplan: $(FLOW_DIR)/floorplan.odb
 flow-pdn: $(FLOW_DIR)/pdn.odb
@@ -93,6 +112,6 @@ flow-times:
 	@grep -h 'done in' $(foreach stage,$(FLOW_STAGES) report_timing,$(FLOW_DIR)/$(stage).log) 2>/dev/null
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.log $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.log $(FLOW_DIR)/reports
 
 FORCE:

@@ -70,8 +70,8 @@ foreach end $ends {
 }
 set rows [lsort -real -index 0 $rows]
 
-# Scan paths are timed in the shift mode, and in this one they only cross
-# between the clocks, so the worst functional path is given apart
+# Scan inputs and outputs serve the shift mode, so the worst functional
+# path is given apart
 foreach row $rows {
     lassign $row slack start end
     if {![string match */SI $end] && ![string match scan_out* $end]} {
@@ -87,6 +87,48 @@ foreach row [lrange $rows 0 [expr {$worst_endpoints - 1}]] {
 
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 1 > $build/reports/worst_paths.rpt
+
+# -------------------------------------------------------------------
+# Paths between the clocks
+# -------------------------------------------------------------------
+
+# Every path from one clock to the other must start at a register of the
+# register-port crossing or at a reset pin, and so fall under its
+# set_max_delay bound, and meet it
+set crossing_faults {}
+note "\npaths between the clocks"
+foreach {launch capture} [list $core_clock $port_clock $port_clock $core_clock] {
+    set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint]
+    set starts {}
+    foreach end $ends {
+        set start [get_full_name [get_property $end startpoint]]
+        set slack [get_property $end slack]
+        set known 0
+        foreach pattern $crossing_starts {
+            if {[string match $pattern $start]} {
+                set known 1
+            }
+        }
+        set path "$start to [get_full_name [get_property $end endpoint]]"
+        if {!$known || ![$end is_path_delay]} {
+            lappend crossing_faults "$path is not bounded"
+        } elseif {$slack < 0} {
+            lappend crossing_faults [format "%s misses its bound by %.1f ps" $path [expr {-$slack}]]
+        }
+        regsub -all {\[[0-9]+\]} $start {[*]} start
+        if {![dict exists $starts $start] || $slack < [dict get $starts $start]} {
+            dict set starts $start $slack
+        }
+    }
+    note [format "  %s to %s: %d paths" $launch $capture [llength $ends]]
+    dict for {start slack} $starts {
+        note [format "  %8.1f  %s" $slack $start]
+    }
+}
+foreach fault $crossing_faults {
+    note "  FAIL $fault"
+}
 
 # -------------------------------------------------------------------
 # Congestion
@@ -226,5 +268,8 @@ foreach line [split $route_log "\n"] {
 note "  last report: $overflow"
 
 close $summary
+if {[llength $crossing_faults] > 0} {
+    fail "[llength $crossing_faults] paths between the clocks are unbounded or miss their bound"
+}
 set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
 puts [format "stage report_timing done in %.1f s" $seconds]

@@ -43,10 +43,7 @@ proc output_net {inst pin} {
 # -------------------------------------------------------------------
 # Scan flip-flops by clock
 # -------------------------------------------------------------------
-set flops {}
-set flop_clock {}
-dict set flops clk {}
-dict set flops reg_clk {}
+set flops [dict create $core_clock {} $port_clock {}]
 foreach inst [$block getInsts] {
     if {[regexp $scan_flop_master [[$inst getMaster] getName]]} {
         set clock [clock_port [$inst findITerm CLK]]
@@ -54,62 +51,25 @@ foreach inst [$block getInsts] {
             fail "scan flip-flop [$inst getName] is clocked by '$clock'"
         }
         dict lappend flops $clock [list $inst {*}[centre $inst]]
-        dict set flop_clock $inst $clock
     }
 }
-set core_flops [dict get $flops clk]
-set port_flops [dict get $flops reg_clk]
+set core_flops [dict get $flops $core_clock]
+set port_flops [dict get $flops $port_clock]
 set total [expr {[llength $core_flops] + [llength $port_flops]}]
-puts "scan flip-flops: [llength $core_flops] on clk, [llength $port_flops] on reg_clk"
+puts "scan flip-flops: [llength $core_flops] on $core_clock, [llength $port_flops] on $port_clock"
+if {[llength $port_flops] == 0} {
+    fail "no scan flip-flop on $port_clock for chain $port_chain"
+}
 
 # -------------------------------------------------------------------
 # Chains by location
 # -------------------------------------------------------------------
 
-# Each chain takes a stripe of the die, west to east in the order of its
-# pins, and runs north through the west half of the stripe and back south
-# through the east half. The reg_clk flip-flops close the chain whose
-# stripe lies under them, behind a lockup latch.
-set chain_order {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set pin_in  [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-    set pin_out [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-    lappend chain_order [list $chain [expr {[$pin_in xMin] + [$pin_out xMin]}]]
-}
-set chain_order [lmap entry [lsort -integer -index 1 $chain_order] {lindex $entry 0}]
-
-set port_x 0
-foreach flop $port_flops {
-    incr port_x [lindex $flop 1]
-}
-set core_flops [lsort -integer -index 1 $core_flops]
-set stripe_host 0
-if {[llength $port_flops] > 0} {
-    set port_x [expr {$port_x / [llength $port_flops]}]
-    set below 0
-    foreach flop $core_flops {
-        if {[lindex $flop 1] < $port_x} {
-            incr below
-        }
-    }
-    set stripe_host [expr {min($scan_chains - 1, $below * $scan_chains / [llength $core_flops])}]
-}
-
-set start 0
-for {set stripe 0} {$stripe < $scan_chains} {incr stripe} {
-    set chain [lindex $chain_order $stripe]
-    set length [expr {$total / $scan_chains + ($stripe < $total % $scan_chains)}]
-    set core_count $length
-    if {$stripe == $stripe_host} {
-        set core_count [expr {$length - [llength $port_flops]}]
-        if {$core_count < 0} {
-            fail "the reg_clk flip-flops do not fit one chain"
-        }
-    }
-    set members [lrange $core_flops $start [expr {$start + $core_count - 1}]]
-    incr start $core_count
-
-    set middle [lindex [lindex $members [expr {[llength $members] / 2}]] 1]
+# A chain runs north through the west half of its flip-flops and back
+# south through the east half
+proc snake {members} {
+    set members [lsort -integer -index 1 $members]
+    set middle [lindex $members [expr {[llength $members] / 2}] 1]
     set west {}
     set east {}
     foreach flop $members {
@@ -120,36 +80,53 @@ for {set stripe 0} {$stripe < $scan_chains} {incr stripe} {
         }
     }
     set order [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
-    if {$stripe == $stripe_host} {
-        lappend order {*}[lsort -integer -decreasing -index 2 $port_flops]
-    }
-    set chains($chain) [lmap flop $order {lindex $flop 0}]
+    return [lmap flop $order {lindex $flop 0}]
 }
 
-# No chain may end on the first stage of a synchronizer, so the last
-# other flip-flop of the same clock is moved to the end
+# The core chains take stripes of the die, west to east in the order of
+# their pins, with lengths that differ by one at most
+set core_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain == $port_chain} {
+        continue
+    }
+    set pin_in  [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set pin_out [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    lappend core_chains [list $chain [expr {[$pin_in xMin] + [$pin_out xMin]}]]
+}
+set core_chains [lmap entry [lsort -integer -index 1 $core_chains] {lindex $entry 0}]
+
+set core_flops [lsort -integer -index 1 $core_flops]
+set stripes [llength $core_chains]
+set start 0
+for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set length [expr {[llength $core_flops] / $stripes + ($stripe < [llength $core_flops] % $stripes)}]
+    set chain [lindex $core_chains $stripe]
+    set chains($chain) [snake [lrange $core_flops $start [expr {$start + $length - 1}]]]
+    incr start $length
+}
+set chains($port_chain) [snake $port_flops]
+
+# No chain may end on the first stage of a synchronizer, whose output
+# would then reach a port, so the last other flip-flop moves to the end
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members $chains($chain)
-    set last_clock [dict get $flop_clock [lindex $members end]]
     for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-        set flop [lindex $members $index]
-        if {[dict get $flop_clock $flop] ne $last_clock} {
-            fail "chain $chain has no flop of $last_clock to end on"
-        }
-        if {![regexp $sync_first_stage [$flop getName]]} {
+        if {![regexp $sync_first_stage [[lindex $members $index] getName]]} {
             break
         }
     }
-    set chains($chain) [linsert [lreplace $members $index $index] end $flop]
+    if {$index < 0} {
+        fail "chain $chain holds only first synchronizer stages"
+    }
+    set chains($chain) [linsert [lreplace $members $index $index] end [lindex $members $index]]
 }
 
 # -------------------------------------------------------------------
 # Stitching
 # -------------------------------------------------------------------
-set lockup_master [$db findMaster $lockup_cell]
 set buffer_master [$db findMaster $scan_out_buffer]
 set report [open $build/scan_chains.txt w]
-set lockups 0
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -158,27 +135,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [new_net scan_in_$chain]
         $scan_in connect $previous
     }
-    set previous_clock ""
-    set previous_flop ""
     foreach flop $chains($chain) {
-        set clock [dict get $flop_clock $flop]
-        if {$previous_clock ne "" && $clock ne $previous_clock} {
-            # The latch holds the last core bit through the high phase of
-            # clk, so the reg_clk flop behind it cannot race it.
-            set latch [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
-            [$latch findITerm D] connect $previous
-            [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-            set previous [new_net scan_lockup_${chain}_q]
-            [$latch findITerm Q] connect $previous
-            place_near $latch {*}[centre $previous_flop]
-            incr lockups
-        }
         set scan_input [$flop findITerm SI]
         $scan_input disconnect
         $scan_input connect $previous
         set previous [output_net $flop QN]
-        set previous_clock $clock
-        set previous_flop $flop
     }
 
     # A buffer drives the port, so that the port's load stays off the
@@ -200,7 +161,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         odb::dbNet_destroy $old_net
     }
 
-    puts $report [format "chain %d: %d flip-flops, %s to %s" $chain [llength $chains($chain)] \
+    set clock [expr {$chain == $port_chain ? $port_clock : $core_clock}]
+    puts $report [format "chain %d: %d flip-flops on %s, %s to %s" $chain [llength $chains($chain)] $clock \
         [[lindex $chains($chain) 0] getName] [[lindex $chains($chain) end] getName]]
 }
 close $report
@@ -213,7 +175,7 @@ if {$tie_net ne "NULL"} {
     odb::dbInst_destroy [$block findInst scan_tie]
     odb::dbNet_destroy $tie_net
 }
-puts "stitched $total flip-flops into $scan_chains chains with $lockups lockup latches"
+puts "stitched $total flip-flops into $scan_chains chains, chain $port_chain on $port_clock alone"
 
 # -------------------------------------------------------------------
 # scan_en tree
@@ -296,4 +258,26 @@ puts "scan_en tree: [dict get $tree buffers] buffers in [dict get $tree depth] l
     [dict get $tree loads] loads, largest fanout [dict get $tree fanout]"
 
 connect_supplies
+
+# -------------------------------------------------------------------
+# Constraints and netlist
+# -------------------------------------------------------------------
+
+# The constraints are read again on the stitched design, so that a scan
+# port left unconstrained or a line that matches nothing stops the stage
+prepare_timing
+read_constraints
+check_constraints
+
+# Netlist for equivalence, without the cells that have no function
+set physical_only {}
+foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isBlock] && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $build/scan_stitch.v
+
 save_stage scan_stitch

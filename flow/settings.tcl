@@ -58,7 +58,12 @@ set macro_halo         2.0
 set mouth_depth        4.0
 
 set tap_cell           TAPCELL_ASAP7_75t_R
-set tap_distance       25
+# A row holds a tap every 2D and its neighbours are offset by D, so the
+# well that two rows share is tied every D. The farthest point of a well
+# then lies (D - 0.108 um) / 2 from a tap: 24.9 um at D = 50, which keeps
+# 5 um below the 30 um rule. Rows at the core's top and bottom edges get
+# a tap every D, and every row piece ends in a tap.
+set tap_distance       50
 
 # -------------------------------------------------------------------
 # Pins
@@ -122,11 +127,15 @@ set macro_grid_halo    2.0
 # -------------------------------------------------------------------
 set place_density      0.60
 set scan_chains        8
+# The register-port flip-flops shift in the last chain on their own, so
+# that no chain crosses between the clocks and none needs a lockup latch
+set core_clock         clk
+set port_clock         reg_clk
+set port_chain         7
 set scan_flop_from     {^DFFHQNx([0-9])_ASAP7_75t_(.*)$}
 set scan_flop_to       {SDFHx\1_ASAP7_75t_\2}
 set scan_flop_master   {^SDFH}
 set scan_tie_cell      TIELOx1_ASAP7_75t_R
-set lockup_cell        DLLx1_ASAP7_75t_R
 set scan_out_buffer    BUFx4f_ASAP7_75t_R
 set scan_en_buffer     BUFx4f_ASAP7_75t_R
 set scan_en_fanout     24
@@ -137,4 +146,8 @@ set chain_tolerance    2
 # Reports
 # -------------------------------------------------------------------
 set worst_endpoints    20
+# Starts of the paths that may cross between the clocks, each under a
+# set_max_delay of the constraints
+set crossing_starts    {u_regs.request* u_regs.access_* u_regs.core_ack* u_regs.core_rdata*
+                        rst_n reg_rst_n}
 set rudy_bin           5.0
