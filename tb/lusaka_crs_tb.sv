@@ -430,9 +430,15 @@ module lusaka_crs_tb;
   bit          reg_prev_ack = 1'b0;
   logic [31:0] reg_prev_rdata = 32'd0;
 
+  // The port is sampled on the falling edge of reg_clk and driven 1 ns
+  // later, away from the rising edge. The simulator applies a <= made
+  // after an event control at once, so an input changed on the rising
+  // edge reached only some flip-flops of a flattened netlist at that edge.
+  localparam realtime REG_DRIVE_DELAY = 1.0;
+
   // The acknowledge rises only on a request and falls only after the
   // request has fallen. Read data holds while it is high.
-  always @(posedge reg_clk) begin
+  always @(negedge reg_clk) begin
     if (checks_on) begin
       if (reg_in_reset) begin
         if (reg_ack)
@@ -451,30 +457,42 @@ module lusaka_crs_tb;
     reg_prev_rdata = reg_rdata;
   end
 
-  task automatic reg_access(input logic write, input logic [7:0] address,
-                            input logic [31:0] data, output logic [31:0] value);
-    int waited;
+  // Request raised after a sampling edge
+  task automatic reg_request(input logic write, input logic [7:0] address,
+                             input logic [31:0] data);
+    #(REG_DRIVE_DELAY);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+  endtask
 
-    @(posedge reg_clk);
-    while (reg_ack)
-      @(posedge reg_clk);
-    reg_req   <= 1'b1;
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
+  // Acknowledge, read data and release of the request
+  task automatic reg_complete(output logic [31:0] value);
+    int waited;
 
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      @(negedge reg_clk);
       waited++;
     end while (!reg_ack);
     reg_latency = waited;
     value = reg_rdata;
 
-    reg_req <= 1'b0;
+    #(REG_DRIVE_DELAY);
+    reg_req = 1'b0;
     do
-      @(posedge reg_clk);
+      @(negedge reg_clk);
     while (reg_ack);
+  endtask
+
+  task automatic reg_access(input logic write, input logic [7:0] address,
+                            input logic [31:0] data, output logic [31:0] value);
+    @(negedge reg_clk);
+    while (reg_ack)
+      @(negedge reg_clk);
+    reg_request(write, address, data);
+    reg_complete(value);
   endtask
 
   task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
@@ -533,13 +551,10 @@ module lusaka_crs_tb;
     if (lead < 1)
       lead = 1;
 
-    @(posedge reg_clk);
+    @(negedge reg_clk);
     while (reg_ack)
-      @(posedge reg_clk);
-    reg_req   <= 1'b1;
-    reg_write <= 1'b1;
-    reg_addr  <= address;
-    reg_wdata <= data;
+      @(negedge reg_clk);
+    reg_request(1'b1, address, data);
     repeat (lead)
       @(posedge reg_clk);
     #2.0;
@@ -559,17 +574,9 @@ module lusaka_crs_tb;
     @(posedge reg_clk);
     @(posedge reg_clk);
 
-    reg_req   <= 1'b1;
-    reg_write <= 1'b0;
-    reg_addr  <= address;
-    do
-      @(posedge reg_clk);
-    while (!reg_ack);
-    value = reg_rdata;
-    reg_req <= 1'b0;
-    do
-      @(posedge reg_clk);
-    while (reg_ack);
+    @(negedge reg_clk);
+    reg_request(1'b0, address, 32'd0);
+    reg_complete(value);
 
     if (address == ADDR_ENGINES)
       expected = expected & all_engines;
