@@ -23,7 +23,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
-# Functional mode: the reset synchronizers drive the resets
+# Functional mode: test mode is off, so the clock gates follow their
+# enables
 set_case_analysis 0 [get_ports test_mode]
 
 # -------------------------------------------------------------------

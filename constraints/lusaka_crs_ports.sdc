@@ -140,11 +140,10 @@ set_false_path -hold \
 
 # The reset pins are asynchronous in both modes. Each reaches the
 # clears of its own synchronizer, whose second stage times the
-# release, and the pins that the synchronizer output gates. Through
-# the test bypass of the synchronizer it also reaches every register
-# of its domain, structurally in functional mode too. None of these
-# paths is timed to a clock edge, so each is bounded to two periods,
-# which leaves one and a half after the pin's budget.
+# release, and through the asynchronous clear the pins that the
+# synchronizer output gates. None of these paths is timed to a clock
+# edge, so each is bounded to two periods, which leaves one and a half
+# after the pin's budget.
 
 # rst_n: asynchronous, bounded to two clk periods
 set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rst_n]

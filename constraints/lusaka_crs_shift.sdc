@@ -23,8 +23,7 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # the scan inputs of the flip-flops
 set_case_analysis 1 [get_ports scan_en]
 
-# Shift mode: the reset pins bypass their synchronizers so that the
-# tester drives the resets directly
+# Shift mode: test mode also holds every clock gate open
 set_case_analysis 1 [get_ports test_mode]
 
 # -------------------------------------------------------------------

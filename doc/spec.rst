@@ -47,11 +47,16 @@ synchronizer in its domain (``lcrs_reset_sync``). Every other
 flip-flop has a synchronous reset from the synchronizer output or no
 reset, because the kit's scan flip-flops have no asynchronous reset.
 The synchronizer output also gates ``hit_ready``, ``roi_ready``,
-``rec_valid`` and ``reg_ack`` at the pins. In test mode the
-synchronizer is bypassed and the reset pin drives the reset directly.
+``rec_valid`` and ``reg_ack`` at the pins. The synchronizers have no
+test bypass. A bypass multiplexer let the reset pin reach the
+synchronous reset of every register in the netlist, with a redundant
+consensus term that case analysis does not remove. In shift mode the
+scan inputs of the flip-flops do not pass through their resets, so the
+synchronized reset serves scan too.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift``
 mode both are 1 by case analysis and both clocks run at 100 MHz.
+Either of them holds every clock gate open.
 
 3 Memories
 ==========
@@ -341,6 +346,6 @@ Wrapper                Content
 ``lcrs_sram_256x128``  ``fakeram_256x128`` (instance ``u_ram``)
 ``lcrs_sram_256x32``   ``fakeram7_256x32`` (instance ``u_ram``)
 ``lcrs_clock_gate``    ``ICGx1_ASAP7_75t_R`` (instance ``u_icg``), test enable on SE
-``lcrs_reset_sync``    two flip-flops with asynchronous reset, bypass in test mode
+``lcrs_reset_sync``    two flip-flops with asynchronous reset
 ``lcrs_sync``          two-stage data synchronizer
 ====================== =========================================================

@@ -5,7 +5,6 @@
 module lcrs_reset_sync (
     input  logic clk,
     input  logic reset_n,
-    input  logic test_mode,
     output logic reset
 );
 
@@ -19,7 +18,6 @@ module lcrs_reset_sync (
         end
     end
 
-    // Test mode hands the reset to the pin so that scan patterns control it
-    assign reset = test_mode ? !reset_n : !stage[1];
+    assign reset = !stage[1];
 
 endmodule

@@ -45,18 +45,22 @@ module lusaka_crs #(
     logic                      reg_reset;
 
     lcrs_reset_sync u_core_reset (
-        .clk       (clk),
-        .reset_n   (rst_n),
-        .test_mode (test_mode),
-        .reset     (reset)
+        .clk     (clk),
+        .reset_n (rst_n),
+        .reset   (reset)
     );
 
     lcrs_reset_sync u_reg_reset (
-        .clk       (reg_clk),
-        .reset_n   (reg_rst_n),
-        .test_mode (test_mode),
-        .reset     (reg_reset)
+        .clk     (reg_clk),
+        .reset_n (reg_rst_n),
+        .reset   (reg_reset)
     );
+
+    // Clock gates stay open while shifting and throughout test mode,
+    // so that scan capture does not depend on the gates' enables
+    logic                      test_enable;
+
+    assign test_enable = scan_en || test_mode;
 
     // ---------------------------------------------------------------
     // Signals between units
@@ -193,7 +197,7 @@ module lusaka_crs #(
     lcrs_roi u_roi (
         .clk          (clk),
         .reset        (reset),
-        .test_enable  (scan_en),
+        .test_enable  (test_enable),
         .roi_valid    (roi_valid),
         .roi_ready    (roi_unit_ready),
         .roi_data     (roi_data),
@@ -277,7 +281,7 @@ module lusaka_crs #(
         lcrs_engine u_engine (
             .clk             (clk),
             .reset           (reset),
-            .test_enable     (scan_en),
+            .test_enable     (test_enable),
             .search_frame    (search_frame),
             .search_seed_thr (search_seed_thr),
             .search_nbr_thr  (search_nbr_thr),
