@@ -16,6 +16,7 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold    Over
 001   synthesis                    f2dc78d     -185      -338.6     n/a     n/a        n/a   9,993 um2
 002   detailed placement           9074128     -864.5    -10.1      n/a     n/a        n/a   12,126 um2
 003   detailed placement           9600ecf     -26.6     -0.027     n/a     n/a        n/a   12,093 um2
+004   crossings, structure         cba0b0d     n/a       n/a        n/a     n/a        n/a   n/a
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
