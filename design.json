@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=cluster_six",
       "+test=equal_peaks",
-      "+test=one_engine"
+      "+test=one_engine",
+      "+test=crowded"
     ]
   },
   "spec": "doc/spec.rst",

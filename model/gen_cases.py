@@ -938,6 +938,178 @@ def run_one_engine():
     return run
 
 
+# ------------------------------------------------------------------
+# Crowded frames
+# ------------------------------------------------------------------
+
+def local_peaks(frame, seed_threshold=4):
+    result = []
+    for (row, column), charge in sorted(frame.pixels.items()):
+        if charge == 0 or charge < seed_threshold:
+            continue
+        if all(frame.pixels.get((row + dy, column + dx), 0) <= charge
+               for dy in (-1, 0, 1) for dx in (-1, 0, 1)):
+            result.append((row, column))
+    return result
+
+
+def add_noise(rng, frame, extra=2, charges=(2, 3)):
+    """Isolated pixels above Tn and below Ts inside the region of every
+    peak, first at offset (-4, +5), then at random offsets."""
+    for row, column in local_peaks(frame):
+        offsets = [(-4, 5)]
+        while len(offsets) <= extra:
+            dy, dx = rng.randint(-5, 6), rng.randint(-5, 6)
+            if max(abs(dy), abs(dx)) >= 2:
+                offsets.append((dy, dx))
+        for dy, dx in offsets:
+            if inside(row + dy, column + dx):
+                frame.add({(row + dy, column + dx): rng.choice(charges)})
+
+
+def late_clusters(rng, frame, count, bank=4):
+    """Clusters whose last candidates lie three to six rows under the
+    peak, on a row of one bank, joined to it by a chain below Ts."""
+    placed = 0
+    for _ in range(count * 20):
+        if placed == count:
+            break
+        depth = rng.randint(3, 6)
+        row = rng.randint(9, 248 - depth)
+        row -= (row + depth - bank) % 8
+        column = rng.randint(8, 247)
+        peak = rng.randint(12, 15)
+        pixels = {(row, column): peak}
+        for dy, dx in ((-1, 0), (0, -1), (0, 1), (-1, 1)):
+            if rng.random() < 0.5:
+                pixels[(row + dy, column + dx)] = rng.randint(2, peak - 1)
+        chain = column
+        for step in range(1, depth + 1):
+            chain = min(max(chain + rng.choice((-1, 0, 1)), column - 4), column + 4)
+            pixels[(row + step, chain)] = rng.randint(2, 3)
+        last = rng.randint(5, 9)
+        pixels[(row + depth, chain)] = last
+        if rng.random() < 0.5:
+            pixels[(row + depth, chain + 1)] = rng.randint(4, last - 1)
+        if frame.add(pixels):
+            placed += 1
+    return placed
+
+
+def chain_pixels(rng, start, step, length):
+    """A chain of charge 2 or 3 that moves by `step` and drifts sideways."""
+    pixels = {}
+    row, column = start
+    for _ in range(length):
+        row += step[0]
+        column += step[1]
+        if step[0] == 0:
+            row += rng.choice((-1, 0, 1))
+        else:
+            column += rng.choice((-1, 0, 1))
+        pixels[(row, column)] = rng.randint(2, 3)
+    return pixels, (row, column)
+
+
+def wrap_clusters(rng, frame):
+    """Clusters whose mask reaches one border of the sector, with hits in
+    the rows or columns at the opposite border in the same places."""
+    sides = (
+        ([(4, c) for c in (20, 84, 148, 212)], (-1, 0)),
+        ([(251, c) for c in (52, 116, 180, 240)], (1, 0)),
+        ([(r, 4) for r in (40, 100, 160, 220)], (0, -1)),
+        ([(r, 251) for r in (70, 130, 190)], (0, 1)),
+    )
+    placed = 0
+    for seeds, step in sides:
+        for seed in seeds:
+            pixels = {seed: rng.randint(11, 15)}
+            chain, end = chain_pixels(rng, seed, step, 4)
+            pixels.update(chain)
+            if not inside(*end):
+                continue
+            partner = {}
+            for depth in range(5):
+                for side in (-1, 0, 1):
+                    if step[0]:
+                        position = ((end[0] + step[0] * (depth + 1)) % SIZE, end[1] + side)
+                    else:
+                        position = (end[0] + side, (end[1] + step[1] * (depth + 1)) % SIZE)
+                    if inside(*position) and (depth == 0 or rng.random() < 0.4):
+                        partner[position] = rng.randint(1, 3)
+            if rng.random() < 0.5:
+                partner[min(partner)] = rng.randint(5, 9)
+            if frame.free(pixels) and frame.free(partner):
+                frame.add(pixels)
+                frame.add(partner, margin=0)
+                placed += 1
+    return placed
+
+
+def staggered_pairs(rng, frame, column, direction=1, rows=range(8, 240, 14)):
+    """Pairs of clusters four columns apart, one pair every 14 rows. The
+    second cluster of each pair sits in the column of the first cluster
+    of the pair above, so held seeds lie next to other engines' masks."""
+    for row in rows:
+        first = {(row, column): rng.randint(11, 15)}
+        for dy in (-1, 0, 1):
+            for dx in (-1, 0, 1):
+                if (dy or dx) and rng.random() < 0.6:
+                    first[(row + dy, column + dx)] = rng.randint(2, 3)
+        frame.add(first)
+        frame.add({(row, column + 4 * direction): rng.randint(5, 15)})
+        column -= 4 * direction
+
+
+def run_crowded():
+    run = Run("crowded", 12, 40000)
+    rng = run.rng
+    whole = [(0, 255, 0, 255)]
+
+    # Engine 0 alone: wrap-around, late candidates and noise at every peak
+    single = Frame()
+    assert wrap_clusters(rng, single) == 15
+    assert late_clusters(rng, single, 40) == 40
+    random_clusters(rng, single, 80, fill=0.3)
+    add_noise(rng, single)
+    end_single = run.add_frame(single, 0xC0)[1]
+    run.add_list(whole, 0xC0)
+
+    # Engines 2 and 3: seeds held beside clusters of both engines
+    pairs = Frame()
+    staggered_pairs(rng, pairs, 120)
+    random_clusters(rng, pairs, 30, fill=0.3, rows=(0, 120))
+    add_noise(rng, pairs)
+    end_pairs = run.add_frame(pairs, 0xC1)[1]
+    run.add_list(whole, 0xC1)
+
+    # Every engine: everything together
+    mixed = Frame()
+    wrap_clusters(rng, mixed)
+    late_clusters(rng, mixed, 30)
+    staggered_pairs(rng, mixed, 150, direction=-1)
+    random_clusters(rng, mixed, 60, fill=0.3)
+    add_noise(rng, mixed)
+    run.add_frame(mixed, 0xC2)
+    run.add_list(random_rectangles(rng, 4, 0.6) + whole, 0xC2)
+
+    run.release_rois()
+    run.write(ADDR_ENGINE_EN, 0x1)
+    run.release_hits(end_single)
+    run.wait_idle()
+    run.check_counters()
+    run.write(ADDR_ENGINE_EN, 0xC)
+    run.release_hits(end_pairs)
+    run.wait_idle()
+    run.write(ADDR_ENGINE_EN, 0xF)
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+    run.end()
+    assert run.model.counters["CAND_OVERFLOW"] == 0
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "backpressure": run_backpressure,
@@ -950,6 +1122,7 @@ RUNS = {
     "cluster_six": run_cluster_six,
     "equal_peaks": run_equal_peaks,
     "one_engine": run_one_engine,
+    "crowded": run_crowded,
 }
 
 

@@ -8,7 +8,7 @@ BENCH_JOBS   ?= 2
 VERILATOR    ?= verilator
 
 BENCH_RUNS   := workload backpressure overflow thresholds core_reset reg_reset \
-                lost_eof registers cluster_six equal_peaks one_engine
+                lost_eof registers cluster_six equal_peaks one_engine crowded
 
 # RTL files as design.json lists them, else every file in rtl/
 BENCH_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
