@@ -13,7 +13,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci ci-function
+.PHONY: all ci ci-function ci-floorplan
 
 all: flow
 
@@ -22,9 +22,14 @@ all: flow
 # -------------------------------------------------------------------
 
 # Sign-off's function checks: lock, design description, bench runs on
-# the RTL and mutants
+# the RTL, coverage and mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
 
-ci: ci-function xcheck flow-ci flow-check flow-early flow-equiv
+# The floorplan check reads the stitched placement, the last that the
+# CI flow makes
+ci-floorplan: flow-ci
+	$(MAKE) --no-print-directory flow-check CHECK_PLACED_DEF=$(FLOW_DIR)/scan_stitch.def
+
+ci: ci-function xcheck flow-ci ci-floorplan flow-early flow-equiv
