@@ -111,7 +111,7 @@ module lusaka_crs_scan_tb;
 
     // Own random part for each chain, so that swapped chains differ
     for (int c = 0; c < CHAINS; c++) begin
-      state = 32'h9e37_79b9 * (c + 1) ^ seed;
+      state = (32'h9e37_79b9 * (c + 1) ^ seed) | 32'd1;
       for (int k = 0; k < DEPTH; k++) begin
         state = next_state(state);
         pattern[c][k] = (k < $bits(PREAMBLE)) ? PREAMBLE[$bits(PREAMBLE) - 1 - k] : state[0];
@@ -152,6 +152,10 @@ module lusaka_crs_scan_tb;
   // -----------------------------------------------------------------
   // Compare
   // -----------------------------------------------------------------
+  function automatic string polarity(bit flip);
+    return flip ? "inverted" : "true";
+  endfunction
+
   function automatic bit carries(int chain, int source, int delay, bit flip, int bits);
     for (int k = 0; k < bits; k++)
       if (observed[chain][k + delay] != (pattern[source][k] ^ flip))
@@ -170,7 +174,7 @@ module lusaka_crs_scan_tb;
             bits = pattern_length;
           if (carries(chain, source, delay, flip[0], bits)) begin
             $display("  chain %0d carries chain %0d's pattern after %0d cycles, %s",
-                     chain, source, delay, flip ? "inverted" : "true");
+                     chain, source, delay, polarity(flip[0]));
             return;
           end
         end
@@ -187,18 +191,20 @@ module lusaka_crs_scan_tb;
       shift_port();
     join
 
-    $display("chain  clock    length  scan_out  mismatches  result");
+    $display("chain    clock  length  scan_out  mismatches  result");
     for (int c = 0; c < CHAINS; c++) begin
-      int mismatches = 0;
-      int first = -1;
+      int mismatches;
+      int first;
+      mismatches = 0;
+      first = -1;
       for (int k = 0; k < pattern_length; k++)
         if (observed[c][k + length[c]] != (pattern[c][k] ^ inverted[c])) begin
           mismatches++;
           if (first < 0)
             first = k;
         end
-      $display("%-6d %-8s %6d  %-8s  %10d  %s", c, c == PORT_CHAIN ? "reg_clk" : "clk", length[c],
-               inverted[c] ? "inverted" : "true", mismatches, mismatches == 0 ? "pass" : "FAIL");
+      $display("%5d  %7s  %6d  %8s  %10d  %s", c, c == PORT_CHAIN ? "reg_clk" : "clk", length[c],
+               polarity(inverted[c]), mismatches, mismatches == 0 ? "pass" : "FAIL");
       if (mismatches != 0) begin
         $display("  first mismatch at pattern bit %0d of %0d", first, pattern_length);
         diagnose(c);

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===================================================================
-# scan_chains.py - trace scan chains through a gate netlist
+# scan_chains.py - trace scan chains and cut the shift cone
 # ===================================================================
 
 import argparse
@@ -9,16 +9,18 @@ import sys
 from collections import defaultdict
 
 CHAINS = 8
+CLOCKS = ("clk", "reg_clk")
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
-DECLARATION = re.compile(r"^\s*(?:input|output|wire)\b[^;]*;", re.M)
 ASSIGN_LINE = re.compile(r"^\s*assign\b[^;]*;", re.M)
+DECLARATION = re.compile(r"^\s*(?:input|output|wire)\b[^;]*;", re.M)
 MODULE = re.compile(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", re.S)
 TIED_D = re.compile(r"\.D\(\s*(?:\\\S+\s|[^()]*?)\s*\)")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
@@ -29,10 +31,12 @@ def net_name(text):
     return text[1:] if text.startswith("\\") else text
 
 
+# -------------------------------------------------------------------
+# Netlist and models
+# -------------------------------------------------------------------
 def read_netlist(path):
     with open(path) as source:
-        text = source.read()
-    text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"//[^\n]*", "", source.read())
     header_end = text.index(");", text.index("module")) + 2
     header, body = text[:header_end], text[header_end:]
 
@@ -61,7 +65,6 @@ def read_netlist(path):
 
 
 def read_outputs(paths):
-    """Output pins of every cell and macro model."""
     outputs = {}
     for path in paths:
         with open(path) as source:
@@ -76,9 +79,36 @@ def read_outputs(paths):
     return outputs
 
 
+def find_drivers(cells, outputs):
+    drivers = {}
+    for name, (master, connections, _) in cells.items():
+        if master not in outputs:
+            raise ValueError(f"no simulation model of {master}")
+        for pin in outputs[master]:
+            if connections.get(pin):
+                drivers[connections[pin]] = name
+    return drivers
+
+
+def read_plan(path):
+    plan = {}
+    line_format = re.compile(r"^chain (\d+): (\d+) flip-flops on (\w+), (.+) to (.+)$")
+    with open(path) as source:
+        for line in source:
+            match = line_format.match(line.strip())
+            if match:
+                chain, length, clock, first, last = match.groups()
+                plan[int(chain)] = (int(length), clock, first.replace("\\", ""), last.replace("\\", ""))
+    return plan
+
+
+# -------------------------------------------------------------------
+# Chains
+# -------------------------------------------------------------------
+
+# Scan inputs and scan outputs that a net reaches through buffers and
+# inverters, each with the inversions on the way
 def ends_of(net, cells, loads, aliases):
-    """Scan inputs and scan outputs reached from a net through buffers and
-    inverters, each with the number of inversions on the way."""
     ends = []
     seen = set()
     pending = [(net, 0)]
@@ -129,17 +159,36 @@ def trace(chain, cells, loads, aliases):
             raise ValueError(f"chain {chain}: {name} drives nothing")
 
 
-def reduce(cells, aliases, netlist, outputs, path):
-    """Write the fan-in cone of the scan path, clocks and scan_en. The
-    scan flip-flops' D inputs are tied low, because shift mode selects SI."""
-    drivers = {}
-    for name, (master, connections, _) in cells.items():
-        if master not in outputs:
-            raise ValueError(f"no simulation model of {master}")
-        for pin in outputs[master]:
-            if connections.get(pin):
-                drivers[connections[pin]] = name
+# Clock port behind a clock pin, through the tree's buffers, inverters
+# and clock gates
+def clock_root(net, cells, drivers, roots):
+    path = []
+    while net not in roots:
+        if net in CLOCKS:
+            roots[net] = net
+            break
+        path.append(net)
+        driver = drivers.get(net)
+        master, connections, _ = cells[driver] if driver else ("", {}, "")
+        if BUFFER.match(master) or INVERTER.match(master):
+            net = connections.get("A")
+        elif CLOCK_GATE.match(master):
+            net = connections.get("CLK")
+        else:
+            roots[net] = None
+            break
+    for step in path:
+        roots[step] = roots[net]
+    return roots[net]
 
+
+# -------------------------------------------------------------------
+# Shift cone
+# -------------------------------------------------------------------
+
+# Fan-in of the scan outputs and of the scan flip-flops' SI, SE and CLK
+# pins. The D inputs are tied low, because shift mode selects SI.
+def reduce(cells, aliases, netlist, outputs, drivers, path):
     keep = set()
     pending = [f"scan_out[{chain}]" for chain in range(CHAINS)]
     pending += [driver for driver, targets in aliases.items() if any(t.startswith("scan_out[") for t in targets)]
@@ -177,18 +226,6 @@ def reduce(cells, aliases, netlist, outputs, path):
     return len(keep)
 
 
-def read_plan(path):
-    plan = {}
-    line_format = re.compile(r"^chain (\d+): (\d+) flip-flops on (\w+), (.+) to (.+)$")
-    with open(path) as source:
-        for line in source:
-            match = line_format.match(line.strip())
-            if match:
-                chain, length, clock, first, last = match.groups()
-                plan[int(chain)] = (int(length), clock, first.replace("\\", ""), last.replace("\\", ""))
-    return plan
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -199,12 +236,21 @@ def main():
     args = parser.parse_args()
 
     cells, loads, aliases, netlist = read_netlist(args.netlist)
+    outputs = read_outputs(args.models)
     plan = read_plan(args.plan)
     errors = []
     plusargs = []
+    traced = 0
     if sorted(plan) != list(range(CHAINS)):
         errors.append(f"{args.plan} lists chains {sorted(plan)}")
+    try:
+        drivers = find_drivers(cells, outputs)
+    except ValueError as error:
+        print(f"SCAN FAIL: {error}")
+        return 1
 
+    # Chains against the stitching plan
+    roots = {}
     print(f"{'chain':<6} {'length':>7} {'planned':>8} {'clock':<8} {'scan_out':<9}")
     for chain in range(CHAINS):
         try:
@@ -213,18 +259,24 @@ def main():
             errors.append(str(error))
             continue
         length, clock, first, last = plan.get(chain, (None, "-", None, None))
-        print(f"{chain:<6} {len(flops):>7} {str(length):>8} {clock:<8} {'inverted' if inverted else 'true':<9}")
+        clocks = {clock_root(cells[flop][1].get("CLK"), cells, drivers, roots) for flop in flops}
+        found = " ".join(sorted(str(root) for root in clocks))
+        print(f"{chain:<6} {len(flops):>7} {str(length):>8} {found:<8} {'inverted' if inverted else 'true':<9}")
         if len(flops) != length:
             errors.append(f"chain {chain}: {len(flops)} flip-flops, {length} planned")
         elif (flops[0], flops[-1]) != (first, last):
             errors.append(f"chain {chain}: runs {flops[0]} to {flops[-1]}, planned {first} to {last}")
+        if clocks != {clock}:
+            errors.append(f"chain {chain}: clocked by {found}, planned {clock}")
         plusargs += [f"+length{chain}={len(flops)}", f"+inverted{chain}={int(inverted)}"]
+        traced += len(flops)
 
-    try:
-        kept = reduce(cells, aliases, netlist, read_outputs(args.models), args.reduced)
-        print(f"{kept} of {len(cells)} cells drive the scan path, clocks or scan_en")
-    except ValueError as error:
-        errors.append(str(error))
+    scan_flops = sum(1 for master, _, _ in cells.values() if SCAN_FLOP.match(master))
+    if not errors and traced != scan_flops:
+        errors.append(f"{scan_flops - traced} of {scan_flops} scan flip-flops on no chain")
+
+    kept = reduce(cells, aliases, netlist, outputs, drivers, args.reduced)
+    print(f"{kept} of {len(cells)} cells drive the scan path, clocks or scan_en")
 
     for error in errors:
         print(f"SCAN FAIL: {error}")
