@@ -130,7 +130,7 @@ set tier_y0    [snap_y [expr {$centre_y - ($tier_pitch + $bank_height) / 2}]]
 
 set west_x [snap_x [expr {$core_x1 + [dbu $strip_width]}]]
 set page1_offset [expr {[snap_x [expr {$west_x + $bank_width + $channel}]] - $west_x}]
-set pair_step  [expr {[snap_x [expr {$west_x + $page1_offset + $bank_width}]] - $west_x}]
+set pair_step  [expr {[snap_x [expr {$west_x + $page1_offset + $bank_width + [dbu $pair_gap]}]] - $west_x}]
 set block_width [expr {$pair_step + $page1_offset + $bank_width}]
 set east_x [snap_x [expr {$core_x2 - [dbu $strip_width] - $block_width}] 0]
 

@@ -113,6 +113,13 @@ foreach net_name {VDD VSS} {
 # its length, a 50 um pitch for each rail.
 set m9 [$tech findLayer M9]
 set sources [open $build/power_sources.toml w]
+puts $sources "# ==================================================================="
+puts $sources "# lusaka_crs_power.toml - M9 feed points of the power grid"
+puts $sources "# ==================================================================="
+puts $sources ""
+puts $sources "# Written by flow/pdn.tcl as build/flow/power_sources.toml and copied"
+puts $sources "# here; the check rebuilt compares the two."
+puts $sources ""
 puts $sources "\[power.sources\]"
 foreach net_name {VDD VSS} {
     set straps {}

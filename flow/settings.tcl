@@ -52,6 +52,9 @@ set record_pattern     {^u_recq[./]u_store[./]u_ram$}
 
 set strip_width        25.0
 set pair_channel       12.0
+# Pairs of one tier stand back to back. Abutted, the macros' M4
+# obstructions broke the spacing rule at every pair boundary.
+set pair_gap           1.0
 # Least gap between tiers, rounded up to the 2.16 um grid (2.4 um)
 set tier_gap           2.0
 set macro_halo         2.0
