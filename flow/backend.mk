@@ -1,0 +1,82 @@
+# ===================================================================
+# backend.mk - clock tree, routing, GDS and routed checks
+# ===================================================================
+
+PYTHON_EXE     ?= python3
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/lusaka_crs.toml
+
+BACKEND_COMMON := flow/backend_settings.tcl flow/corners.tcl
+BACKEND_STAGES := cts route
+BACKEND_LEFS   := $(TECH_LEF) $(CELL_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x128.lef \
+                  $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
+BACKEND_GDS    := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# -------------------------------------------------------------------
+# Stages and their inputs
+# -------------------------------------------------------------------
+cts_inputs     := flow/cts.tcl $(BACKEND_COMMON) $(FLOW_DIR)/place_detail.odb $(FLOW_SDC_FILES)
+route_inputs   := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/cts.odb $(FLOW_SDC_FILES)
+
+# Each stage reruns when the checksums of its inputs change, as the
+# placement stages do
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call flow_stage,$(stage))))
+
+# The routing stage writes the final DEF and netlist with its database
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/route.odb
+	@test -s $@ || { echo "$@ is missing, rerun the routing stage"; exit 1; }
+
+# -------------------------------------------------------------------
+# GDS, picture and checks
+# -------------------------------------------------------------------
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --platform $(FLOW_PLATFORM) --top lusaka_crs \
+	    --lef $(BACKEND_LEFS) --gds $(BACKEND_GDS) --out $@ > $(FLOW_DIR)/merge_gds.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/merge_gds.log; exit 1; }
+	@cat $(FLOW_DIR)/merge_gds.log
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) \
+	    $(FLOW_ENV) $(OPENROAD) -no_splash -gui flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
+	@test -s $@ || { tail -5 $(FLOW_DIR)/picture_routed.log; exit 1; }
+
+.PHONY: route-check
+route-check: $(FLOW_DIR)/final.def
+	$(PYTHON_EXE) flow/check_reservation.py --def $< --settings flow/settings.tcl --lef $(TECH_LEF)
+
+# -------------------------------------------------------------------
+# Sign-off of the routed layout
+# -------------------------------------------------------------------
+
+# A build folder other than the default gets a copy of the configuration
+# that names its own layout files
+BACKEND_CHECKS ?= slack,electrical,clocks,placement,routing,macros,grid
+BACKEND_SO_DIR ?= $(BUILD)/signoff/backend
+BACKEND_CONFIG := $(BUILD)/signoff/lusaka_crs_backend.toml
+
+$(BACKEND_CONFIG): $(SIGNOFF_CONFIG) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	sed -e 's|^synth *=.*|synth = "$(abspath $(BUILD))/synth/lusaka_crs.v"|' \
+	    -e 's|^def *=.*|def   = "$(abspath $(FLOW_DIR))/final.def"|' \
+	    -e 's|^gds *=.*|gds   = "$(abspath $(FLOW_DIR))/final.gds"|' $(SIGNOFF_CONFIG) > $@
+
+.PHONY: backend-signoff
+backend-signoff: $(BACKEND_CONFIG)
+	$(SIGNOFF) run $(BACKEND_CONFIG) --only $(BACKEND_CHECKS) --out $(BACKEND_SO_DIR) -j $(THREADS)
+
+# -------------------------------------------------------------------
+# Targets
+# -------------------------------------------------------------------
+.PHONY: backend backend-cts backend-route backend-gds backend-picture backend-times
+
+backend: backend-gds backend-picture
+	@$(MAKE) --no-print-directory route-check
+	@$(MAKE) --no-print-directory backend-times
+
+backend-cts: $(FLOW_DIR)/cts.odb
+backend-route: $(FLOW_DIR)/route.odb
+backend-gds: $(FLOW_DIR)/final.gds
+backend-picture: $(FLOW_DIR)/routed.png
+
+backend-times:
+	@grep -h 'done in' $(foreach stage,$(BACKEND_STAGES),$(FLOW_DIR)/$(stage).log) 2>/dev/null

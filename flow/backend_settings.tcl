@@ -1,0 +1,74 @@
+# ===================================================================
+# backend_settings.tcl - clock tree, routing and finishing settings
+# ===================================================================
+
+# -------------------------------------------------------------------
+# Corners
+# -------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at FF. Each corner also carries the
+# memories' typical views, whose derates come from the constraints.
+set corner_kit_names   {slow SS fast FF}
+set corner_vts         {RVT LVT SLVT}
+set corner_libraries   {
+    AO      211120.lib.gz
+    INVBUF  220122.lib.gz
+    OA      211120.lib.gz
+    SEQ     220123.lib
+    SIMPLE  211120.lib.gz
+}
+set extraction_rules   rcx_patterns.rules
+
+# -------------------------------------------------------------------
+# Clock tree
+# -------------------------------------------------------------------
+set clock_wire_layer   M5
+set tree_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set tree_root_buffer   BUFx16f_ASAP7_75t_L
+set tree_max_skew      20
+# At SS. The limit of 60 ps at clock pins holds at TT
+set tree_max_slew      65
+set macro_clock_pin    clk
+# The memories' clock pins hang on the register tree at a net whose
+# arrival is this much earlier than the registers' mean
+set macro_clock_lead   40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# Buffer and tap wire, first guess
+set macro_buffer_delay 25
+set macro_search_reach 120.0
+set small_tree_buffer  BUFx12f_ASAP7_75t_L
+
+# Port registers at sign-off: within 5% of the period or 30 ps of the
+# mean arrival, at every corner
+set port_skew_limit    {0.05 30}
+
+# -------------------------------------------------------------------
+# Timing repair
+# -------------------------------------------------------------------
+set test_controls      {scan_en test_mode}
+set setup_margin       10
+# Sign-off reads hold at the scan inputs a few picoseconds worse than
+# the flow's extraction at FF, so the margin is wide
+set hold_margin        25
+set repair_utilization 80
+
+# -------------------------------------------------------------------
+# Routing
+# -------------------------------------------------------------------
+
+# Lower layers lose some capacity to pin access. M6 and M7 keep all of
+# theirs, since the M7 obstructions already take a third of M7
+set route_adjustments  {M2 0.40 M3 0.25 M4 0.10 M5 0.05 M6 0.0 M7 0.0}
+set route_iterations   100
+set route_drc_report   route_drc.rpt
+
+# -------------------------------------------------------------------
+# Finishing
+# -------------------------------------------------------------------
+
+# Each threshold flavour needs its own fillers, to continue its implant
+set filler_cells       {}
+foreach flavour {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set netlist_removals   $filler_cells

@@ -1,0 +1,332 @@
+# ===================================================================
+# cts.tcl - clock trees, memory clock taps and timing repair
+# ===================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/backend_settings.tcl
+source $flow_dir/corners.tcl
+
+open_corners place_detail
+prepare_timing
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+set report [open $build/reports/cts.txt w]
+
+# -------------------------------------------------------------------
+# Port buffers and test controls
+# -------------------------------------------------------------------
+
+# The test controls are constant under the functional case analysis, so
+# port buffering and repair would leave their nets alone, and scan_en
+# drives every scan flip-flop. The analysis is lifted while both run and
+# comes back with the constraints.
+unset_case_analysis [get_ports $test_controls]
+buffer_ports -inputs -outputs
+repair_design
+read_constraints
+detailed_placement
+
+# -------------------------------------------------------------------
+# Memory clock pins off the tree
+# -------------------------------------------------------------------
+
+# The tree builder would put the memories on a macro tree of their own,
+# far ahead of the registers, so their pins are taken off before the
+# tree is built and joined to it afterwards.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set iterm [$inst findITerm $macro_clock_pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "[$inst getName] has no clock net on $macro_clock_pin"
+        }
+        lappend macro_pins $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+puts "memory clock pins taken off: [expr {[llength $macro_pins] / 2}]"
+
+# -------------------------------------------------------------------
+# Trees
+# -------------------------------------------------------------------
+clock_tree_synthesis \
+    -buf_list $tree_buffers \
+    -root_buf $tree_root_buffer \
+    -max_skew $tree_max_skew \
+    -max_slew $tree_max_slew
+
+# A clock with a handful of registers may be left without a tree
+foreach clock_name [list $core_clock $port_clock] {
+    set net [$block findNet $clock_name]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] in [concat $tree_buffers $tree_root_buffer $small_tree_buffer]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        puts "$clock_name has no tree, one buffer is added"
+        insert_buffer -net $clock_name -buffer_cell $small_tree_buffer \
+            -buffer_name ${clock_name}_root_buffer -net_name ${clock_name}_root
+    }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -------------------------------------------------------------------
+# Memory clock taps
+# -------------------------------------------------------------------
+
+# Each memory gets a buffer of its own beside its clock pin, because the
+# pin (25 fF) would slow any tree net that it joined, and a long wire to
+# it would break the slew limit. The buffer takes the input net of a
+# tree buffer near the memory, the one whose arrival at SS lies closest
+# to the aim. A far tree buffer pays 0.1 ps a micron, so that the tap
+# wire stays short. The taps are chosen again until the memories arrive
+# within a few picoseconds of the aim.
+set macro_names [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_names [string map {\\ ""} [$inst getName]] 1
+    }
+}
+proc register_clock_pins {clock_name} {
+    global macro_names
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+        set name [string map {\\ ""} [get_full_name [$pin instance]]]
+        if {![dict exists $macro_names $name] && ![string match ICG* [get_property [$pin instance] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set register_pins [register_clock_pins $core_clock]
+lassign [arrival_summary $register_pins slow] count register_mean low high
+puts $report [format "%-22s registers at SS %.1f to %.1f ps, mean %.1f ps" "tree" $low $high $register_mean]
+set aim [expr {$register_mean - $macro_clock_lead}]
+puts [format "registers on %s: %d, mean arrival at SS %.1f ps, memory aim %.1f ps" \
+    $core_clock $count $register_mean $aim]
+
+# A tap must lie on the free-running tree, with only tree buffers between
+# it and the clock port, never behind a clock gate
+proc free_running {net clock_name} {
+    global tree_buffers tree_root_buffer
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getName] eq $clock_name}]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [concat $tree_buffers $tree_root_buffer]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ni [concat $tree_buffers $tree_root_buffer]} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || ![free_running $net $core_clock]} {
+        continue
+    }
+    lassign [$input getAvgXY] ok x y
+    lappend taps [list $net $x $y [get_pins [$inst getName]/A]]
+}
+
+set reach [dbu $macro_search_reach]
+set arrivals [dict create]
+proc nearest_tap {x0 y0 tap_aim} {
+    global taps reach arrivals
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net x y pin
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance > $reach} {
+            continue
+        }
+        if {![dict exists $arrivals $pin]} {
+            dict set arrivals $pin [rise_arrival $pin slow]
+        }
+        set cost [expr {abs([dict get $arrivals $pin] - $tap_aim) + 0.1 * [um $distance]}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $net [dict get $arrivals $pin] $x $y]
+        }
+    }
+    return $best
+}
+
+set memory_buffers {}
+foreach {iterm old_net} $macro_pins {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set tap [nearest_tap $pin_x $pin_y [expr {$aim - $macro_buffer_delay}]]
+    if {$tap eq ""} {
+        fail "no tree buffer within $macro_search_reach um of [[$iterm getInst] getName]"
+    }
+    lassign $tap net tap_arrival x y
+    set macro_name [[$iterm getInst] getName]
+    $iterm connect $net
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer \
+        -load_pins [get_pins $macro_name/$macro_clock_pin] \
+        -location [list [um $pin_x] [um $pin_y]] -buffer_name memory_clock_buffer -net_name memory_clock]
+    lappend memory_buffers [list [$block findInst [get_full_name $buffer]] $macro_name [lindex $tap 1]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+for {set pass 0} {$pass < 3} {incr pass} {
+    set moved 0
+    set next {}
+    foreach entry $memory_buffers {
+        lassign $entry buffer macro_name tap_arrival
+        set error [expr {[rise_arrival [get_pins $macro_name/$macro_clock_pin] slow] - $aim}]
+        if {abs($error) > 8} {
+            lassign [[[$block findInst $macro_name] findITerm $macro_clock_pin] getAvgXY] ok pin_x pin_y
+            set tap [nearest_tap $pin_x $pin_y [expr {$tap_arrival - $error}]]
+            if {$tap ne "" && [lindex $tap 1] != $tap_arrival} {
+                lassign $tap net tap_arrival x y
+                set input [$buffer findITerm A]
+                $input disconnect
+                $input connect $net
+                incr moved
+            }
+        }
+        lappend next [list $buffer $macro_name $tap_arrival]
+    }
+    set memory_buffers $next
+    puts "memory tap pass $pass: $moved moved"
+    if {$moved == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+lassign [arrival_summary $register_pins slow] count mean low high
+puts $report [format "%-22s registers at SS %.1f to %.1f ps, mean %.1f ps" "memory taps" $low $high $mean]
+
+# -------------------------------------------------------------------
+# Constraints against the tree
+# -------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of the tree, so the
+# constraints are read again now that it stands
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+note_slack "after tree" $report
+report_checks -path_delay min -scenes fast -format full_clock -digits 1 \
+    > $build/reports/cts_hold_before_repair.rpt
+
+# -------------------------------------------------------------------
+# Repair
+# -------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    fail "placement is not legal: $message"
+}
+estimate_parasitics -placement
+note_slack "after repair" $report
+
+# -------------------------------------------------------------------
+# Insertion delay and skew
+# -------------------------------------------------------------------
+
+# Registers on port paths: those that a data port reaches or that reach
+# one. The clocks, resets and test controls are left out.
+set skipped [get_ports {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[lsearch -exact $skipped $port] < 0} {
+        lappend data_inputs $port
+    }
+}
+set port_registers {}
+foreach inst [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    if {[get_full_name $inst] ne ""} {
+        lappend port_registers [get_full_name $inst]
+    }
+}
+set port_registers [lsort -unique $port_registers]
+
+set period [expr {[get_property [get_clocks $core_clock] period]}]
+set limit [expr {max([lindex $port_skew_limit 0] * $period, [lindex $port_skew_limit 1])}]
+puts $report [format "\nport register limit: %.1f ps from the mean arrival" $limit]
+puts $report [format "%-8s %-6s %-18s %6s %8s %8s %8s %10s" \
+    clock corner group pins mean low high "off mean"]
+set faults 0
+foreach clock_name [list $core_clock $port_clock] {
+    set registers [register_clock_pins $clock_name]
+    set ports {}
+    foreach pin $registers {
+        if {[get_full_name [$pin instance]] in $port_registers} {
+            lappend ports $pin
+        }
+    }
+    set macros {}
+    if {$clock_name eq $core_clock} {
+        foreach {iterm old_net} $macro_pins {
+            lappend macros [get_pins [[$iterm getInst] getName]/$macro_clock_pin]
+        }
+    }
+    foreach corner {slow fast} {
+        lassign [arrival_summary $registers $corner] count mean low high
+        # Every group is measured against the mean of all registers, from
+        # which the port budgets count
+        foreach {group pins} [list registers $registers "port registers" $ports memories $macros] {
+            if {[llength $pins] == 0} {
+                continue
+            }
+            lassign [arrival_summary $pins $corner] count group_mean low high
+            set off [expr {max($high - $mean, $mean - $low)}]
+            puts $report [format "%-8s %-6s %-18s %6d %8.1f %8.1f %8.1f %10.1f" \
+                $clock_name $corner $group $count $group_mean $low $high $off]
+            if {$group eq "port registers" && $off > $limit} {
+                incr faults
+            }
+        }
+    }
+}
+
+with_output_to_variable slews {report_check_types -max_slew -violators}
+puts $report "\n$slews"
+set clock_slew 0.0
+set memory_pins {}
+foreach {iterm old_net} $macro_pins {
+    lappend memory_pins [get_pins [[$iterm getInst] getName]/$macro_clock_pin]
+}
+foreach pin [concat [register_clock_pins $core_clock] $memory_pins] {
+    if {[catch {get_property $pin slew_max} slew] || $slew eq ""} {
+        continue
+    }
+    if {$slew > $clock_slew} {
+        set clock_slew $slew
+    }
+}
+puts $report [format "largest clock-pin slew at SS: %.1f ps" $clock_slew]
+close $report
+exec cat $build/reports/cts.txt >@ stdout
+if {$faults > 0} {
+    puts "WARNING: $faults port register groups lie beyond $limit ps of the mean arrival"
+}
+
+connect_supplies
+save_stage cts

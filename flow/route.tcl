@@ -1,0 +1,158 @@
+# ===================================================================
+# route.tcl - global and detailed routing, fill, final views
+# ===================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/backend_settings.tcl
+source $flow_dir/corners.tcl
+
+open_corners cts
+prepare_timing
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+file mkdir $build/reports
+set report [open $build/reports/route.txt w]
+
+# -------------------------------------------------------------------
+# M7 reservation before routing
+# -------------------------------------------------------------------
+proc reserved_obstructions {} {
+    global block reserve_layer
+    set count 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq $reserve_layer} {
+            incr count
+        }
+    }
+    return $count
+}
+set reserved_before [reserved_obstructions]
+if {$reserved_before == 0} {
+    fail "no $reserve_layer obstructions to keep the reserved tracks free"
+}
+
+# -------------------------------------------------------------------
+# Global route
+# -------------------------------------------------------------------
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc route_globally {label} {
+    global route_iterations report
+    set command [list global_route -congestion_iterations $route_iterations -verbose]
+    if {[catch {tee -quiet -variable route_log $command} message]} {
+        fail "global route ($label) stopped: $message"
+    }
+    set in_table 0
+    set overflow 0
+    foreach line [split $route_log "\n"] {
+        if {[string match "*Final congestion report*" $line]} {
+            set in_table 1
+            puts $report "\nglobal route, $label"
+        }
+        if {$in_table && [string trim $line] ne ""} {
+            puts $report $line
+        }
+        if {[string match -nocase "*overflow*" $line]} {
+            puts $report $line
+        }
+        if {$in_table && [regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
+            set in_table 0
+        }
+    }
+    return $overflow
+}
+
+# Faults after global routing are counted, and the stage still writes its
+# views, so that the sign-off checks can show them
+set faults {}
+
+set overflow [route_globally "first"]
+if {$overflow > 0} {
+    lappend faults "$overflow overflow after the first global route"
+}
+estimate_parasitics -global_routing
+note_slack "global route" $report
+
+# -------------------------------------------------------------------
+# Repair on global routes
+# -------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+    fail "placement is not legal after repair: $message"
+}
+
+set overflow [route_globally "after repair"]
+if {$overflow > 0} {
+    lappend faults "$overflow overflow after the second global route"
+}
+estimate_parasitics -global_routing
+note_slack "global route, repaired" $report
+
+# -------------------------------------------------------------------
+# Detailed route
+# -------------------------------------------------------------------
+set drc_report $build/reports/$route_drc_report
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+}
+puts $report "router violations: $violations"
+if {$violations > 0} {
+    lappend faults "$violations router violations, see $drc_report"
+}
+
+# ASAP7's technology LEF states no antenna rules, so this finds nothing
+set antennas [check_antennas -report_file $build/reports/antenna.rpt]
+puts $report "antenna violations: $antennas (the kit states no antenna rules)"
+
+# -------------------------------------------------------------------
+# Fill and supplies
+# -------------------------------------------------------------------
+filler_placement $filler_cells
+connect_supplies
+if {[catch {check_placement -verbose} message]} {
+    fail "placement is not legal after fill: $message"
+}
+
+set reserved_after [reserved_obstructions]
+puts $report "reserved $reserve_layer obstructions: $reserved_before before routing, $reserved_after after"
+if {$reserved_after != $reserved_before} {
+    lappend faults "the router removed [expr {$reserved_before - $reserved_after}] $reserve_layer obstructions"
+}
+
+# -------------------------------------------------------------------
+# Final views
+# -------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches. A faulty
+# route keeps its views for the checks, and its database goes under
+# another name, so that the stage runs again.
+write_def $build/final.def
+write_verilog -remove_cells $netlist_removals $build/final.v
+if {[llength $faults] == 0} {
+    save_stage route
+} else {
+    write_db $build/route_faulty.odb
+}
+
+extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
+note_slack "routed, extracted" $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $build/reports/route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/reports/route_hold.rpt
+close $report
+exec cat $build/reports/route.txt >@ stdout
+if {[llength $faults] > 0} {
+    fail [join $faults "; "]
+}
