@@ -9,13 +9,14 @@ SIGNOFF_JOBS   ?= 8
 include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
--include flow/backend.mk
+include flow/backend.mk
+include flow/checks.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all ci ci-function ci-floorplan
 
-all: flow
+all: backend
 
 # -------------------------------------------------------------------
 # Continuous integration
@@ -33,3 +34,22 @@ ci-floorplan: flow-ci
 	$(MAKE) --no-print-directory flow-check CHECK_PLACED_DEF=$(FLOW_DIR)/scan_stitch.def
 
 ci: ci-function xcheck flow-ci ci-floorplan flow-early flow-equiv
+
+# -------------------------------------------------------------------
+# Sign-off
+# -------------------------------------------------------------------
+
+# Rebuilds the layout to GDS, runs every check of the sign-off command
+# and then the project's own scripts. Every step runs even when an
+# earlier one fails, and the target fails if any of them did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory backend || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory flow-check || status=1; \
+	$(MAKE) --no-print-directory check-layout DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory route-check || status=1; \
+	exit $$status

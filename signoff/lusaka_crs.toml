@@ -2,7 +2,7 @@
 # lusaka_crs.toml - sign-off configuration of the frozen design
 # ===================================================================
 
-include = "signoff/lusaka_crs.limits.toml"
+include = ["signoff/lusaka_crs.limits.toml", "signoff/lusaka_crs_power.toml"]
 design  = "design.json"
 
 [files]
@@ -38,6 +38,11 @@ name = "fakeram7_256x32"
 
 [power]
 workload = "test=workload"
+
+# The feed points come from the power grid script
+[[rebuilt]]
+committed = "signoff/lusaka_crs_power.toml"
+built     = "build/flow/power_sources.toml"
 
 # ===================================================================
 # Inserted logic
