@@ -122,4 +122,47 @@ and covering test. Bench runs are named by their ``+test`` argument.
 2 Faults found later
 ====================
 
-No fault has been found after the plan review yet.
+The faults found after the plan review are listed below in the same
+form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The read window crossed the bank port's shifter and about 300
+       ps of wire into the engine regions in one cycle, and missed by
+       108 ps at the first placement.
+     - high
+     - The bank port registers the window in the read cycle and the
+       engines take it a cycle later.
+     - Run 003 (placement), run 005 (routed timing)
+   * - F2
+     - The bench drove the register port with nonblocking assignments
+       right after the sampling edge. The simulator applied them at
+       once, so the flattened RTL never loaded the access address and
+       every read returned the ID register.
+     - medium
+     - The bench samples the port on the falling edge of ``reg_clk``
+       and drives it 1 ns later.
+     - The mutant check's run of every bench run on the flattened RTL,
+       and gate-level runs
+   * - F3
+     - The reset synchronizer's test bypass was built with a redundant
+       consensus term, so ``reg_rst_n`` reached the synchronous reset
+       of 1,056 registers in functional mode.
+     - medium
+     - The synchronizers have no bypass. ``test_mode`` holds the
+       clock gates open.
+     - Run 004 (crossings and structure)
+   * - F4
+     - Bank pairs of one tier stood back to back 0.02 um apart, and
+       the router found four M4 spacing violations between them.
+     - low
+     - 1 um between pairs.
+     - Run 005 (router violations)

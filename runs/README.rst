@@ -11,12 +11,13 @@ table gives the stage each run reached and its main figures. Timing
 is at SS in ``func`` mode, with the parasitics of the stage reached.
 
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
-Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold    Overflow   DRC   Cell area
+Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Overflow   DRC   Cell area
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 001   synthesis                    f2dc78d     -185      -338.6     n/a     n/a        n/a   9,993 um2
 002   detailed placement           9074128     -864.5    -10.1      n/a     n/a        n/a   12,126 um2
 003   detailed placement           9600ecf     -26.6     -0.027     n/a     n/a        n/a   12,093 um2
 004   crossings, structure         cba0b0d     n/a       n/a        n/a     n/a        n/a   n/a
+005   routed, GDS, whole sign-off  3015682     +111.2    0.0        +13.6   0          0     12,399 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
