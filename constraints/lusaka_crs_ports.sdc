@@ -138,19 +138,17 @@ set_false_path -hold \
 # Resets
 # -------------------------------------------------------------------
 
-# The reset pins are asynchronous in both modes. Each reaches the
-# clears of its own synchronizer, whose second stage times the
-# release, and through the asynchronous clear the pins that the
-# synchronizer output gates. None of these paths is timed to a clock
-# edge, so each is bounded to two periods, which leaves one and a half
-# after the pin's budget.
+# The reset pins are asynchronous in both modes. Each reaches only the
+# first stage of its own synchronizer, so the path is not timed to a
+# clock edge. Each is bounded to two periods of its clock, which keeps
+# the wire from the pin short.
 
 # rst_n: asynchronous, bounded to two clk periods
 set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rst_n]
-# rst_n: no hold check, since it is not sampled on a clock edge
+# rst_n: no hold check, since the synchronizer resolves it
 set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n: asynchronous, bounded to two reg_clk periods
 set_max_delay -ignore_clock_latency [expr {2 * $reg_clk_period}] -from [get_ports reg_rst_n]
-# reg_rst_n: no hold check, since it is not sampled on a clock edge
+# reg_rst_n: no hold check, since the synchronizer resolves it
 set_false_path -hold -from [get_ports reg_rst_n]

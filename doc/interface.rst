@@ -74,11 +74,19 @@ acknowledge (section 7.1).
 2.2 Reset behaviour
 -------------------
 
-Each reset is asserted asynchronously and released through a
-two-stage synchronizer in its own domain. The synchronizer output is
-called the internal reset below. It is asserted at once when the
-reset pin falls, and released on the second rising edge of the
-domain's clock after the pin rises.
+Each reset pin is sampled on its own domain's clock by a two-stage
+synchronizer and registered once more, for assertion and release
+alike. That register's output is called the internal reset below. It
+changes on the third rising edge of the domain's clock after the pin
+changes, or on the fourth if the pin changes within a setup time of
+an edge. The domain's clock must run while its reset pin is low, and
+the pin must stay low for at least four cycles of that clock.
+
+Because the internal reset comes from a flip-flop, ``hit_ready``,
+``roi_ready`` and ``rec_valid`` change only after a rising ``clk``
+edge, and ``reg_ack`` only after a rising ``reg_clk`` edge, also when
+a reset pin falls between edges. A neighbour that keeps running
+therefore never sees these pins change inside its setup window.
 
 The effect of each reset on its own is given in the following table.
 
@@ -101,8 +109,10 @@ In the first ``clk`` cycle after the core's internal reset is
 released, ``hit_ready`` and ``roi_ready`` are 1, so a word that is
 offered then is taken at that edge. A register access may start in
 the first ``reg_clk`` cycle after the register-port reset is
-released. A transfer at the edge where a reset is asserted is
-undefined, and the sender must repeat it.
+released. Transfers up to and including the edge at which the
+internal reset is asserted are completed at the pins as usual. The
+words taken then belong to the frame in progress and are lost with
+it, and a record sent then has left the block.
 
 After a core reset the first frame to arrive is handled as a new
 frame. Its frame number is taken from its end-of-frame word, and it is
@@ -226,7 +236,11 @@ D            Action                                           Counter
              and produces no record, and the list is kept
 ============ ================================================ =====================
 
-While no closed list exists, a full page waits. A lost end-of-frame
+While no closed list exists, a full page waits, however long its list
+takes to close. The difference is taken modulo 256, so frame 0
+follows frame 255. If the list of frame 255 is lost, for example, the
+page of frame 255 meets the list of frame 0 (D = 255) and is released
+unsearched, and the page of frame 0 is then searched with that list. A lost end-of-frame
 word therefore merges two frames into one page, which takes the later
 frame number and is searched with that frame's list after the earlier
 list is dropped as stale.
@@ -332,7 +346,14 @@ An access is a four-phase handshake on ``reg_clk``. The host raises
 holds all four stable until ``reg_ack`` is high, then lowers
 ``reg_req``. The block lowers ``reg_ack`` after ``reg_req`` falls, and
 the host starts no new access until ``reg_ack`` is low. ``reg_rdata``
-is valid while ``reg_ack`` is high. An access takes about 3
+is valid while ``reg_ack`` is high.
+
+An access starts only when ``reg_req`` rises. If the host keeps
+``reg_req`` high after ``reg_ack``, no further access starts, whatever
+``reg_write``, ``reg_addr`` and ``reg_wdata`` then hold, and
+``reg_ack`` stays high until ``reg_req`` falls. The host may raise
+``reg_req`` again in the first ``reg_clk`` cycle in which it sees
+``reg_ack`` low, so accesses can follow each other back to back. An access takes about 3
 ``reg_clk`` and 4 ``clk`` cycles in each direction. The request is
 registered on ``reg_clk`` together with ``reg_write``, ``reg_addr``
 and ``reg_wdata``, passes a two-stage synchronizer into the ``clk``
@@ -434,6 +455,8 @@ Two engines on one bank            Round-robin arbitration at the bank. Only lat
 Records of one frame               Order free. Frames stay in order.
 Register access in core reset      Completes after the core reset ends (section 7.2).
 Register access in port reset      Acknowledge dropped, core side completes (section 7.2).
+Request held high after reg_ack    No second access, reg_ack stays high (section 7.1).
+Full page before its list closes   The page waits for the list (section 5).
 Threshold write in mid-frame       Applies from the next frame (section 3.5).
 Engine-enable write in mid-search  Applies to the next dispatch (section 7.4).
 Counter clear with an event        The clear wins.
@@ -442,7 +465,7 @@ Lost end-of-frame word             Two frames merge, recovered at the next (sect
 Out-of-order hit                   Dropped and counted (section 3.2).
 Candidate past 1,024               Dropped and counted (section 3.4).
 Rectangle past 16                  Dropped and counted (section 4.2).
-Transfer at a reset edge           Undefined.
+Transfer before the reset acts     Completed at the pins, the frame is lost (section 2.2).
 ================================== ==========================================================
 
 9 Test ports

@@ -42,17 +42,28 @@ Clock       Period                         Use
 ``reg_clk`` 10 ns                          register port and its side of the crossing
 =========== ============================== =========================================
 
-Each reset is asserted asynchronously and released by a two-stage
-synchronizer in its domain (``lcrs_reset_sync``). Every other
-flip-flop has a synchronous reset from the synchronizer output or no
-reset, because the kit's scan flip-flops have no asynchronous reset.
-The synchronizer output also gates ``hit_ready``, ``roi_ready``,
-``rec_valid`` and ``reg_ack`` at the pins. The synchronizers have no
-test bypass. A bypass multiplexer let the reset pin reach the
-synchronous reset of every register in the netlist, with a redundant
-consensus term that case analysis does not remove. In shift mode the
-scan inputs of the flip-flops do not pass through their resets, so the
-synchronized reset serves scan too.
+Each reset pin passes a two-stage synchronizer in its own domain
+(``lcrs_reset_sync``), for assertion as well as release, and the
+synchronizer output is registered once more. Two registers take it:
+``reset``, the synchronous reset of the domain's logic, and one
+``port_reset`` for each interface, which gates ``hit_ready``,
+``roi_ready``, ``rec_valid`` and ``reg_ack`` at the pins. Both load
+from the same last stage on the same edge, so the ports close and
+open together with the logic behind them. The gated pins change only
+on a clock edge and are timed to their output budgets like any other
+register output. An asynchronously asserted reset would instead reach
+the pins at any time, inside the setup window of a neighbour that
+keeps running. Every flip-flop has a synchronous reset or none,
+because the kit's scan flip-flops have no asynchronous reset, so the
+logic needs its clock to reset in any case. The port registers are
+separate from ``reset`` because that net has thousands of loads and
+its buffer tree would stand in the output paths.
+
+The synchronizers have no test bypass. A bypass multiplexer let the
+reset pin reach the synchronous reset of every register in the
+netlist, with a redundant consensus term that case analysis does not
+remove. In shift mode the scan inputs of the flip-flops do not pass
+through their resets, so the synchronized reset serves scan too.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift``
 mode both are 1 by case analysis and both clocks run at 100 MHz.
@@ -346,6 +357,6 @@ Wrapper                Content
 ``lcrs_sram_256x128``  ``fakeram_256x128`` (instance ``u_ram``)
 ``lcrs_sram_256x32``   ``fakeram7_256x32`` (instance ``u_ram``)
 ``lcrs_clock_gate``    ``ICGx1_ASAP7_75t_R`` (instance ``u_icg``), test enable on SE
-``lcrs_reset_sync``    two flip-flops with asynchronous reset
+``lcrs_reset_sync``    two-stage synchronizer, logic and port reset registers
 ``lcrs_sync``          two-stage data synchronizer
 ====================== =========================================================

@@ -27,9 +27,6 @@ set tie_net [odb::dbNet_create $block scan_tie_lo]
 # Swap
 # -------------------------------------------------------------------
 
-# The kit's scan flip-flops have QN only, like the plain ones that they
-# replace, and no asynchronous reset, so the reset synchronizers' flops
-# stay as they are.
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp $scan_flop_from [[$inst getMaster] getName]]} {

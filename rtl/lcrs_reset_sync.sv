@@ -1,23 +1,28 @@
 // ===================================================================
-// lcrs_reset_sync.sv - reset synchronizer, asynchronous assertion
+// lcrs_reset_sync.sv - reset synchronizer with port reset registers
 // ===================================================================
 
-module lcrs_reset_sync (
-    input  logic clk,
-    input  logic reset_n,
-    output logic reset
+module lcrs_reset_sync #(
+    parameter int PORTS = 1
+) (
+    input  logic             clk,
+    input  logic             reset_n,
+    output logic             reset,
+    output logic [PORTS-1:0] port_reset
 );
 
     logic [1:0] stage;
 
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            stage <= 2'b00;
-        end else begin
-            stage <= {stage[0], 1'b1};
-        end
+    always_ff @(posedge clk) begin
+        stage <= {stage[0], reset_n};
     end
 
-    assign reset = !stage[1];
+    // The pin gates get registers of their own, loaded on the same edge
+    // as the logic reset, so that its buffer tree stays out of the
+    // output paths.
+    always_ff @(posedge clk) begin
+        reset      <= !stage[1];
+        port_reset <= {PORTS{!stage[1]}};
+    end
 
 endmodule

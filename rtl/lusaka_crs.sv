@@ -42,18 +42,26 @@ module lusaka_crs #(
     // ---------------------------------------------------------------
 
     logic                      reset;
+    logic [2:0]                port_reset;
     logic                      reg_reset;
+    logic                      reg_port_reset;
 
-    lcrs_reset_sync u_core_reset (
-        .clk     (clk),
-        .reset_n (rst_n),
-        .reset   (reset)
+    lcrs_reset_sync #(
+        .PORTS (3)
+    ) u_core_reset (
+        .clk        (clk),
+        .reset_n    (rst_n),
+        .reset      (reset),
+        .port_reset (port_reset)
     );
 
-    lcrs_reset_sync u_reg_reset (
-        .clk     (reg_clk),
-        .reset_n (reg_rst_n),
-        .reset   (reg_reset)
+    lcrs_reset_sync #(
+        .PORTS (1)
+    ) u_reg_reset (
+        .clk        (reg_clk),
+        .reset_n    (reg_rst_n),
+        .reset      (reg_reset),
+        .port_reset (reg_port_reset)
     );
 
     // Clock gates stay open while shifting and throughout test mode,
@@ -365,12 +373,11 @@ module lusaka_crs #(
     // Pin gating and scan
     // ---------------------------------------------------------------
 
-    // The reset synchronizers assert at once, so these pins drop in the
-    // same cycle as the reset pin rather than at the next clock edge.
-    assign hit_ready = ingress_ready && !reset;
-    assign roi_ready = roi_unit_ready && !reset;
-    assign rec_valid = queue_valid && !reset;
-    assign reg_ack   = regs_ack && !reg_reset;
+    // Pins closed while their logic is in reset
+    assign hit_ready = ingress_ready && !port_reset[0];
+    assign roi_ready = roi_unit_ready && !port_reset[1];
+    assign rec_valid = queue_valid && !port_reset[2];
+    assign reg_ack   = regs_ack && !reg_port_reset;
 
     // Scan chains are stitched in the layout
     assign scan_out = '0;

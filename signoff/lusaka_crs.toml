@@ -64,7 +64,7 @@ reason = "scan is stitched in the layout"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
-reason = "reset pins, asserted asynchronously and released by two-stage synchronizers"
+reason = "reset pins, sampled for assertion and release by two-stage synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
