@@ -11,12 +11,13 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all ci ci-function ci-floorplan
 
-all: backend
+all: backend views
 
 # -------------------------------------------------------------------
 # Continuous integration
