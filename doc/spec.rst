@@ -101,26 +101,33 @@ A macro read gives its data 218 ps after the clock edge (typical view,
 4.1 Unit list
 -------------
 
-The units, their instance names and their planned sizes are listed
-below. The sizes are logic cells after synthesis.
+The units, their instance names and their sizes are listed below. The
+sizes are cells after synthesis, memories included. The plan's
+estimates stand beside the counts of the synthesized netlist of
+commit 3ebae65 (four engines, 75,175 cells in all). The plan's total
+of about 54,000 cells was an estimate and is replaced by the measured
+count, with nothing padded or cut. Synthesis flattens ``u_regs`` and
+the reset synchronizers into the top, so the top-level logic, the pin
+gates among it, is counted with ``u_regs``.
 
-======================= ==================================================== ========
-Instance                Job                                                  Cells
-======================= ==================================================== ========
-``u_ingress``           hit skid buffer, packer, zero fill, candidate         2,000
+======================= ==================================================== ======== ===========
+Instance                Job                                                  Planned  Synthesized
+======================= ==================================================== ======== ===========
+``u_ingress``           hit skid buffer, packer, zero fill, candidate         2,000    1,774
                         logging and the four candidate macros, page state
-``u_roi``               two ROI lists, two candidates a cycle against 16      3,500
+``u_roi``               two ROI lists, two candidates a cycle against 16      3,500    5,339
                         rectangles
-``u_match``             candidate read, pairing, hold check, hold buffer      4,000
+``u_match``             candidate read, pairing, hold check, hold buffer      4,000    11,975
                         of 24, mask drop, dispatch
-``u_xbar``              eight bank ports with the 16 frame macros,            12,800
+``u_xbar``              eight bank ports with the 16 frame macros,            12,800   11,668
                         arbitration, page select, extraction, clears
-``u_engine[e]``         load, seed test, growth, moments, clear, record       7,000
-``u_recq``              record queue, its macro and the output register       1,000
-``u_regs``              register file, counters, register-port crossing       2,500
-``u_core_reset``        core reset synchronizer                               small
-``u_reg_reset``         register-port reset synchronizer                      small
-======================= ==================================================== ========
+``u_engine[e]``         load, seed test, growth, moments, clear, record       7,000    9,804
+``u_recq``              record queue, its macro and the output register       1,000    2,250
+``u_regs``              register file, counters, register-port crossing,      2,500    2,943
+                        top-level logic
+``u_core_reset``        core reset synchronizer                               small    6
+``u_reg_reset``         register-port reset synchronizer                      small    4
+======================= ==================================================== ======== ===========
 
 The engines are instances ``g_engine[e].u_engine`` of a generate loop.
 
