@@ -26,6 +26,7 @@ module lusaka_crs_tb;
   localparam logic [7:0] OP_WAIT_RECORDS    = 8'h14;
   localparam logic [7:0] OP_WAIT_CYCLES     = 8'h15;
   localparam logic [7:0] OP_WAIT_STATUS     = 8'h16;
+  localparam logic [7:0] OP_HIT_STALL       = 8'h17;
   localparam logic [7:0] OP_WRITE           = 8'h20;
   localparam logic [7:0] OP_READ            = 8'h21;
   localparam logic [7:0] OP_READ_RANGE      = 8'h22;
@@ -35,10 +36,14 @@ module lusaka_crs_tb;
   localparam logic [7:0] OP_READ_SHOW       = 8'h26;
   localparam logic [7:0] OP_READ_BACKGROUND = 8'h27;
   localparam logic [7:0] OP_JOIN_BACKGROUND = 8'h28;
+  localparam logic [7:0] OP_BACK_TO_BACK    = 8'h29;
+  localparam logic [7:0] OP_WRITE_HELD      = 8'h2A;
+  localparam logic [7:0] OP_CHANGE_HELD     = 8'h2B;
   localparam logic [7:0] OP_READY           = 8'h30;
   localparam logic [7:0] OP_CORE_RESET      = 8'h40;
   localparam logic [7:0] OP_CORE_RELEASE    = 8'h41;
   localparam logic [7:0] OP_REG_RESET_WRITE = 8'h42;
+  localparam logic [7:0] OP_REG_RESET_HELD  = 8'h43;
 
   localparam logic [31:0] ID_VALUE     = 32'h4C435253;
   localparam logic [7:0]  ADDR_ID      = 8'h00;
@@ -47,6 +52,16 @@ module lusaka_crs_tb;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_NEVER  = 2;
+
+  localparam logic [7:0] RESET_WITH_TRAFFIC = 8'h01;
+  localparam logic [7:0] RESET_CUTS_FRAME   = 8'h02;
+
+  // A reset pin falls this long before a rising edge, well inside the
+  // cycle, so the synchronizer takes it at that edge in RTL simulation
+  localparam realtime RESET_LEAD = 0.15;
+
+  localparam realtime REG_PERIOD = 10.0;
 
   // =================================================================
   // Device under test
@@ -119,7 +134,7 @@ module lusaka_crs_tb;
   initial begin
     reg_clk = 1'b0;
     #3.3;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
   end
 
   longint cycle = 0;
@@ -143,6 +158,7 @@ module lusaka_crs_tb;
   int group_first [MAX_GROUPS];
   int record_count;
   int records_received = 0;
+  int records_lost = 0;
 
   // =================================================================
   // Errors and end of run
@@ -182,27 +198,49 @@ module lusaka_crs_tb;
   // Reset shadows
   // =================================================================
 
-  // Bench copies of the two reset synchronizers. The internal reset is
-  // asserted with the pin and released on the second edge after it rises.
-  logic [1:0] core_sync;
-  logic [1:0] reg_sync;
+  // Bench copies of the two reset synchronizers. The internal reset
+  // follows the pin on the third rising edge, for assertion and release.
+  logic [2:0] core_sync = 3'b000;
+  logic [2:0] reg_sync  = 3'b000;
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      core_sync <= 2'b00;
-    else
-      core_sync <= {core_sync[0], 1'b1};
+  always @(posedge clk)
+    core_sync <= {core_sync[1:0], rst_n};
 
-  always @(posedge reg_clk or negedge reg_rst_n)
-    if (!reg_rst_n)
-      reg_sync <= 2'b00;
-    else
-      reg_sync <= {reg_sync[0], 1'b1};
+  always @(posedge reg_clk)
+    reg_sync <= {reg_sync[1:0], reg_rst_n};
 
-  wire core_in_reset = !core_sync[1];
-  wire reg_in_reset  = !reg_sync[1];
+  wire core_in_reset = !core_sync[2];
+  wire reg_in_reset  = !reg_sync[2];
 
   bit checks_on = 1'b0;
+
+  // Output changes only at rising edges
+  realtime clk_rise_time     = 0.0;
+  realtime reg_clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(posedge reg_clk)
+    reg_clk_rise_time = $realtime;
+
+  task automatic check_edge(input string name, input realtime rise_time, input string clock);
+    if ($realtime != 0.0 && $realtime != rise_time)
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the rising %s edge", name,
+                     $realtime, $realtime - rise_time, clock));
+  endtask
+
+  always @(hit_ready)
+    check_edge("hit_ready", clk_rise_time, "clk");
+
+  always @(roi_ready)
+    check_edge("roi_ready", clk_rise_time, "clk");
+
+  always @(rec_valid)
+    check_edge("rec_valid", clk_rise_time, "clk");
+
+  always @(reg_ack)
+    check_edge("reg_ack", reg_clk_rise_time, "reg_clk");
 
   // =================================================================
   // Hit and ROI drivers
@@ -269,6 +307,20 @@ module lusaka_crs_tb;
       end else begin
         roi_valid <= 1'b0;
       end
+    end
+  end
+
+  // Hit stall limit
+  int hit_stall_limit = 0;
+  int hit_stall = 0;
+
+  always @(posedge clk) begin
+    if (hit_stall_limit != 0 && hit_valid && !hit_ready && !core_in_reset) begin
+      hit_stall++;
+      if (hit_stall == hit_stall_limit)
+        fail($sformatf("hit_ready low for %0d cycles with hit word %0d offered", hit_stall, hit_next));
+    end else begin
+      hit_stall = 0;
     end
   end
 
@@ -468,7 +520,9 @@ module lusaka_crs_tb;
   endtask
 
   // Acknowledge, read data and release of the request
-  task automatic reg_complete(output logic [31:0] value);
+  realtime reg_free_time = -1.0;
+
+  task automatic reg_wait_ack(output logic [31:0] value);
     int waited;
 
     waited = 0;
@@ -478,21 +532,65 @@ module lusaka_crs_tb;
     end while (!reg_ack);
     reg_latency = waited;
     value = reg_rdata;
+  endtask
 
+  task automatic reg_release();
     #(REG_DRIVE_DELAY);
     reg_req = 1'b0;
     do
       @(negedge reg_clk);
     while (reg_ack);
+    reg_free_time = $realtime;
   endtask
+
+  task automatic reg_complete(output logic [31:0] value);
+    reg_wait_ack(value);
+    reg_release();
+  endtask
+
+  // Back to back, the next request rises in the cycle in which reg_ack
+  // is first seen low, else one cycle later
+  bit back_to_back = 1'b0;
+  int back_to_back_count = 0;
 
   task automatic reg_access(input logic write, input logic [7:0] address,
                             input logic [31:0] data, output logic [31:0] value);
+    if (back_to_back && $realtime == reg_free_time) begin
+      back_to_back_count++;
+    end else begin
+      @(negedge reg_clk);
+      while (reg_ack)
+        @(negedge reg_clk);
+    end
+    reg_request(write, address, data);
+    reg_complete(value);
+  endtask
+
+  // Write acknowledged, request kept high
+  task automatic reg_write_held(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
     @(negedge reg_clk);
     while (reg_ack)
       @(negedge reg_clk);
-    reg_request(write, address, data);
-    reg_complete(value);
+    reg_request(1'b1, address, data);
+    reg_wait_ack(ignored);
+  endtask
+
+  // The held request turns into another write, which must not start
+  task automatic reg_change_held(input logic [7:0] address, input logic [31:0] data,
+                                 input int cycles);
+    if (!reg_req || !reg_ack)
+      fail("no acknowledged request held high");
+    #(REG_DRIVE_DELAY);
+    reg_write = 1'b1;
+    reg_addr  = address;
+    reg_wdata = data;
+    for (int i = 1; i <= cycles; i++) begin
+      @(negedge reg_clk);
+      if (!reg_ack)
+        fail($sformatf("reg_ack low %0d reg_clk cycles into a held request", i));
+    end
+    reg_release();
   endtask
 
   task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
@@ -535,44 +633,45 @@ module lusaka_crs_tb;
     background_done = 1'b1;
   endtask
 
-  // Write in flight when the register-port reset falls, then an access
-  // in the first reg_clk cycle after the release
-  task automatic reg_reset_write(input logic [7:0] address, input logic [31:0] data,
-                                 input logic [31:0] expected);
-    logic [31:0] value;
-    int          lead;
-    bit          acknowledged;
+  // Register-port reset falling just before a reg_clk edge with the
+  // request high. reg_ack must hold for two edges and be low from the
+  // third. Returns the edge at which reg_ack rose, 0 if it was high
+  // already, 4 if it stayed low.
+  task automatic port_reset_fall(output int rise_edge);
+    bit ack_seen;
 
-    // A plain access gives the latency. The reset then falls two reg_clk
-    // cycles before the acknowledge would rise, once the write has reached
-    // the core but before the acknowledge is back.
-    reg_read_word(ADDR_ID, value);
-    lead = reg_latency - 2;
-    if (lead < 1)
-      lead = 1;
-
-    @(negedge reg_clk);
-    while (reg_ack)
-      @(negedge reg_clk);
-    reg_request(1'b1, address, data);
-    repeat (lead)
-      @(posedge reg_clk);
-    #2.0;
-    acknowledged = reg_ack;
+    @(posedge reg_clk);
+    #(REG_PERIOD - RESET_LEAD);
+    ack_seen = reg_ack;
     reg_rst_n = 1'b0;
-    reg_req   = 1'b0;
-    #0.1;
-    if (reg_ack)
-      fail("reg_ack not low at once when the register-port reset fell");
-    $display("register-port reset %0d reg_clk cycles into a write, acknowledge %s", lead,
-             acknowledged ? "already seen" : "not yet seen");
+    rise_edge = ack_seen ? 0 : 4;
+
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      @(posedge reg_clk);
+      #0.1;
+      if (edge_index < 3) begin
+        if (ack_seen && !reg_ack)
+          fail($sformatf("reg_ack fell at reg_clk edge %0d after the register-port reset fell", edge_index));
+        if (!ack_seen && reg_ack)
+          rise_edge = edge_index;
+        ack_seen = reg_ack;
+      end else if (reg_ack) begin
+        fail("reg_ack high after the third reg_clk edge of the register-port reset");
+      end
+    end
+    reg_req = 1'b0;
+  endtask
+
+  // Release, then an access in the first reg_clk cycle after it
+  task automatic port_reset_release(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
 
     repeat (3)
       @(posedge reg_clk);
     #3.0;
     reg_rst_n = 1'b1;
-    @(posedge reg_clk);
-    @(posedge reg_clk);
+    repeat (3)
+      @(posedge reg_clk);
 
     @(negedge reg_clk);
     reg_request(1'b0, address, 32'd0);
@@ -583,6 +682,154 @@ module lusaka_crs_tb;
     if (value !== expected)
       fail($sformatf("register 0x%02h read 0x%08h after the register-port reset, expected 0x%08h",
                      address, value, expected));
+  endtask
+
+  // Write whose acknowledge rises at the first edge after the reset
+  // falls. The synchronizers let the acknowledge move by a cycle, so the
+  // write is tried again with a corrected lead, up to four times.
+  task automatic reg_reset_write(input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] expected);
+    logic [31:0] value;
+    int          lead;
+    int          rise_edge;
+
+    reg_read_word(ADDR_ID, value);
+    lead = reg_latency - 1;
+    for (int attempt = 1; attempt <= 4; attempt++) begin
+      if (lead < 1)
+        lead = 1;
+      @(negedge reg_clk);
+      while (reg_ack)
+        @(negedge reg_clk);
+      reg_request(1'b1, address, data);
+      repeat (lead - 1)
+        @(posedge reg_clk);
+      port_reset_fall(rise_edge);
+      $display("register-port reset %0d reg_clk edges into a write, reg_ack %s", lead,
+               rise_edge == 0 ? "already high" :
+               rise_edge == 4 ? "not raised" : $sformatf("rose at edge %0d", rise_edge));
+      port_reset_release(address, expected);
+      if (rise_edge == 1)
+        break;
+      lead += (rise_edge == 0) ? -1 : 1;
+      if (attempt == 4)
+        fail("reg_ack never rose at the first edge after the register-port reset fell");
+    end
+  endtask
+
+  // Write acknowledged and held when the reset falls
+  task automatic reg_reset_held(input logic [7:0] address, input logic [31:0] data,
+                                input logic [31:0] expected);
+    int rise_edge;
+
+    reg_write_held(address, data);
+    port_reset_fall(rise_edge);
+    if (rise_edge != 0)
+      fail("reg_ack not high when the register-port reset fell");
+    port_reset_release(address, expected);
+  endtask
+
+  // =================================================================
+  // Core reset
+  // =================================================================
+
+  // The pin falls 0.3 of a period after an edge, or with traffic just
+  // before an edge. Transfers go on for three edges, then the pins close.
+  // With traffic, rec_ready is low for edges 1 and 2, so the record on
+  // offer must be held, and high for edge 3, where it leaves. The queue
+  // may leave gaps between records, so only a held record makes rec_valid
+  // predictable.
+  task automatic core_reset_fall(input logic [7:0] mode, input logic [31:0] hit_resume,
+                                 input logic [31:0] roi_resume);
+    int hits_before;
+    int rois_before;
+    int records_before;
+    int polls;
+    int lost;
+    int saved_mode;
+    bit traffic;
+
+    traffic = (mode & RESET_WITH_TRAFFIC) != 0;
+    if (traffic) begin
+      polls = 0;
+      do begin
+        @(posedge clk);
+        #(period_ns - RESET_LEAD);
+        polls++;
+      end while (!(hit_valid && hit_ready && roi_valid && roi_ready && rec_valid && rec_ready)
+                 && polls < 4000);
+      if (polls >= 4000)
+        fail("no cycle with hit, ROI and record transfers for the core reset");
+      saved_mode = ready_mode;
+      ready_mode = READY_NEVER;
+      rec_ready = 1'b0;
+    end else begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end
+
+    hits_before = hit_next;
+    rois_before = roi_next;
+    records_before = records_received;
+    rst_n = 1'b0;
+
+    // Edges 1 to 3 still see the pins as before the reset
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      @(posedge clk);
+      if (traffic) begin
+        if (!hit_ready)
+          fail($sformatf("hit_ready low at clk edge %0d after the core reset fell", edge_index));
+        if (!roi_ready)
+          fail($sformatf("roi_ready low at clk edge %0d after the core reset fell", edge_index));
+        if (!rec_valid)
+          fail($sformatf("rec_valid low at clk edge %0d after the core reset fell", edge_index));
+        if (edge_index == 2) begin
+          #0.1;
+          ready_mode = saved_mode;
+          rec_ready = 1'b1;
+        end
+      end
+    end
+
+    #0.1;
+    if (hit_ready || roi_ready || rec_valid)
+      fail($sformatf("hit_ready %0d, roi_ready %0d, rec_valid %0d after the third clk edge of the core reset",
+                     hit_ready, roi_ready, rec_valid));
+    if (traffic &&
+        (hit_next - hits_before != 3 || roi_next - rois_before != 3 ||
+         records_received - records_before != 1))
+      fail($sformatf("%0d hit words, %0d ROI words and %0d records moved in the three edges before the core reset, expected 3, 3 and 1",
+                     hit_next - hits_before, roi_next - rois_before, records_received - records_before));
+
+    // Records of the frame still queued are lost with the queue
+    if ((mode & RESET_CUTS_FRAME) != 0) begin
+      if (current_group >= group_count || group_received[current_group] == 0) begin
+        fail("no frame of records in progress when the core reset was asserted");
+      end else begin
+        lost = int'(group_words[current_group][15:0]) - group_received[current_group];
+        $display("core reset cuts frame %0d after %0d records, %0d lost",
+                 group_words[current_group][23:16], group_received[current_group], lost);
+        group_end_cycle[current_group] = cycle;
+        current_group++;
+        records_lost += lost;
+      end
+    end
+
+    // The frame in progress is lost: both senders drop the rest of it
+    // and go on with the words given
+    if (hit_resume != 32'hFFFFFFFF && roi_resume != 32'hFFFFFFFF)
+      $display("core reset asserted with %0d hit words and %0d ROI words of the frame unsent",
+               int'(hit_resume) - hit_next, int'(roi_resume) - roi_next);
+    if (hit_resume != 32'hFFFFFFFF) begin
+      hit_next = int'(hit_resume);
+      hit_gap_loaded = 1'b0;
+      hit_valid = 1'b0;
+    end
+    if (roi_resume != 32'hFFFFFFFF) begin
+      roi_next = int'(roi_resume);
+      roi_gap_loaded = 1'b0;
+      roi_valid = 1'b0;
+    end
   endtask
 
   // =================================================================
@@ -706,7 +953,7 @@ module lusaka_crs_tb;
         end
         OP_WAIT_RECORDS: begin
           op_note = "wait for records";
-          while (records_received < int'(a))
+          while (records_received + records_lost < int'(a))
             @(posedge clk);
         end
         OP_WAIT_CYCLES: begin
@@ -724,6 +971,11 @@ module lusaka_crs_tb;
               @(posedge clk);
             reg_read_word(ADDR_STATUS, value);
           end
+        end
+        OP_HIT_STALL: begin
+          op_note = "hit stall limit";
+          hit_stall_limit = int'(a);
+          hit_stall = 0;
         end
         OP_WRITE: begin
           op_note = $sformatf("write 0x%02h", address);
@@ -780,6 +1032,27 @@ module lusaka_crs_tb;
           while (!background_done)
             @(posedge clk);
         end
+        OP_BACK_TO_BACK: begin
+          op_note = "back to back";
+          if (address != 0) begin
+            back_to_back = 1'b1;
+            back_to_back_count = 0;
+          end else begin
+            back_to_back = 1'b0;
+            $display("%0d register accesses back to back", back_to_back_count);
+            if (back_to_back_count < int'(a))
+              fail($sformatf("%0d register accesses back to back, expected %0d",
+                             back_to_back_count, a));
+          end
+        end
+        OP_WRITE_HELD: begin
+          op_note = $sformatf("write 0x%02h, request held", address);
+          reg_write_held(address, a);
+        end
+        OP_CHANGE_HELD: begin
+          op_note = $sformatf("held request turned to 0x%02h", address);
+          reg_change_held(address, a, int'(b));
+        end
         OP_READY: begin
           op_note = "record ready";
           ready_mode = int'(address);
@@ -788,29 +1061,7 @@ module lusaka_crs_tb;
         end
         OP_CORE_RESET: begin
           op_note = "core reset";
-          @(posedge clk);
-          #(period_ns * 0.3);
-          rst_n = 1'b0;
-
-          // The frame in progress is lost: both senders drop the rest of
-          // it and go on with the words given
-          if (a != 32'hFFFFFFFF && b != 32'hFFFFFFFF)
-            $display("core reset falls with %0d hit words and %0d ROI words of the frame unsent",
-                     int'(a) - hit_next, int'(b) - roi_next);
-          if (a != 32'hFFFFFFFF) begin
-            hit_next = int'(a);
-            hit_gap_loaded = 1'b0;
-            hit_valid = 1'b0;
-          end
-          if (b != 32'hFFFFFFFF) begin
-            roi_next = int'(b);
-            roi_gap_loaded = 1'b0;
-            roi_valid = 1'b0;
-          end
-
-          #0.1;
-          if (hit_ready || roi_ready || rec_valid)
-            fail("hit_ready, roi_ready or rec_valid not low at once when the core reset fell");
+          core_reset_fall(address, a, b);
         end
         OP_CORE_RELEASE: begin
           op_note = "core reset release";
@@ -826,9 +1077,13 @@ module lusaka_crs_tb;
           op_note = "register-port reset";
           reg_reset_write(address, a, b);
         end
+        OP_REG_RESET_HELD: begin
+          op_note = "register-port reset, request held";
+          reg_reset_held(address, a, b);
+        end
         OP_END: begin
           op_note = "drain";
-          while (records_received < record_count)
+          while (records_received + records_lost < record_count)
             @(posedge clk);
           repeat (int'(b))
             @(posedge clk);
