@@ -166,3 +166,61 @@ form.
      - low
      - 1 um between pairs.
      - Run 005 (router violations)
+
+3 Findings of a second plan review
+==================================
+
+A second review read the plan and the requirements again and worked
+three more cases through them. Each held for the plan as written. The
+cases are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Page 20 is full with the engines idle, and list 20 closes 50
+       cycles later, so dropping a page without a list could lose a
+       good frame. With list 255 lost, a plain comparison finds list 0
+       older than page 255 and drops lists 0 to 254 in turn, with
+       ``hit_ready`` low for 255 frames.
+     - high
+     - Already in the design. A full page waits for a closed list, and
+       numbers are compared modulo 256: a list 1 to 127 frames behind
+       the page is stale, any other mismatch releases the page. The
+       interface specification (section 5) now gives the wrap case.
+     - ``lost_eof`` (list of frame 255 lost at the wrap, and a list
+       that closes after its page is full)
+   * - S2
+     - ``rst_n`` falls shortly before a ``clk`` edge in mid-traffic.
+       The asynchronously asserted synchronizer output pulled
+       ``hit_ready`` and ``rec_valid`` low inside the setup window of
+       neighbours that keep running, and ``reg_ack`` likewise on
+       ``reg_clk``. Timing analysis did not see the path.
+     - high
+     - The synchronizers sample each reset pin for assertion and
+       release alike. The pin gates come from port reset registers
+       loaded on the same edge as the logic reset, so the pins change
+       only on a clock edge, and the paths are timed to the output
+       budgets.
+     - ``core_reset`` and ``reg_reset`` (pins change only on a clock
+       edge, reset falling just before an edge), and the slack check
+       on the output paths
+   * - S3
+     - The plan gave the four-phase rule only for the internal
+       crossing. A host that keeps ``reg_req`` high after ``reg_ack``
+       with the next address could take a held acknowledge for a
+       second access that never happened.
+     - medium
+     - The design already used four-phase handshakes at the pins. The
+       interface specification (section 7.1) now says that an access
+       starts only on a rising ``reg_req``, that a held request starts
+       nothing and keeps ``reg_ack`` high, and that the next access may
+       start in the first cycle with ``reg_ack`` low.
+     - ``registers`` (request held with a new address, back-to-back
+       accesses)
