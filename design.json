@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 6,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

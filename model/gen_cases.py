@@ -43,6 +43,7 @@ OP_WAIT_RECORDS = 0x14
 OP_WAIT_CYCLES = 0x15
 OP_WAIT_STATUS = 0x16
 OP_HIT_STALL = 0x17
+OP_HIT_REPEAT = 0x18
 OP_WRITE = 0x20
 OP_READ = 0x21
 OP_READ_RANGE = 0x22
@@ -302,6 +303,13 @@ class Run:
     def records_so_far(self):
         return sum(len(search.records) for search in self.model.searches)
 
+    def repeat_hit(self, word, count):
+        """One hit word sent `count` times after every released word."""
+        assert self.model.filling is not None, "repeated word outside a frame"
+        for _ in range(count):
+            self.model.hit(word)
+        self.op(OP_HIT_REPEAT, a=count, b=word)
+
     def wait_records(self, count=None):
         self.op(OP_WAIT_RECORDS, a=self.records_so_far() if count is None else count)
 
@@ -366,6 +374,14 @@ class Run:
     def check_counters(self):
         for address in sorted(COUNTERS):
             self.read(address)
+
+    def read_timed(self, name, value):
+        """Exact read of a timed counter, where the case fixes its value."""
+        self.op(OP_READ, COUNTER_ADDR[name], value)
+
+    def clear_counters(self):
+        for address in sorted(COUNTERS):
+            self.write(address, 0)
 
     # Resets
 
@@ -840,7 +856,7 @@ def run_lost_eof():
 
 
 def run_registers():
-    run = Run("registers", 8, 60000)
+    run = Run("registers", 8, 120000)
     rng = run.rng
 
     # Every register at rest
@@ -887,7 +903,7 @@ def run_registers():
 
     first = Frame()
     random_clusters(rng, first, 40)
-    end_first = run.add_frame(first, 0x30, extra=disorder)[1]
+    start_first, end_first = run.add_frame(first, 0x30, extra=disorder)
     run.add_list([(5, 2, 0, 255)] + random_rectangles(rng, 4, 0.5), 0x30)
 
     # 0x31 has no list, 0x32 has an empty list
@@ -903,10 +919,16 @@ def run_registers():
     run.add_frame(fourth, 0x33)
     run.add_list(random_rectangles(rng, 4, 0.6), 0x33)
 
+    # One stored pixel repeated until DROPPED_HITS carries into bit 16
     run.release_rois(empty_start)
+    run.release_hits((start_first + end_first) // 2)
+    run.wait_hits()
+    row, column = divmod(run.model.filling.last_position, SIZE)
+    run.repeat_hit(pixel_word(row, column, 9, 0x2A5), 65600)
     run.release_hits(end_first)
     run.wait_idle()
     run.check_counters()
+    assert run.model.counters["DROPPED_HITS"] >> 16 == 1
 
     run.release_hits(end_second)
     run.wait_idle()
@@ -1055,6 +1077,32 @@ def run_one_engine():
     run.read(ADDR_ENGINE_EN)
     run.wait_idle()
     run.check_counters()
+
+    # Engine 0 alone, so every later seed within 12 pixels of a peak is
+    # held, as the engine takes far longer than the candidates of its
+    # cluster take to arrive. Held seeds under the mask are dropped
+    # without a load, which makes DISPATCHED and HOLDS exact.
+    held = Frame()
+    held.add({(39, 60): 3, (40, 60): 15, (40, 61): 11, (41, 59): 10, (41, 60): 12,
+              (41, 61): 9, (42, 60): 3, (43, 61): 2, (44, 62): 3, (45, 62): 2})
+    held.add({(48, 63): 8}, margin=2)
+    held.add({(150, 100): 14, (150, 101): 3, (150, 102): 6, (151, 99): 7, (151, 100): 3,
+              (152, 100): 3, (153, 101): 2, (154, 101): 2, (155, 100): 3, (156, 100): 5})
+    assert held.candidates(4) == 10
+    run.add_frame(held, 0xB3)
+    run.add_list([(0, 255, 0, 255)], 0xB3)
+    run.write(ADDR_ENGINE_EN, 0x1)
+    run.clear_counters()
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+    counters = run.model.counters
+    assert (counters["ROI_SEEDS"], counters["RECORDS"], counters["CONSUMED"]) == (10, 3, 7)
+    run.read_timed("DISPATCHED", counters["RECORDS"] + counters["NONMAX"])
+
+    # Only the peaks at (40, 60) and (150, 100) start with no cluster near
+    run.read_timed("HOLDS", counters["ROI_SEEDS"] - 2)
     run.end()
     return run
 

@@ -27,6 +27,7 @@ module lusaka_crs_tb;
   localparam logic [7:0] OP_WAIT_CYCLES     = 8'h15;
   localparam logic [7:0] OP_WAIT_STATUS     = 8'h16;
   localparam logic [7:0] OP_HIT_STALL       = 8'h17;
+  localparam logic [7:0] OP_HIT_REPEAT      = 8'h18;
   localparam logic [7:0] OP_WRITE           = 8'h20;
   localparam logic [7:0] OP_READ            = 8'h21;
   localparam logic [7:0] OP_READ_RANGE      = 8'h22;
@@ -252,10 +253,19 @@ module lusaka_crs_tb;
   bit  hit_gap_loaded = 1'b0;
   longint hit_accept_cycle [MAX_HITS];
 
+  // Repeated word, sent once the released words are taken
+  int          hit_repeat_left = 0;
+  logic [31:0] hit_repeat_word = 32'd0;
+  bit          hit_repeating = 1'b0;
+
   always @(posedge clk) begin
     if (hit_valid && hit_ready) begin
-      hit_accept_cycle[hit_next] = cycle;
-      hit_next++;
+      if (hit_repeating) begin
+        hit_repeat_left--;
+      end else begin
+        hit_accept_cycle[hit_next] = cycle;
+        hit_next++;
+      end
     end
 
     if ((hit_valid && hit_ready) || !hit_valid) begin
@@ -264,6 +274,7 @@ module lusaka_crs_tb;
           hit_gap = int'(hit_words[hit_next][47:32]);
           hit_gap_loaded = 1'b1;
         end
+        hit_repeating = 1'b0;
         if (hit_gap > 0) begin
           hit_gap--;
           hit_valid <= 1'b0;
@@ -272,7 +283,12 @@ module lusaka_crs_tb;
           hit_data <= hit_words[hit_next][31:0];
           hit_gap_loaded = 1'b0;
         end
+      end else if (hit_repeat_left > 0) begin
+        hit_repeating = 1'b1;
+        hit_valid <= 1'b1;
+        hit_data <= hit_repeat_word;
       end else begin
+        hit_repeating = 1'b0;
         hit_valid <= 1'b0;
       end
     end
@@ -976,6 +992,15 @@ module lusaka_crs_tb;
           op_note = "hit stall limit";
           hit_stall_limit = int'(a);
           hit_stall = 0;
+        end
+        OP_HIT_REPEAT: begin
+          op_note = "repeat a hit word";
+          while (hit_next < hit_limit)
+            @(posedge clk);
+          hit_repeat_word = b;
+          hit_repeat_left = int'(a);
+          while (hit_repeat_left > 0)
+            @(posedge clk);
         end
         OP_WRITE: begin
           op_note = $sformatf("write 0x%02h", address);
