@@ -63,6 +63,15 @@ set route_iterations   100
 set route_drc_report   route_drc.rpt
 
 # -------------------------------------------------------------------
+# Repair on the routed design
+# -------------------------------------------------------------------
+
+# Percent of each limit kept in hand
+set repair_slew_margin 10
+set repair_cap_margin  10
+set repair_drc_report  repair_drc.rpt
+
+# -------------------------------------------------------------------
 # Finishing
 # -------------------------------------------------------------------
 

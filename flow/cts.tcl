@@ -170,6 +170,19 @@ proc nearest_tap {x0 y0 tap_aim} {
     return $best
 }
 
+# A tree buffer that takes a memory tap drives the tap buffer and its
+# wire on top of its own branch. The branches at the die edges, which
+# hold the port registers, then arrived about 30 ps after the mean, so
+# each such driver gets the drive of the root buffer.
+set root_master [[ord::get_db] findMaster $tree_root_buffer]
+proc strengthen_driver {net} {
+    global tree_buffers root_master
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tree_buffers} {
+        [$driver getInst] swapMaster $root_master
+    }
+}
+
 set memory_buffers {}
 foreach {iterm old_net} $macro_pins {
     lassign [$iterm getAvgXY] ok pin_x pin_y
@@ -180,6 +193,7 @@ foreach {iterm old_net} $macro_pins {
     lassign $tap net tap_arrival x y
     set macro_name [[$iterm getInst] getName]
     $iterm connect $net
+    strengthen_driver $net
     set buffer [insert_buffer -buffer_cell $macro_clock_buffer \
         -load_pins [get_pins $macro_name/$macro_clock_pin] \
         -location [list [um $pin_x] [um $pin_y]] -buffer_name memory_clock_buffer -net_name memory_clock]
@@ -187,6 +201,7 @@ foreach {iterm old_net} $macro_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+set arrivals [dict create]
 
 for {set pass 0} {$pass < 3} {incr pass} {
     set moved 0
@@ -196,12 +211,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
         set error [expr {[rise_arrival [get_pins $macro_name/$macro_clock_pin] slow] - $aim}]
         if {abs($error) > 8} {
             lassign [[[$block findInst $macro_name] findITerm $macro_clock_pin] getAvgXY] ok pin_x pin_y
+            set tap_arrival [rise_arrival [get_pins [$buffer getName]/A] slow]
             set tap [nearest_tap $pin_x $pin_y [expr {$tap_arrival - $error}]]
-            if {$tap ne "" && [lindex $tap 1] != $tap_arrival} {
+            if {$tap ne "" && [lindex $tap 0] ne [[$buffer findITerm A] getNet]} {
                 lassign $tap net tap_arrival x y
                 set input [$buffer findITerm A]
                 $input disconnect
                 $input connect $net
+                strengthen_driver $net
                 incr moved
             }
         }
@@ -212,6 +229,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$moved == 0} {
         break
     }
+    detailed_placement
     estimate_parasitics -placement
 }
 lassign [arrival_summary $register_pins slow] count mean low high

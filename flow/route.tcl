@@ -1,5 +1,5 @@
 # ===================================================================
-# route.tcl - global and detailed routing, fill, final views
+# route.tcl - global and detailed routing, fill
 # ===================================================================
 
 set flow_dir [file dirname [info script]]
@@ -133,18 +133,17 @@ if {$reserved_after != $reserved_before} {
 }
 
 # -------------------------------------------------------------------
-# Final views
+# Routed views
 # -------------------------------------------------------------------
 
-# Written before extraction, which drops the router's patches. A faulty
-# route keeps its views for the checks, and its database goes under
-# another name, so that the stage runs again.
-write_def $build/final.def
-write_verilog -remove_cells $netlist_removals $build/final.v
+# Saved before extraction, which drops the router's patches. A faulty
+# route goes under another name with its DEF, so that the stage runs
+# again. The ECO stage writes the final views.
 if {[llength $faults] == 0} {
     save_stage route
 } else {
     write_db $build/route_faulty.odb
+    write_def $build/route_faulty.def
 }
 
 extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
