@@ -12,12 +12,13 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
 .PHONY: all ci ci-function ci-floorplan
 
-all: backend views
+all: backend views eco eco-views
 
 # -------------------------------------------------------------------
 # Continuous integration
@@ -53,4 +54,8 @@ signoff:
 	$(MAKE) --no-print-directory flow-check || status=1; \
 	$(MAKE) --no-print-directory check-layout DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory route-check || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory check-layout DEF=$(ECO_DIR)/final.def || status=1; \
 	exit $$status

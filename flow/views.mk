@@ -5,6 +5,7 @@
 VIEW_DIR    ?= $(BUILD)/views
 VIEW_DEF    ?= $(FLOW_DIR)/final.def
 VIEW_GDS    ?= $(FLOW_DIR)/final.gds
+VIEW_KIT_DIR ?=
 VIEW_SDCS   := $(wildcard constraints/*.sdc)
 
 # The timing models are written from a copy of the constraints without
@@ -18,14 +19,14 @@ $(VIEW_DIR)/sdc/lusaka_crs_func.sdc: $(VIEW_SDCS)
 	@test $$(grep -c '^set_driving_cell' $(VIEW_DIR)/sdc/*.sdc | awk -F: '{s += $$2} END {print s}') -eq 0
 
 $(VIEW_DIR)/lusaka_crs_SS.lib: $(VIEW_DEF) $(VIEW_DIR)/sdc/lusaka_crs_func.sdc flow/views.tcl $(BACKEND_COMMON)
-	VIEW_CORNER=slow VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) \
+	VIEW_CORNER=slow VIEW_KIT_DIR=$(VIEW_KIT_DIR) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) \
 	    $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_SS.log 2>&1 \
 	    || { grep -v '^read ' $(VIEW_DIR)/views_SS.log | tail -20; exit 1; }
 	@for file in lusaka_crs_SS.lib lusaka_crs.lef lusaka_crs.v lusaka_crs.spef; do \
 	  test -s $(VIEW_DIR)/$$file || { echo "$(VIEW_DIR)/$$file is missing"; exit 1; }; done
 
 $(VIEW_DIR)/lusaka_crs_FF.lib: $(VIEW_DEF) $(VIEW_DIR)/sdc/lusaka_crs_func.sdc flow/views.tcl $(BACKEND_COMMON)
-	VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) \
+	VIEW_CORNER=fast VIEW_KIT_DIR=$(VIEW_KIT_DIR) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) \
 	    $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_FF.log 2>&1 \
 	    || { grep -v '^read ' $(VIEW_DIR)/views_FF.log | tail -20; exit 1; }
 	@test -s $@ || { echo "$@ is missing"; exit 1; }

@@ -35,12 +35,22 @@ foreach lef $macro_lefs {
 read_def $layout
 
 prepare_timing
+
+# The ECO database is timed with the updated kit's layer RC and rules
+set rules $platform/$extraction_rules
+if {[info exists ::env(VIEW_KIT_DIR)] && $::env(VIEW_KIT_DIR) ne ""} {
+    source $::env(VIEW_KIT_DIR)/setRC.tcl
+    set_layer_rc -layer M8 -resistance $m8_resistance
+    set_layer_rc -layer M9 -resistance $m9_resistance
+    set rules $::env(VIEW_KIT_DIR)/rcx_patterns.rules
+}
+
 set ::clock_tree_built 1
 set sdc_file $view_dir/sdc/lusaka_crs_func.sdc
 read_constraints
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
+extract_parasitics -ext_model_file $rules -for_timing
 
 # -------------------------------------------------------------------
 # Timing model
