@@ -22,8 +22,10 @@ $(VIEW_DIR)/lusaka_crs_SS.lib: $(VIEW_DEF) $(VIEW_DIR)/sdc/lusaka_crs_func.sdc f
 	VIEW_CORNER=slow VIEW_KIT_DIR=$(VIEW_KIT_DIR) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) \
 	    $(FLOW_ENV) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/views_SS.log 2>&1 \
 	    || { grep -v '^read ' $(VIEW_DIR)/views_SS.log | tail -20; exit 1; }
-	@for file in lusaka_crs_SS.lib lusaka_crs.lef lusaka_crs.v lusaka_crs.spef; do \
+	@for file in lusaka_crs_SS.lib lusaka_crs_blocked.lef lusaka_crs.v lusaka_crs.spef; do \
 	  test -s $(VIEW_DIR)/$$file || { echo "$(VIEW_DIR)/$$file is missing"; exit 1; }; done
+	$(PYTHON_EXE) flow/abstract_tracks.py --lef $(VIEW_DIR)/lusaka_crs_blocked.lef --def $(VIEW_DEF) \
+	    --tech-lef $(TECH_LEF) --layer M7 --out $(VIEW_DIR)/lusaka_crs.lef
 
 $(VIEW_DIR)/lusaka_crs_FF.lib: $(VIEW_DEF) $(VIEW_DIR)/sdc/lusaka_crs_func.sdc flow/views.tcl $(BACKEND_COMMON)
 	VIEW_CORNER=fast VIEW_KIT_DIR=$(VIEW_KIT_DIR) VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) \

@@ -65,7 +65,9 @@ puts "timing model: $view_dir/$model_name.lib"
 
 # These do not depend on the corner and come with the slow session
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/lusaka_crs.lef
+    # Every used layer is blocked whole; the reserved M7 tracks are opened
+    # again afterwards, since the top level routes on them
+    write_abstract_lef -bloat_occupied_layers $view_dir/lusaka_crs_blocked.lef
     write_verilog -remove_cells $netlist_removals $view_dir/lusaka_crs.v
     write_spef $view_dir/lusaka_crs.spef
     puts "abstract, netlist and parasitics written to $view_dir"
