@@ -367,3 +367,549 @@ Wrapper                Content
 ``lcrs_reset_sync``    two-stage synchronizer, logic and port reset registers
 ``lcrs_sync``          two-stage data synchronizer
 ====================== =========================================================
+
+5 Floorplan
+===========
+
+5.1 Core and die
+----------------
+
+The core is sized from the synthesized netlist. Standard cells and
+macros together fill 52% of it, and its width is 1.6 times its
+height. For a cell and macro area A, the core area is A / 0.52, the
+width is the square root of 1.6 A / 0.52, rounded to a multiple of
+0.432 um, and the height is the core area divided by that width,
+rounded to a multiple of 2.16 um. Rows (0.27 um) and M4 tracks
+(0.048 um) coincide every 2.16 um, and sites (0.054 um) and M5 tracks
+(0.048 um) every 0.432 um, so both core edges lie on every grid. The
+die adds 2.16 um on each side. The size follows each new netlist
+until it is frozen by ``core_size`` in ``flow/settings.tcl``.
+
+The 21 macros take 25,281 um2: 17 ``fakeram_256x128`` of 16.72 x
+84.00 um and 4 ``fakeram7_256x32`` of 8.36 x 42.00 um. The plan's
+6,000 um2 of cells gave a core of 310 x 194 um. The netlist of
+run 005 held about 10,230 um2 of cells (from its utilization below),
+so A is 35,510 um2 and the core area 68,290 um2. The width of
+330.56 um is rounded to 330.48 um (765 steps) and the height of
+206.64 um to 207.36 um (96 steps). The rounding lowers the
+utilization a little below 52%. The figures of run 005 are given
+below.
+
+======================= =====================================
+Figure                  Run 005
+======================= =====================================
+Core                    330.48 x 207.36 um (68,528 um2)
+Die                     334.80 x 211.68 um
+Utilization             51.82% at the floorplan
+Aspect ratio            1.594
+======================= =====================================
+
+The floorplan check (``make flow-check``) fails a utilization more
+than one point from 52% and an aspect ratio more than 0.02 from 1.6.
+
+5.2 Regions
+-----------
+
+The core is divided into five columns, from west to east, which
+follow the data flow from the hit pins to the record pins. The
+columns are listed below in die coordinates.
+
+================= ================= ======== =============================================
+Column            x (um)            Width    Content
+================= ================= ======== =============================================
+Ingress strip     2.16 to 27.16     25.00    four candidate macros at the core edge, the
+                                             hit pins and the ingress logic
+West bank block   27.16 to 119.10   91.94    banks 0 to 3, both pages
+Centre column     119.10 to 215.68  96.57    the four engine regions, with the matcher
+                                             and register file beside them (run 005)
+East bank block   215.68 to 307.62  91.94    banks 4 to 7, both pages
+Record strip      307.62 to 332.64  25.02    the record macro at the core edge, the record
+                                             pins and the record queue logic
+================= ================= ======== =============================================
+
+The strips are 25 um wide, set by ``strip_width``, and the bank
+blocks are built from their macros (section 5.3). The centre column
+takes what is left, 330.48 - 2 x 25.0 - 2 x 91.94 = 96.57 um. The
+east strip is 0.02 um wider than the west one because the east block
+is placed on the site grid from the east. Beside the candidate macros
+(8.36 um) the ingress strip keeps 16.64 um for logic. The record
+macro leaves 8.28 um between itself and the east bank block.
+
+5.3 Macro placement
+-------------------
+
+Every macro has its pins on one long edge (M4). Each macro is placed
+so that this edge faces the logic that uses it, and is fixed before
+placement. The placement is listed below (lower left corner, die
+coordinates).
+
+==================================== ====== ============ ============
+Macros                               Orient x (um)       y (um)
+==================================== ====== ============ ============
+``u_ingress.u_list0_even.u_ram``     MY     2.160        19.44
+``u_ingress.u_list0_odd.u_ram``      MY     2.160        62.64
+``u_ingress.u_list1_even.u_ram``     MY     2.160        105.84
+``u_ingress.u_list1_odd.u_ram``      MY     2.160        149.04
+bank 0, page 0 and page 1            MY, R0 27.162        21.60
+bank 1, page 0 and page 1            MY, R0 73.656        21.60
+bank 2, page 0 and page 1            MY, R0 27.162        108.00
+bank 3, page 0 and page 1            MY, R0 73.656        108.00
+bank 4, page 0 and page 1            MY, R0 215.676       21.60
+bank 5, page 0 and page 1            MY, R0 262.170       21.60
+bank 6, page 0 and page 1            MY, R0 215.676       108.00
+bank 7, page 0 and page 1            MY, R0 262.170       108.00
+``u_recq.u_store.u_ram``             R0     315.900      64.80
+==================================== ====== ============ ============
+
+The bank macros are ``u_xbar.g_bank[b].u_port.u_page0.u_ram`` and
+``u_page1.u_ram``. The x given for a bank is that of page 0, and
+page 1 stands 28.728 um further east. The candidate macros are
+mirrored so that their pins face east, into the ingress strip. The
+record macro is upright, with its pins facing west, towards the
+engines that fill the queue.
+
+Both pages of a bank are served by the same bank port. They stand as
+a pair, page 0 mirrored and page 1 upright, so that both pin edges
+face a channel of 12 um between them, rounded to 12.008 um on the
+site grid. A pair is 16.72 + 12.008 + 16.72 = 45.45 um wide. Two
+pairs stand back to back, with 1 um between them (1.046 um on the
+site grid), which gives a block width of 91.94 um. The gap keeps the
+macros' M4 obstructions apart by the spacing rule. In the first routed
+trial of run 005, pairs 0.02 um apart left four M4 spacing
+violations.
+
+Each block has two tiers of two pairs. The tier pitch is 84 um plus
+the least gap of 2 um, rounded up to the 2.16 um grid, so it is
+86.4 um and the tiers stand 2.4 um apart. The tiers are centred on
+the core's middle (105.84 um) and snapped to the grid, which puts
+them at 21.60 and 108.00 um, 19.44 um above the core's south edge and
+17.52 um below its north edge. The candidate macros stand at a pitch
+of 43.2 um (42 um rounded up to the grid), 1.2 um apart, centred in
+the same way.
+
+5.4 Engine regions
+------------------
+
+Each engine has a placement region of its own in the centre column.
+The regions are inclusive, so the engine's cells stay inside and other
+cells may enter. A cell belongs to engine e when its name carries the
+path ``g_engine[e].u_engine``. A gate that synthesis left at the top
+level, named by number only, joins an engine when every register and
+macro that it feeds belongs to that engine alone.
+
+The regions lie 4 um inside the centre column on each side, from x =
+123.10 to 211.68 um (88.57 um wide). They stack from south to north
+in engine order between 12 um above the core's south edge and 40 um
+below its north edge, a span of 155.36 um, with equal gaps between
+them and at both ends. A region is as
+tall as its engine's cell area at 45% density requires, rounded up to
+a row. Each 1,000 um2 of engine cells takes 25.1 um of height. The low
+density leaves room for the repair buffers, which join no region.
+The floorplan stage fails when the gaps would be less than 4 um, so
+four engines fit while each holds at most about 1,420 um2 of cells.
+
+5.5 Pins
+--------
+
+The pins are placed by edge, as listed below. The pins of a vertical
+edge are on M4 and those of a horizontal edge on M5.
+
+====== ===================================================== =====
+Edge   Ports                                                 Pins
+====== ===================================================== =====
+West   ``hit_*``                                             34
+East   ``rec_*``                                             130
+North  ``roi_*``, ``reg_*`` (``reg_clk`` and ``reg_rst_n``    112
+       among them)
+South  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,        20
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+====== ===================================================== =====
+
+``clk`` lies within 5 um of the middle of the south edge (x = 162.40
+to 172.40 um), below the centre column. The other pins are spread
+along their edge by the pin placer. Each ``scan_out`` pin is driven by
+a buffer placed beside it.
+
+5.6 Taps and keep-outs
+----------------------
+
+A well tap (``TAPCELL_ASAP7_75t_R``) also serves as end cap at both
+ends of every row piece. A row holds a tap every 2D and its neighbours
+are offset by D, so the well that two rows share is tied every D. The
+farthest point of a well then lies (D - 0.108 um) / 2 from a tap. With
+D = 50 um that is 24.9 um, 5 um inside the 30 um rule. The rows at the core's top
+and bottom edges get a tap every D.
+
+Logic is kept away from the macros in two ways. A halo of 2 um round
+every macro holds no rows. Soft blockages 4 um deep on either side of
+both ends of every bank channel keep cells out of the channel mouths,
+through which the bank port's wires leave for the centre column. The
+M7 obstructions of the track reservation are given in section 8.2.
+
+6 Clocking
+==========
+
+6.1 Clock trees
+---------------
+
+``clk`` enters at the middle of the south edge and clocks every core
+register, the clock gates and all 21 memories. ``reg_clk`` enters at
+the north edge and clocks the register-port side of the crossing. Each
+clock gets a tree of its own. A clock that the tree builder leaves
+without a buffer gets one ``BUFx12f_ASAP7_75t_L`` at its root. The
+tree settings are listed below.
+
+====================== ==================================================
+Setting                Value
+====================== ==================================================
+Tree buffers           ``BUFx12f``, ``BUFx8``, ``BUFx6f`` (LVT)
+Root buffer            ``BUFx16f`` (LVT)
+Target skew            20 ps
+Target slew            65 ps at SS, for the 60 ps limit at TT
+Wire estimate          M5 resistance and capacitance
+Clock routing layers   M4 to M7
+====================== ==================================================
+
+Registers are timed from the clock's propagated arrival. Every figure
+below is the rising-edge arrival at a clock pin, midway between its
+early and late values, as the port budgets count it.
+
+6.2 Memory clock taps
+---------------------
+
+The memories are clocked 40 ps ahead of the registers' mean arrival
+at SS. The lead gives the memory read, whose data leaves a macro
+218 ps after its clock (typical view, an estimate), part of the
+cycle back, and takes the same time from the paths into the memories.
+
+The tree builder would put the memories on a tree of their own, far
+ahead of the registers, so their clock pins are taken off before the
+tree is built. Each memory then gets a ``BUFx12f_ASAP7_75t_L`` of its
+own beside its clock pin, because the pin's 25 fF would slow any tree
+net that it joined and a long wire to it would break the slew limit.
+The buffer takes the input net of a tree buffer within 120 um of the
+memory. The tree buffer must lie on the free-running tree, with only
+tree buffers between it and ``clk`` and never a clock gate. Among the
+candidates, the one is chosen whose arrival lies closest to the aim
+less 25 ps for the tap buffer and wire, with 0.1 ps added for each um
+of distance to keep the tap wire short. A memory that arrives more
+than 8 ps from the aim is tapped again, in up to three passes.
+
+A tree buffer that takes a tap drives the tap buffer and its wire on
+top of its own branch. The branches at the die edges hold the port
+registers, which then arrived late, so every tree buffer that takes a
+tap is given the root buffer's size (``BUFx16f``). This change came
+after run 005.
+
+The arrivals of run 005 are listed below, in ps from the clock port.
+
+======= ====== ================= ====== ====== ====== ======
+Clock   Corner Group             Pins   Mean   Low    High
+======= ====== ================= ====== ====== ====== ======
+clk     SS     registers         12,195 314.1  274.0  389.0
+clk     SS     port registers    259    355.1  286.5  385.7
+clk     SS     memories          21     259.5  241.3  290.4
+clk     FF     registers         12,195 188.6  159.4  244.8
+reg_clk SS     registers         55     58.2   58.0   58.5
+======= ====== ================= ====== ====== ====== ======
+
+The memories arrived 54.6 ps ahead of the registers' mean in run 005,
+against the aim of 40 ps. Sign-off measured a latency of 302.9 ps and
+a skew of 105.6 ps on ``clk``, and a largest clock-pin slew of 49.0 ps
+at TT.
+
+6.3 Port registers
+------------------
+
+The port budgets count from the mean arrival of ``clk`` or
+``reg_clk`` at the registers, not from the clock pin. The port
+registers are those that a data input reaches or that reach an
+output. The clock, reset and test pins are left out. At every corner
+each port register must arrive within 5% of the period or 30 ps of
+the mean, whichever is larger, which is 58.8 ps at 1.176 ns. The
+clock tree stage reports every group against the mean in
+``build/flow/reports/cts.txt`` and warns when the port registers lie
+beyond the limit. In run 005 they spread to 67.7 ps at SS (132 of 259
+over), a miss that is still open. The root-size tap drivers of section 6.2 are aimed at
+it.
+
+6.4 Clock gates and test enable
+-------------------------------
+
+The clock gates are the ``ICGx1_ASAP7_75t_R`` cells of
+``lcrs_clock_gate``, instantiated in the RTL. ``scan_en`` or
+``test_mode`` at 1 drives their test enable (SE) and holds them open.
+The layout adds no clock gate, since ``ICG*`` is barred from its
+repair. The clock gates' own pins are left out of the registers'
+mean, and no memory is tapped behind a gate.
+
+6.5 Scan chains
+---------------
+
+Every ``DFFHQNx`` flip-flop is swapped for the ``SDFHx`` scan
+flip-flop of the same drive and threshold flavour after the
+floorplan. The scan inputs are tied low until global placement, and
+the chains are then stitched by location. The chains are listed below
+with their lengths in run 005.
+
+========== ============ ============================= ============
+Chains     Clock        Members                       Length
+========== ============ ============================= ============
+0 to 6     ``clk``      core flip-flops, one stripe   1,742 (six),
+                        of the die each               1,741 (one)
+7          ``reg_clk``  register-port flip-flops      53
+========== ============ ============================= ============
+
+The seven core chains take vertical stripes of the die from west to
+east, in the order of their pins along the south edge, with lengths
+that differ by one at most. Each chain runs north through the west
+half of its stripe and back south through the east half. The
+``reg_clk`` flip-flops form chain 7 alone, so that no chain crosses
+between the clocks and none needs a lockup latch. Its ports
+``scan_in[7]`` and ``scan_out[7]`` are timed on ``reg_clk``.
+
+A chain must not end on the first stage of a synchronizer, whose
+output would then reach a port. The last other flip-flop of such a
+chain is moved to its end. Each flip-flop passes its inverted output
+(QN) to the next scan input, so the data inverts at every stage. A
+``BUFx4f_ASAP7_75t_R`` drives each ``scan_out`` pin, to keep the
+port's load off the functional net of the last flip-flop. ``scan_en``
+reaches its loads through a tree of ``BUFx4f_ASAP7_75t_R`` with at
+most 24 loads a buffer. The scan shift run passed on all eight chains
+of run 005.
+
+7 Power grid
+============
+
+7.1 Grid
+--------
+
+The grid runs from the cell rails on M1 and M2 to a mesh on M8 and
+M9. Its layers are listed below. VDD and VSS alternate on every strap
+layer.
+
+====== ========== ========= ================================== ==========
+Layer  Direction  Width     Pitch                              Nets
+====== ========== ========= ================================== ==========
+M1, M2 horizontal 0.018 um  every row (rails)                  VDD, VSS
+M5     vertical   0.12 um   5.376 um a pair, 0.072 um apart    VDD, VSS
+M8     horizontal 0.288 um  5.4 um a net, the nets 2.7 um      VDD, VSS
+                            apart
+M9     vertical   1.6 um    25 um a net, the nets 12.5 um      VDD, VSS
+                            apart, block pins
+====== ========== ========= ================================== ==========
+
+The M5 pitch is 84 M7 tracks, a multiple of three, and each M5 strap
+is centred on an unreserved M7 track. The via stacks from M5 to M8
+then never meet a reserved track (section 8.2). The stacks are one cut
+wide, on the M7 track grid, with a cut pitch of 0.34 x 0.08 um, since
+the default cuts between M6 and M7 stand too close for the kit's
+rules. They land on M6 as wide as the M8 strap, and the kit's only
+wide via from M5 to M6 needs 0.288 um there, which sets the M8 width.
+M8 and M9 are joined with a cut pitch of 0.114 um. The memories'
+supply stripes run across them on M4 and meet the M5 straps through a
+grid of their own with a halo of 2 um. The kit gives M8 and M9 no
+resistance, so the flow sets 0.0084 and 0.0089 ohm a square for its
+own analysis. The power grid stage fails if either net is not
+connected.
+
+7.2 Feed points
+---------------
+
+The block is fed at points on its M9 straps. Every other M9 strap of
+each net takes a point every 50 um along its length, centred on the
+strap, which gives each net a 50 um grid of 28 points (VDD at x =
+20.91 + 50 k um, VSS at x = 8.41 + 50 k um, both at y = 30.84,
+80.84, 130.84 and 180.84 um). The power grid stage writes them to
+``build/flow/power_sources.toml``. The committed copy is
+``signoff/lusaka_crs_power.toml``, and sign-off fails when the two
+differ.
+
+7.3 IR drop
+-----------
+
+The static drop on each supply net must stay within 3% of the supply.
+It is judged at the power of the workload run, to which the sign-off
+configuration adds 1.5 mW for each ``fakeram_256x128`` and 0.5 mW for
+each ``fakeram7_256x32`` (27.5 mW for the 21 macros). The macro powers
+rest on the memories' typical-only views and are estimates. In
+run 005 the block took 92.3 mW, of which 78.3 mW in the macros (an
+estimate), and the worst drop was 18.6 mV (2.66%).
+
+In a hierarchy the drops of the levels add, so the drop limit must be
+shared between them. The project states no share for this block. The
+sign-off configuration gives the block the whole 3%, measured from
+its own M9 feed points. The block's own drop was measured at 18.6 mV
+in run 005, and the top level must allow for it. The concentrator's
+grid must keep its drop up to the block's M9 straps within its total
+limit less 18.6 mV, and feed the straps at least as densely as
+section 7.2 does. A sparser feed raises the block's drop, which must
+then be judged again.
+
+8 Layers and routing
+====================
+
+8.1 Layer use
+-------------
+
+Signals may use M1 to M7 and supplies M1 to M9, by the sign-off
+limits. The router is given M2 to M7 for signals and M4 to M7 for
+clocks, so M1 carries only the cells' own pins and the rails. The use
+of each layer is listed below.
+
+====== ============================================================
+Layer  Use
+====== ============================================================
+M1     cell pins and rails
+M2, M3 signals, rails on M2
+M4     signals, clock, pins of the west and east edges, memory pins
+M5     signals, clock, pins of the north and south edges, straps
+M6     signals, clock
+M7     signals and clock on two tracks of every three
+M8, M9 power only, block power pins on M9
+====== ============================================================
+
+8.2 M7 track reservation
+------------------------
+
+Every third M7 track is left free for the top level's routes across
+the block. The M7 tracks have a pitch of 0.064 um from x = 0.016 um,
+and the tracks whose index is 2 modulo 3 are reserved (x = 0.144 +
+0.192 k um). Every reserved track that lies wholly inside the core's
+x range, from x = 2.256 to 332.496 um, gets an obstruction of the
+track's width (0.032 um) over the full core height. That makes 1,721
+tracks, a third of M7. The obstructions are made after the power
+grid, because the grid generator drops any via stack whose outline
+comes near one, and the one-cut stacks fit between them.
+
+The reservation is checked at every stage that touches it. The power
+grid stage fails
+if any power shape or via metal touches a reserved track. The routing
+stage, the repair stage and the kit update count the M7 obstructions
+before and after routing and fail if any is gone. ``make route-check``
+(``flow/check_reservation.py``) reads the final DEF and fails if a
+reserved track lacks its obstruction or any signal wire or via metal
+on M7 touches one. In run 005 all 1,721 obstructions were kept, and
+none of the 10,698 signal pieces on M7 lay on a reserved track.
+
+8.3 Routing
+-----------
+
+Global routing keeps part of each layer's capacity back, as listed
+below. The lower layers lose capacity to pin access. M6 and M7 keep
+all of theirs, since the obstructions already take a third of M7.
+
+===== ===================
+Layer Capacity held back
+===== ===================
+M2    40%
+M3    25%
+M4    10%
+M5    5%
+M6    0%
+M7    0%
+===== ===================
+
+The design is routed globally with up to 100 congestion iterations,
+repaired on the global routes (setup with a 10 ps margin at SS, hold
+with a 25 ps margin at FF, at most 80% utilization) and routed
+globally again before detailed routing. The hold margin is wide
+because sign-off reads hold at the scan inputs a few picoseconds
+worse than the flow's extraction at FF. The fillers come in each
+threshold flavour, to continue its implant. The kit states no antenna rules. A
+route with overflow, router violations or a lost obstruction is
+saved under another name and the stage fails. In run 005 there was
+no overflow after the second global route and no router violation.
+
+8.4 Repair after routing
+------------------------
+
+A repair stage follows routing. It removes the fillers, estimates the
+routed nets from an incremental global route, and repairs slew,
+capacitance and fanout with 10% of each limit kept in hand. The
+margins cover what extraction adds to the estimate. Every cell that
+kept its master is locked while the new and resized cells are
+legalized. The nets on their pins lose their wires and are routed
+again, globally and in detail. The stage then places the fillers,
+writes the final DEF and netlist, extracts the parasitics, and keeps
+its database (``build/flow/repair.odb``) only when no slew,
+capacitance or fanout limit is broken and the M7 obstructions are
+all there. The repair stage came after run 005, and no run record
+gives its figures yet.
+
+9 Kit update
+============
+
+9.1 Changes
+-----------
+
+A late update of the kit bans some cells and raises the wire
+capacitance. The changes are listed below.
+
+================================= ===================================================
+Change                            Extent
+================================= ===================================================
+Banned cells                      every SLVT flip-flop, and the lowest drive of each
+                                  AOI and OAI function with three or more inputs,
+                                  in each threshold flavour
+Wire capacitance                  coupling and fringe capacitance 12% higher on M2
+                                  to M7, in the extraction rules and in the layer
+                                  RC of the estimates
+Wire resistance                   unchanged
+================================= ===================================================
+
+9.2 Derivation
+--------------
+
+``eco/derive_kit.py`` derives the update from the installed kit, so
+that it names only cells and layers that exist. It reads the kit's TT
+Liberty files. A cell with a flip-flop group whose name ends in
+``_ASAP7_75t_SL`` is an SLVT flip-flop. The AOI and OAI cells are
+grouped by function and flavour, and the weakest drive of each group
+with three or more inputs is banned. It scales the capacitance
+columns of the over, under, over-under and diagonal tables of M2 to
+M7 in the kit's extraction rules by 1.12, and the capacitance of M2
+to M7 and of the signal and clock wire estimates in the kit's layer
+RC script. It writes ``banned_cells.txt``, ``rcx_patterns.rules`` and
+``setRC.tcl`` to ``build/kit``, and fails when it finds no cell to
+ban, scales no capacitance entry, or scales other than eight layer RC
+lines.
+
+9.3 ECO stage
+-------------
+
+``make eco`` runs ``eco/kit_update.tcl`` on the frozen database, the
+repair stage's ``build/flow/repair.odb``, and writes every result to
+``build/eco``. It loads SS and FF, applies the kit's layer RC and then
+the update's, and bars the banned cells. Every banned instance is
+swapped in place: an SLVT flip-flop for its LVT twin, and a weakest
+AOI or OAI cell for the next drive of its function and flavour that
+the flow may use. The stage then repairs the design at the raised
+capacitance as the repair stage does (section 8.4), with setup and
+hold repair added, reroutes only the nets of new, resized or moved
+cells, and places the fillers again. It fails if a banned instance is
+left, a router violation or a limit violation remains, or an M7
+obstruction is gone. The ECO's GDS is merged from its own DEF.
+
+9.4 What stays identical
+------------------------
+
+The ECO keeps the die, the rows, the pins, the power grid and the
+macro placement of the frozen layout, and the function of the
+netlist. ``make eco-check`` compares the ECO's DEF with the frozen
+one (``eco/check_frozen.py``). It fails if the die or row lines, the
+pin section or the special-net section differ, if any macro changed
+master, position or orientation, or if a banned instance remains.
+It also runs the M7 reservation check on the ECO's DEF.
+
+9.5 Sign-off of the update
+--------------------------
+
+The ECO has a sign-off configuration of its own, run by
+``make eco-signoff``. It takes the same limits, feed points and
+common settings as the frozen design, reads the ECO's DEF and GDS,
+and extracts every corner with the updated rules. Equivalence is
+proved against the frozen design's synthesized netlist, since the ECO
+changes no function. The ports, logic, pins, pin order and outline
+are held to the frozen DEF. No run record of the kit update exists
+yet, so no measured figure is given here.

@@ -1,0 +1,258 @@
+.. ===================================================================
+.. integration.rst - Lusaka-CRS notes for the concentrator's top level
+.. ===================================================================
+
+================================
+Lusaka-CRS integration notes
+================================
+
+Lusaka-CRS is delivered as one flat hard block, ``lusaka_crs``, on
+ASAP7. The die is 334.80 x 211.68 um, its signal pins lie on M4 and
+M5 at the die edges, its supply pins on M9, and the concentrator
+carries four copies. The block runs at 850 MHz on ``clk`` and
+100 MHz on ``reg_clk``. The ports and their behaviour are given in
+the Lusaka-CRS interface specification, and the floorplan, clocking
+and power grid in the Lusaka-CRS design specification, sections 5
+to 9.
+
+1 Deliverables
+==============
+
+1.1 Views
+---------
+
+``make views`` writes the views of the frozen design from the routed
+layout (``build/flow/final.def`` and ``final.gds``) into
+``build/views``. ``make eco-views`` writes the same views of the kit
+update (Lusaka-CRS design specification, section 9) into
+``build/views_eco``, timed with the updated kit's extraction rules and
+layer RC. The top level uses the set that matches the kit it is
+signed off with. The files are listed below.
+
+========================= ===========================================================
+File                      Content
+========================= ===========================================================
+``lusaka_crs.gds``        merged layout (the kit holds no layout for the memories)
+``lusaka_crs.lef``        abstract: size, signal pins, VDD and VSS pins on M9,
+                          obstructions (section 6)
+``lusaka_crs_SS.lib``     timing model at SS (0.63 V, 100 C), library
+                          ``lusaka_crs_SS``
+``lusaka_crs_FF.lib``     timing model at FF, library ``lusaka_crs_FF``
+``lusaka_crs.v``          routed netlist, without fillers
+``lusaka_crs.spef``       extracted parasitics of the routed netlist
+``constraints/*.sdc``     the committed constraints, driving cell included
+``sdc/*.sdc``             the copy without the driving cell, from which the models
+                          are written
+========================= ===========================================================
+
+Each timing model is written in a session that loads only its own
+corner. With both corners loaded, the fast model took the slow
+clock-to-output delays, which would hide hold misses at the top
+level. The models are written from the functional constraints, so
+they describe ``func`` mode at 1.176 ns. They are written without the
+input driving cell, which would otherwise be counted into every arc
+from an input while the top level adds its own driver. The abstract,
+netlist and SPEF do not depend on the corner and come with the SS
+session.
+
+1.2 Databases
+-------------
+
+Both layout databases are kept. The frozen design is
+``build/flow/repair.odb`` with ``final.def``, ``final.v`` and
+``final.gds`` beside it. The kit update is ``build/eco/kit_update.odb``
+with ``final.def``, ``final.v`` and ``final.gds`` in ``build/eco``. The
+update keeps the die, pins, power grid and macro placement of the
+frozen design, which ``make eco-check`` confirms, so the two abstracts
+are interchangeable at the top level.
+
+2 Pins
+======
+
+The pins are grouped by edge as listed below. Their order along each
+edge is chosen by the pin placer and is given by the abstract.
+
+====== ===================================================== ===== =====
+Edge   Ports                                                 Layer Pins
+====== ===================================================== ===== =====
+West   ``hit_*``                                             M4    34
+East   ``rec_*``                                             M4    130
+North  ``roi_*``, ``reg_*`` (``reg_clk``, ``reg_rst_n``       M5    112
+       among them)
+South  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,        M5    20
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+====== ===================================================== ===== =====
+
+``clk`` lies within 5 um of the middle of the south edge (x = 162.40
+to 172.40 um). Every output is driven by a buffer of its own.
+
+3 Clocks
+========
+
+3.1 Latency
+-----------
+
+The clocks are asynchronous to each other, and each has a tree of its
+own inside the block. The latencies of run 005, from the clock pin to
+the registers' clock pins, are listed below. Each is the mean
+rising-edge arrival, midway between early and late.
+
+======= ====== ====== ================ ==============================
+Clock   Corner Mean   Spread           Source
+======= ====== ====== ================ ==============================
+clk     SS     314.1  274.0 to 389.0   clock tree report, run 005
+clk     FF     188.6  159.4 to 244.8   clock tree report, run 005
+clk     SS     302.9  skew 105.6       sign-off, run 005
+reg_clk SS     58.2   58.0 to 58.5     clock tree report, run 005
+======= ====== ====== ================ ==============================
+
+All figures are in ps. The memories are clocked ahead of the
+registers (259.5 ps at SS in run 005). The tap drivers were
+strengthened and a repair stage was added after run 005, so the
+latency of the delivered views must be read from their timing models,
+which include it.
+
+3.2 Balancing at the top
+------------------------
+
+The top level must balance its own tree against the latency that the
+timing models give, not against the block's ``clk`` pin. A top
+register that exchanges data with the block must be clocked so that
+the block's registers (302.9 ps behind the block's ``clk`` pin at SS
+in run 005) and the top register receive the same edge within the top's own
+skew. Views written before routing do not give the routed block's
+latency, so the top is balanced to the routed views only. Hold inside
+the block can read a few picoseconds worse in flat timing than in the
+block alone, and the block's repair keeps a hold margin of 25 ps at
+FF for it.
+
+4 Port budgets
+==============
+
+Every port budget counts from the mean arrival of its clock at the
+block's registers, not from the clock pin. The committed constraints
+place the reference there through ``at_mean_arrival`` (section 8).
+The budgets below are the top level's share of each path. The block
+takes the rest of the period less 35 ps of setup uncertainty. The
+least delay is 0 ps on every port, so an input may change at the mean
+arrival and an output is checked against a hold requirement of 0 ps
+at the top.
+
+=============================== ======== ========== =================================
+Ports                           Clock    Top's max  Notes
+=============================== ======== ========== =================================
+``hit_*``                       clk      530 ps     from the adjacent link aggregator
+``roi_*``                       clk      640 ps     from the trigger interface
+``rec_*``                       clk      470 ps     to the concentrator
+``reg_*``                       reg_clk  5 ns       register port
+``rst_n``, ``scan_en``,         clk      588 ps     half the period (5 ns in shift
+``test_mode``, ``scan_*[6:0]``                      mode)
+``scan_in[7]``, ``scan_out[7]`` reg_clk  5 ns       half the period
+=============================== ======== ========== =================================
+
+The block was closed with every input driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. A weaker
+driver or a larger load must come out of the top's share. The port
+registers spread to 67.7 ps from the mean at SS in run 005, against
+the limit of 58.8 ps (5% of the period), a miss that the later tap
+drivers are aimed at.
+
+5 Resets
+========
+
+Each reset pin is synchronized in its own domain for assertion and
+release, and may be driven asynchronously. The domain's clock must
+run while its reset pin is low, and the pin must stay low for at least
+four cycles of that clock (Lusaka-CRS interface specification,
+section 2.2). The internal reset changes on the third rising edge
+after the pin, or on the fourth when the pin changes within a setup
+time of an edge. The path from ``rst_n`` to its synchronizer is
+bounded to two ``clk`` periods (2.352 ns), and that of ``reg_rst_n``
+to two ``reg_clk`` periods (20 ns). The flip-flops have no
+asynchronous reset, so the block cannot be reset with its clocks
+stopped.
+
+6 Routing over the block
+========================
+
+Every third M7 track over the core is left free for the top level's
+routes across the block (Lusaka-CRS design specification, section
+8.2). The M7 tracks have a pitch of 0.064 um from x = 0.016 um in the
+block's coordinates, and the reserved ones are those at x = 0.144 +
+0.192 k um, from x = 2.256 to 332.496 um, 1,721 tracks in all. They
+run the full core height, from y = 2.16 to 209.52 um. The positions
+hold for the block placed in R0, and the block must stand on the
+top's M7 track grid so that they remain tracks of the top. No wire or via
+of the block touches them, which ``make route-check`` confirms.
+
+The abstract covers each layer from M1 to M9 over the whole die with
+one obstruction, except M7. There the obstruction is replaced by the
+die minus one channel for each reserved track, widened on both sides
+by the M7 spacing (0.032 um), so that a top-level wire of minimum
+width on a reserved track keeps its spacing to the block
+(``flow/abstract_tracks.py``, run by ``make views``). The channels are
+taken from the block's own M7 routing blockages in the DEF, so the
+abstract follows the layout it is written from.
+
+7 Power
+=======
+
+The block's supply pins are its M9 straps, 1.6 um wide and running
+the full core height. VDD straps are centred at x = 20.91 + 25 k um
+and VSS straps at x = 8.41 + 25 k um, 13 of each. The top's grid connects to these straps.
+
+The block is judged with feed points on every other M9 strap of each
+net, one each 50 um along it, 28 a net (the feed-point file of the
+power grid script, ``signoff/lusaka_crs_power.toml``). Its static drop
+was 18.6 mV (2.66%) in run 005, against the limit of 3% that the
+sign-off configuration gives the block alone. The drops of the levels
+add, and the project states no share of the drop limit between the
+block and the top. The top level must therefore allow for the block's
+18.6 mV, keep its own drop up to the block's M9 straps within the
+chip's limit less that, and feed the straps at least as densely as
+the feed points do. A sparser feed raises the block's drop, which
+must then be judged again. The block drew 92.3 mW in the workload run
+of run 005, 78.3 mW of it in the memories, an estimate that rests on
+their typical-only views.
+
+8 Constraints
+=============
+
+The committed constraints (``lusaka_crs_func.sdc`` and
+``lusaka_crs_shift.sdc``, both sourcing ``lusaka_crs_ports.sdc``)
+source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. Any tool
+that reads them must have that file, or a procedure of the same name
+that returns the clock and a reference pin at the registers' mean
+arrival. Before the clock tree is built (``::clock_tree_built``
+unset), it returns the clock alone and the budgets count from the
+ideal edge.
+
+The router warns, when it writes the timing models, that exceptions
+given with ``-through`` or ``-to`` are left out and that a model may
+then be too tight. In these constraints that concerns the register-
+port crossing, whose bounds and hold exceptions name their ends with
+``-to`` a clock. Those paths begin and end inside the block, so no
+arc of the models rests on them. A flat run at the top must read the
+committed constraints to keep them.
+
+9 Known limits
+==============
+
+The limits of the delivered block are listed below.
+
+================================== ===================================================
+Limit                              Effect at the top
+================================== ===================================================
+Memories as black boxes            DRC and LVS treat the 21 fakeram macros as black
+                                   boxes, since the kit holds no layout for them
+Typical-only memory views          memory delays carry a 10% derate at every corner,
+                                   and memory timing and power are estimates
+Models in ``func`` mode only       shift mode must be timed flat, from the netlist,
+                                   SPEF and the committed shift constraints
+Exceptions left out of the models  see section 8
+Open items of run 005              port skew (67.7 ps against 58.8 ps), slew on one
+                                   net (325.6 ps against 320 ps), and the missing
+                                   sign-off record
+No run record after run 005        the repair stage, the stronger tap drivers and the
+                                   kit update have no measured figures here yet
+================================== ===================================================
