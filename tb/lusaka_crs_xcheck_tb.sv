@@ -135,9 +135,12 @@ module lusaka_crs_xcheck_tb;
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
 
-    // The resets have acted once both synchronizers have seen an edge
-    @(posedge reg_clk);
-    @(posedge clk);
+    // The internal resets follow the pins on the third edge of each
+    // clock, so the pins are known from the fourth
+    repeat (4)
+      @(posedge reg_clk);
+    repeat (4)
+      @(posedge clk);
     #0.1;
     checking = 1'b1;
     check_outputs("reset");
