@@ -19,5 +19,9 @@ gui::set_display_controls "Misc/Instances/*" visible true
 
 # Offscreen, the viewer has no size of its own, so the area is given
 set die [[ord::get_db_block] getDieArea]
-save_image -area [list 0 0 [um [$die xMax]] [um [$die yMax]]] -width 2000 $::env(PICTURE_PNG)
+set width 2000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -area [list 0 0 [um [$die xMax]] [um [$die yMax]]] -width $width $::env(PICTURE_PNG)
 exit

@@ -18,6 +18,7 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 003   detailed placement           9600ecf     -26.6     -0.027     n/a     n/a        n/a   12,093 um2
 004   crossings, structure         cba0b0d     n/a       n/a        n/a     n/a        n/a   n/a
 005   routed, GDS, whole sign-off  3015682     +111.2    0.0        +13.6   0          0     12,399 um2
+006   whole sign-off, PASS         67d54e3     +60.5     0.0        +16.3   0          0     12,384 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.

@@ -1,0 +1,15 @@
+name,figure,value
+lusaka_crs,bench_cycles_per_cluster,7.98
+lusaka_crs,cell_area_um2,12383.5
+lusaka_crs,core_area_um2,68528.3
+lusaka_crs,die_area_um2,70870.5
+lusaka_crs,excepted_endpoints,2368
+lusaka_crs,exceptions,16
+lusaka_crs,hold_slack_ns,0.016317
+lusaka_crs,max_delays_ns,23.528
+lusaka_crs,period_ns,1.176
+lusaka_crs,power_mw,92.5508
+lusaka_crs,setup_slack_ns,0.060485
+lusaka_crs,synth_cells,75154
+lusaka_crs,timed_endpoints,54416
+lusaka_crs,wire_length_um,965696
