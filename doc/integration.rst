@@ -93,24 +93,28 @@ to 172.40 um). Every output is driven by a buffer of its own.
 -----------
 
 The clocks are asynchronous to each other, and each has a tree of its
-own inside the block. The latencies of run 005, from the clock pin to
+own inside the block. The latencies of run 006, from the clock pin to
 the registers' clock pins, are listed below. Each is the mean
 rising-edge arrival, midway between early and late.
 
 ======= ====== ====== ================ ==============================
 Clock   Corner Mean   Spread           Source
 ======= ====== ====== ================ ==============================
-clk     SS     314.1  274.0 to 389.0   clock tree report, run 005
-clk     FF     188.6  159.4 to 244.8   clock tree report, run 005
-clk     SS     302.9  skew 105.6       sign-off, run 005
-reg_clk SS     58.2   58.0 to 58.5     clock tree report, run 005
+clk     SS     329.4  306.1 to 358.3   clock tree report, run 006
+clk     FF     206.2  190.5 to 222.1   clock tree report, run 006
+reg_clk SS     62.0   61.8 to 62.3     clock tree report, run 006
+clk     SS     308.7  skew 48.2        sign-off, run 006
+clk     TT     235.5                   sign-off, run 006
+clk     FF     194.7                   sign-off, run 006
+reg_clk SS     59.3                    sign-off, run 006
+reg_clk TT     43.3                    sign-off, run 006
+reg_clk FF     34.7                    sign-off, run 006
 ======= ====== ====== ================ ==============================
 
 All figures are in ps. The memories are clocked ahead of the
-registers (259.5 ps at SS in run 005). The tap drivers were
-strengthened and a repair stage was added after run 005, so the
-latency of the delivered views must be read from their timing models,
-which include it.
+registers (290.7 ps at SS in run 006, 38.7 ps ahead of the registers'
+mean). The timing models carry the latency of the layout that they
+are written from.
 
 3.2 Balancing at the top
 ------------------------
@@ -118,8 +122,8 @@ which include it.
 The top level must balance its own tree against the latency that the
 timing models give, not against the block's ``clk`` pin. A top
 register that exchanges data with the block must be clocked so that
-the block's registers (302.9 ps behind the block's ``clk`` pin at SS
-in run 005) and the top register receive the same edge within the top's own
+the block's registers (308.7 ps behind the block's ``clk`` pin at SS
+in run 006) and the top register receive the same edge within the top's own
 skew. Views written before routing do not give the routed block's
 latency, so the top is balanced to the routed views only. Hold inside
 the block can read a few picoseconds worse in flat timing than in the
@@ -153,9 +157,9 @@ Ports                           Clock    Top's max  Notes
 The block was closed with every input driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. A weaker
 driver or a larger load must come out of the top's share. The port
-registers spread to 67.7 ps from the mean at SS in run 005, against
-the limit of 58.8 ps (5% of the period), a miss that the later tap
-drivers are aimed at.
+registers of ``clk`` lie within 20.9 ps of the mean at SS in run 006
+(15.2 ps at TT, 12.2 ps at FF), against the limit of 58.8 ps (5% of
+the period).
 
 5 Resets
 ========
@@ -204,15 +208,15 @@ and VSS straps at x = 8.41 + 25 k um, 13 of each. The top's grid connects to the
 The block is judged with feed points on every other M9 strap of each
 net, one each 50 um along it, 28 a net (the feed-point file of the
 power grid script, ``signoff/lusaka_crs_power.toml``). Its static drop
-was 18.6 mV (2.66%) in run 005, against the limit of 3% that the
+was 19.0 mV (2.71%) on VDD in run 006, against the limit of 3% that the
 sign-off configuration gives the block alone. The drops of the levels
 add, and the project states no share of the drop limit between the
 block and the top. The top level must therefore allow for the block's
-18.6 mV, keep its own drop up to the block's M9 straps within the
+19.0 mV, keep its own drop up to the block's M9 straps within the
 chip's limit less that, and feed the straps at least as densely as
 the feed points do. A sparser feed raises the block's drop, which
-must then be judged again. The block drew 92.3 mW in the workload run
-of run 005, 78.3 mW of it in the memories, an estimate that rests on
+must then be judged again. The block drew 92.6 mW in the workload run
+of run 006, 78.3 mW of it in the memories, an estimate that rests on
 their typical-only views.
 
 8 Constraints
@@ -250,9 +254,4 @@ Typical-only memory views          memory delays carry a 10% derate at every cor
 Models in ``func`` mode only       shift mode must be timed flat, from the netlist,
                                    SPEF and the committed shift constraints
 Exceptions left out of the models  see section 8
-Open items of run 005              port skew (67.7 ps against 58.8 ps), slew on one
-                                   net (325.6 ps against 320 ps), and the missing
-                                   sign-off record
-No run record after run 005        the repair stage, the stronger tap drivers and the
-                                   kit update have no measured figures here yet
 ================================== ===================================================

@@ -388,19 +388,18 @@ until it is frozen by ``core_size`` in ``flow/settings.tcl``.
 The 21 macros take 25,281 um2: 17 ``fakeram_256x128`` of 16.72 x
 84.00 um and 4 ``fakeram7_256x32`` of 8.36 x 42.00 um. The plan's
 6,000 um2 of cells gave a core of 310 x 194 um. The netlist of
-run 005 held about 10,230 um2 of cells (from its utilization below),
-so A is 35,510 um2 and the core area 68,290 um2. The width of
-330.56 um is rounded to 330.48 um (765 steps) and the height of
-206.64 um to 207.36 um (96 steps). The rounding lowers the
-utilization a little below 52%. The figures of run 005 are given
-below.
+run 006 holds 10,254 um2 of cells at the floorplan, so A is
+35,534 um2 and the core area 68,335 um2. The width of 330.66 um is
+rounded to 330.48 um (765 steps) and the height of 206.78 um to
+207.36 um (96 steps). The rounding lowers the utilization a little
+below 52%. The figures of run 006 are given below.
 
 ======================= =====================================
-Figure                  Run 005
+Figure                  Run 006
 ======================= =====================================
 Core                    330.48 x 207.36 um (68,528 um2)
 Die                     334.80 x 211.68 um
-Utilization             51.82% at the floorplan
+Utilization             51.85% at the floorplan
 Aspect ratio            1.594
 ======================= =====================================
 
@@ -420,8 +419,8 @@ Column            x (um)            Width    Content
 Ingress strip     2.16 to 27.16     25.00    four candidate macros at the core edge, the
                                              hit pins and the ingress logic
 West bank block   27.16 to 119.10   91.94    banks 0 to 3, both pages
-Centre column     119.10 to 215.68  96.57    the four engine regions, with the matcher
-                                             and register file beside them (run 005)
+Centre column     119.10 to 215.68  96.57    the four engine regions and the register
+                                             file, with part of the matcher (run 006)
 East bank block   215.68 to 307.62  91.94    banks 4 to 7, both pages
 Record strip      307.62 to 332.64  25.02    the record macro at the core edge, the record
                                              pins and the record queue logic
@@ -596,26 +595,34 @@ of distance to keep the tap wire short. A memory that arrives more
 than 8 ps from the aim is tapped again, in up to three passes.
 
 A tree buffer that takes a tap drives the tap buffer and its wire on
-top of its own branch. The branches at the die edges hold the port
-registers, which then arrived late, so every tree buffer that takes a
-tap is given the root buffer's size (``BUFx16f``). This change came
-after run 005.
+top of its own branch. Every tree buffer that takes a tap is
+therefore swapped for the root buffer (``BUFx16f``), and the taps are
+then chosen again at the new arrivals. The port registers hang on
+branches that carry taps. In run 005, with mid-level ``BUFx6f`` and
+``BUFx8`` buffers at the taps, those stages took 49 to 58 ps against
+about 41 ps on branches without taps, and the port registers spread
+to 67.7 ps from the mean. With the root-size buffers they lie within
+20.9 ps of it in run 006 (section 6.3). The stronger stages cost
+setup slack at SS. A trial build with the old tap drivers gave
++83.2 ps, against +60.5 ps in run 006.
 
-The arrivals of run 005 are listed below, in ps from the clock port.
+The arrivals of run 006 are listed below, in ps from the clock port.
+The last column gives the largest distance of a pin from the
+registers' mean.
 
-======= ====== ================= ====== ====== ====== ======
-Clock   Corner Group             Pins   Mean   Low    High
-======= ====== ================= ====== ====== ====== ======
-clk     SS     registers         12,195 314.1  274.0  389.0
-clk     SS     port registers    259    355.1  286.5  385.7
-clk     SS     memories          21     259.5  241.3  290.4
-clk     FF     registers         12,195 188.6  159.4  244.8
-reg_clk SS     registers         55     58.2   58.0   58.5
-======= ====== ================= ====== ====== ====== ======
+======= ====== ================= ====== ====== ====== ====== ========
+Clock   Corner Group             Pins   Mean   Low    High   Off mean
+======= ====== ================= ====== ====== ====== ====== ========
+clk     SS     registers         12,199 329.4  306.1  358.3  28.9
+clk     SS     port registers    261    335.9  308.6  341.9  20.8
+clk     SS     memories          21     290.7  262.8  307.8  66.6
+clk     FF     registers         12,199 206.2  190.5  222.1  15.9
+reg_clk SS     registers         57     62.0   61.8   62.3   0.3
+======= ====== ================= ====== ====== ====== ====== ========
 
-The memories arrived 54.6 ps ahead of the registers' mean in run 005,
-against the aim of 40 ps. Sign-off measured a latency of 302.9 ps and
-a skew of 105.6 ps on ``clk``, and a largest clock-pin slew of 49.0 ps
+The memories arrive 38.7 ps ahead of the registers' mean in run 006,
+against the aim of 40 ps. Sign-off measured a latency of 308.7 ps and
+a skew of 48.2 ps on ``clk``, and a largest clock-pin slew of 46.9 ps
 at TT.
 
 6.3 Port registers
@@ -629,9 +636,22 @@ each port register must arrive within 5% of the period or 30 ps of
 the mean, whichever is larger, which is 58.8 ps at 1.176 ns. The
 clock tree stage reports every group against the mean in
 ``build/flow/reports/cts.txt`` and warns when the port registers lie
-beyond the limit. In run 005 they spread to 67.7 ps at SS (132 of 259
-over), a miss that is still open. The root-size tap drivers of section 6.2 are aimed at
-it.
+beyond the limit. The port skew that sign-off measured in run 006 is
+listed below, in ps from the mean.
+
+======= ====== ========= ====== ================
+Clock   Corner Port skew Limit  Registers over
+======= ====== ========= ====== ================
+clk     SS     20.9      58.8   0 of 261
+clk     TT     15.2      58.8   0 of 261
+clk     FF     12.2      58.8   0 of 261
+reg_clk SS     0.4       500    0 of 52
+reg_clk TT     0.4       500    0 of 52
+reg_clk FF     0.5       500    0 of 52
+======= ====== ========= ====== ================
+
+In run 005 the ``clk`` port registers spread to 67.7 ps at SS (132 of
+259 over), which led to the root-size tap drivers of section 6.2.
 
 6.4 Clock gates and test enable
 -------------------------------
@@ -650,14 +670,14 @@ Every ``DFFHQNx`` flip-flop is swapped for the ``SDFHx`` scan
 flip-flop of the same drive and threshold flavour after the
 floorplan. The scan inputs are tied low until global placement, and
 the chains are then stitched by location. The chains are listed below
-with their lengths in run 005.
+with their lengths in run 006.
 
 ========== ============ ============================= ============
 Chains     Clock        Members                       Length
 ========== ============ ============================= ============
-0 to 6     ``clk``      core flip-flops, one stripe   1,742 (six),
-                        of the die each               1,741 (one)
-7          ``reg_clk``  register-port flip-flops      53
+0 to 6     ``clk``      core flip-flops, one stripe   1,743 (five),
+                        of the die each               1,742 (two)
+7          ``reg_clk``  register-port flip-flops      57
 ========== ============ ============================= ============
 
 The seven core chains take vertical stripes of the die from west to
@@ -676,7 +696,7 @@ chain is moved to its end. Each flip-flop passes its inverted output
 port's load off the functional net of the last flip-flop. ``scan_en``
 reaches its loads through a tree of ``BUFx4f_ASAP7_75t_R`` with at
 most 24 loads a buffer. The scan shift run passed on all eight chains
-of run 005.
+of run 006.
 
 7 Power grid
 ============
@@ -733,16 +753,17 @@ It is judged at the power of the workload run, to which the sign-off
 configuration adds 1.5 mW for each ``fakeram_256x128`` and 0.5 mW for
 each ``fakeram7_256x32`` (27.5 mW for the 21 macros). The macro powers
 rest on the memories' typical-only views and are estimates. In
-run 005 the block took 92.3 mW, of which 78.3 mW in the macros (an
-estimate), and the worst drop was 18.6 mV (2.66%).
+run 006 the block took 92.6 mW, of which 78.3 mW in the macros (an
+estimate). The worst drop was 19.0 mV (2.71%) on VDD and 14.1 mV
+(2.02%) on VSS.
 
 In a hierarchy the drops of the levels add, so the drop limit must be
 shared between them. The project states no share for this block. The
 sign-off configuration gives the block the whole 3%, measured from
-its own M9 feed points. The block's own drop was measured at 18.6 mV
-in run 005, and the top level must allow for it. The concentrator's
+its own M9 feed points. The block's own drop was measured at 19.0 mV
+in run 006, and the top level must allow for it. The concentrator's
 grid must keep its drop up to the block's M9 straps within its total
-limit less 18.6 mV, and feed the straps at least as densely as
+limit less 19.0 mV, and feed the straps at least as densely as
 section 7.2 does. A sparser feed raises the block's drop, which must
 then be judged again.
 
@@ -789,8 +810,8 @@ stage, the repair stage and the kit update count the M7 obstructions
 before and after routing and fail if any is gone. ``make route-check``
 (``flow/check_reservation.py``) reads the final DEF and fails if a
 reserved track lacks its obstruction or any signal wire or via metal
-on M7 touches one. In run 005 all 1,721 obstructions were kept, and
-none of the 10,698 signal pieces on M7 lay on a reserved track.
+on M7 touches one. In run 006 all 1,721 obstructions were kept, and
+none of the 12,373 signal pieces on M7 lay on a reserved track.
 
 8.3 Routing
 -----------
@@ -818,8 +839,9 @@ because sign-off reads hold at the scan inputs a few picoseconds
 worse than the flow's extraction at FF. The fillers come in each
 threshold flavour, to continue its implant. The kit states no antenna rules. A
 route with overflow, router violations or a lost obstruction is
-saved under another name and the stage fails. In run 005 there was
-no overflow after the second global route and no router violation.
+saved under another name and the stage fails. In run 006 there was
+no overflow after the second global route (M7 at 5.95% of its
+resources) and no router violation.
 
 8.4 Repair after routing
 ------------------------
@@ -834,8 +856,12 @@ again, globally and in detail. The stage then places the fillers,
 writes the final DEF and netlist, extracts the parasitics, and keeps
 its database (``build/flow/repair.odb``) only when no slew,
 capacitance or fanout limit is broken and the M7 obstructions are
-all there. The repair stage came after run 005, and no run record
-gives its figures yet.
+all there. In run 006 the routed design broke no slew, capacitance
+or fanout limit, so the stage changed no cell and routed no net again.
+After extraction, setup at SS held +52.9 ps and hold at FF +16.6 ps.
+On trial settings with 20% margins the stage added two buffers and
+routed four nets again without a router violation, and with a slew
+limit of 150 ps it failed and kept no database.
 
 9 Kit update
 ============
