@@ -1164,6 +1164,11 @@ module lusaka_crs_tb;
     reg_rst_n = 1'b0;
     repeat (8)
       @(posedge clk);
+
+    // From power up the pins are unknown until the internal resets act,
+    // on the third edge of each clock
+    repeat (4)
+      @(posedge reg_clk);
     checks_on = 1'b1;
     repeat (30)
       @(posedge clk);
