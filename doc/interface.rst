@@ -389,34 +389,34 @@ register across a core reset must read it again.
 Addresses are word addresses on ``reg_addr``. Unlisted addresses read
 0 and ignore writes. The registers are listed below.
 
-======== ================ ==== ==================================================== =============
-Address  Name             Type Content                                              Reset
-======== ================ ==== ==================================================== =============
-0x00     ``ID``           RO   0x4C435253                                           0x4C435253
-0x01     ``THRESH``       RW   [3:0] seed threshold Ts, [11:8] neighbour            0x00000104
-                               threshold Tn, other bits 0
-0x02     ``ENGINE_EN``    RW   bit e enables engine e, for e below NUM_ENGINES      all built
-                                                                                    engines on
-0x03     ``STATUS``       RO   [3:0] NUM_ENGINES, [5:4] page 0 state,               none
-                               [7:6] page 1 state (0 free, 1 filling, 2 full,
-                               3 searching), [8] a closed ROI list waits
-0x10     ``FRAMES``       CNT  end-of-frame words accepted                          0
-0x11     ``HITS``         CNT  pixel words stored                                   0
-0x12     ``DROPPED_HITS`` CNT  pixel words dropped as out of order                  0
-0x13     ``CANDIDATES``   CNT  candidates logged                                    0
-0x14     ``CAND_OVERFLOW``CNT  candidates dropped past 1,024 a page                 0
-0x15     ``DROPPED_RECTS``CNT  rectangles dropped past 16 a list                    0
-0x16     ``STALE_LISTS``  CNT  ROI lists released unused                            0
-0x17     ``UNPAIRED_PAGES`` CNT pages released without a list                       0
-0x18     ``ROI_SEEDS``    CNT  candidates inside an ROI                             0
-0x19     ``DISPATCHED``   CNT  seeds sent to an engine                              0
-0x1A     ``CONSUMED``     CNT  seeds dropped as consumed                            0
-0x1B     ``NONMAX``       CNT  seeds dropped as not a 3 x 3 maximum                 0
-0x1C     ``HOLDS``        CNT  seeds put in the hold buffer                         0
-0x1D     ``RECORDS``      CNT  records queued                                       0
-0x1E     ``EDGE_RECORDS`` CNT  records with the edge flag                           0
-0x1F     ``LIMIT_RECORDS``CNT  records with the step-limit flag                     0
-======== ================ ==== ==================================================== =============
+======== ================== ==== ==================================================== =============
+Address  Name               Type Content                                              Reset
+======== ================== ==== ==================================================== =============
+0x00     ``ID``             RO   0x4C435253                                           0x4C435253
+0x01     ``THRESH``         RW   [3:0] seed threshold Ts, [11:8] neighbour            0x00000104
+                                 threshold Tn, other bits 0
+0x02     ``ENGINE_EN``      RW   bit e enables engine e, for e below NUM_ENGINES      all built
+                                                                                      engines on
+0x03     ``STATUS``         RO   [3:0] NUM_ENGINES, [5:4] page 0 state,               none
+                                 [7:6] page 1 state (0 free, 1 filling, 2 full,
+                                 3 searching), [8] a closed ROI list waits
+0x10     ``FRAMES``         CNT  end-of-frame words accepted                          0
+0x11     ``HITS``           CNT  pixel words stored                                   0
+0x12     ``DROPPED_HITS``   CNT  pixel words dropped as out of order                  0
+0x13     ``CANDIDATES``     CNT  candidates logged                                    0
+0x14     ``CAND_OVERFLOW``  CNT  candidates dropped past 1,024 a page                 0
+0x15     ``DROPPED_RECTS``  CNT  rectangles dropped past 16 a list                    0
+0x16     ``STALE_LISTS``    CNT  ROI lists released unused                            0
+0x17     ``UNPAIRED_PAGES`` CNT  pages released without a list                        0
+0x18     ``ROI_SEEDS``      CNT  candidates inside an ROI                             0
+0x19     ``DISPATCHED``     CNT  seeds sent to an engine                              0
+0x1A     ``CONSUMED``       CNT  seeds dropped as consumed                            0
+0x1B     ``NONMAX``         CNT  seeds dropped as not a 3 x 3 maximum                 0
+0x1C     ``HOLDS``          CNT  seeds put in the hold buffer                         0
+0x1D     ``RECORDS``        CNT  records queued                                       0
+0x1E     ``EDGE_RECORDS``   CNT  records with the edge flag                           0
+0x1F     ``LIMIT_RECORDS``  CNT  records with the step-limit flag                     0
+======== ================== ==== ==================================================== =============
 
 A counter (CNT) is 32 bits and wraps. A write of any value clears it.
 When a clear and an event meet in one cycle, the clear wins and the
