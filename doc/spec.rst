@@ -937,5 +937,8 @@ common settings as the frozen design, reads the ECO's DEF and GDS,
 and extracts every corner with the updated rules. Equivalence is
 proved against the frozen design's synthesized netlist, since the ECO
 changes no function. The ports, logic, pins, pin order and outline
-are held to the frozen DEF. No run record of the kit update exists
-yet, so no measured figure is given here.
+are held to the frozen DEF. In run 007 the frozen layout held no
+banned instance, the ECO stage repaired setup at SS from +46.2 ps
+(frozen layout, updated rules) to +74.5 ps in the flow's extraction,
+and the whole sign-off passed with setup at SS +76.6 ps and hold at
+FF +18.2 ps.

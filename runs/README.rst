@@ -19,8 +19,10 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 004   crossings, structure         cba0b0d     n/a       n/a        n/a     n/a        n/a   n/a
 005   routed, GDS, whole sign-off  3015682     +111.2    0.0        +13.6   0          0     12,399 um2
 006   whole sign-off, PASS         67d54e3     +60.5     0.0        +16.3   0          0     12,384 um2
+007   kit update ECO, PASS         4c66dbb     +76.6     0.0        +18.2   0          0     12,428 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
+Run 007 is timed with the updated kit's extraction rules.
 Hold is not judged before the clock tree, and overflow and DRC only
 after routing.

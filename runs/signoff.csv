@@ -13,3 +13,17 @@ lusaka_crs,setup_slack_ns,0.060485
 lusaka_crs,synth_cells,75154
 lusaka_crs,timed_endpoints,54416
 lusaka_crs,wire_length_um,965696
+lusaka_crs_eco,bench_cycles_per_cluster,7.98
+lusaka_crs_eco,cell_area_um2,12427.7
+lusaka_crs_eco,core_area_um2,68528.3
+lusaka_crs_eco,die_area_um2,70870.5
+lusaka_crs_eco,excepted_endpoints,2368
+lusaka_crs_eco,exceptions,16
+lusaka_crs_eco,hold_slack_ns,0.018198
+lusaka_crs_eco,max_delays_ns,23.528
+lusaka_crs_eco,period_ns,1.176
+lusaka_crs_eco,power_mw,92.727
+lusaka_crs_eco,setup_slack_ns,0.076627
+lusaka_crs_eco,synth_cells,75154
+lusaka_crs_eco,timed_endpoints,54416
+lusaka_crs_eco,wire_length_um,967360
