@@ -114,7 +114,11 @@ reg_clk FF     34.7                    sign-off, run 006
 All figures are in ps. The memories are clocked ahead of the
 registers (290.7 ps at SS in run 006, 38.7 ps ahead of the registers'
 mean). The timing models carry the latency of the layout that they
-are written from.
+are written from. The kit update raises the wire capacitance, so the
+ECO database's ``clk`` latency at SS is 322.0 ps with a skew of
+47.9 ps (sign-off, run 007), 13.3 ps later than the frozen design's. A
+top level that changes from the frozen views to the ECO views must
+balance its tree again.
 
 3.2 Balancing at the top
 ------------------------
