@@ -123,3 +123,9 @@ fakeram7_256x32 = 0.5
 [[goal]]
 figure = "bench_cycles_per_cluster"
 max    = 12.0
+
+# Outline at RTL freeze: standard cells and macros fill 52% of the core
+# at 1.6:1, a die of 334.80 x 211.68 um
+[[goal]]
+figure = "die_area_um2"
+max    = 70871.0
