@@ -60,6 +60,25 @@ if {abs($aspect - $aspect_ratio) > 0.02} {
 }
 check aspect $faults [format "%.3f" $aspect]
 
+set faults {}
+set die [$block getDieArea]
+set outline [format "core %.3f x %.3f um, die %.3f x %.3f um" \
+    [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]]]
+if {[llength $core_size] != 2} {
+    lappend faults "core_size is not set, so the outline follows the netlist"
+} else {
+    lassign $core_size core_width core_height
+    set expected [list $core_width $core_height \
+        [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]]
+    set actual [list [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]]]
+    foreach want $expected have $actual label {"core width" "core height" "die width" "die height"} {
+        if {abs($want - $have) > 0.001} {
+            lappend faults [format "%s %.3f um, frozen at %.3f um" $label $have $want]
+        }
+    }
+}
+check outline $faults $outline
+
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # -------------------------------------------------------------------

@@ -41,8 +41,9 @@ set core_margin        2.16
 # and M5 tracks (0.048 um) every 0.432 um
 set core_step_y        2.16
 set core_step_x        0.432
-# Sized from the netlist while empty, frozen by {width height}
-set core_size          {}
+# Frozen at RTL freeze. Left empty, the core would be sized from the
+# netlist and move with every netlist change.
+set core_size          {330.48 207.36}
 
 set bank_macro         fakeram_256x128
 set candidate_macro    fakeram7_256x32
