@@ -35,7 +35,7 @@ ci-function:
 ci-floorplan: flow-ci
 	$(MAKE) --no-print-directory flow-check CHECK_PLACED_DEF=$(FLOW_DIR)/scan_stitch.def
 
-ci: ci-function xcheck flow-ci ci-floorplan flow-early flow-equiv
+ci: ci-function xcheck latency flow-ci ci-floorplan flow-early flow-equiv
 
 # -------------------------------------------------------------------
 # Sign-off
@@ -51,6 +51,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory latency || status=1; \
 	$(MAKE) --no-print-directory flow-check || status=1; \
 	$(MAKE) --no-print-directory check-layout DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory route-check || status=1; \

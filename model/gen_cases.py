@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lcrs_model import (  # noqa: E402
     ADDR_ENGINE_EN, ADDR_ID, ADDR_STATUS, ADDR_THRESH, COUNTER_ADDR, COUNTERS,
-    ID_VALUE, SIZE, Model, closing_word, end_of_frame_word, pixel_word,
+    ID_VALUE, SEED_CONSUMED, SIZE, Model, closing_word, end_of_frame_word, pixel_word,
     rectangle_word,
 )
 
@@ -44,6 +44,8 @@ OP_WAIT_CYCLES = 0x15
 OP_WAIT_STATUS = 0x16
 OP_HIT_STALL = 0x17
 OP_HIT_REPEAT = 0x18
+OP_RECORD_SPACING = 0x19
+OP_NO_RECORDS = 0x1A
 OP_WRITE = 0x20
 OP_READ = 0x21
 OP_READ_RANGE = 0x22
@@ -56,6 +58,8 @@ OP_JOIN_BACKGROUND = 0x28
 OP_BACK_TO_BACK = 0x29
 OP_WRITE_HELD = 0x2A
 OP_CHANGE_HELD = 0x2B
+OP_READ_KEEP = 0x2C
+OP_READ_SAME = 0x2D
 OP_READY = 0x30
 OP_CORE_RESET = 0x40
 OP_CORE_RELEASE = 0x41
@@ -67,6 +71,13 @@ READY_RANDOM = 1
 READY_NEVER = 2
 
 END_FIGURE = 1
+
+# Dispatch to the next dispatch of one engine for a lone pixel whose
+# region lies in one word a row, inside the sector
+LONE_PIXEL_CYCLES = 9
+
+# Least time without records or dispatches while no engine is enabled
+QUIET_CYCLES = 1000
 
 # Longest hit stall allowed where every list is sent: two frames of writing
 HIT_STALL_CYCLES = 4096
@@ -325,6 +336,25 @@ class Run:
         self.wait_rois()
         self.wait_records()
         self.wait_searched()
+
+    def record_spacing(self, first, second, cycles):
+        """The record of seed `second` leaves exactly `cycles` after that
+        of seed `first`."""
+        key = lambda seed: seed[0] | (seed[1] << 8)
+        self.op(OP_RECORD_SPACING, a=key(first) | (key(second) << 16), b=cycles)
+
+    def quiet_start(self):
+        self.op(OP_NO_RECORDS, 1)
+
+    def quiet_end(self, cycles):
+        """No record since quiet_start, which was at least `cycles` ago."""
+        self.op(OP_NO_RECORDS, 0, cycles)
+
+    def read_keep(self, address):
+        self.op(OP_READ_KEEP, address)
+
+    def read_same(self, address):
+        self.op(OP_READ_SAME, address)
 
     def hit_stall_limit(self, cycles):
         self.op(OP_HIT_STALL, a=cycles)
@@ -1071,8 +1101,18 @@ def run_one_engine():
     run.wait_records(counts[0] + counts[1] // 3)
     run.write(ADDR_ENGINE_EN, 0x6)
     run.wait_records(counts[0] + counts[1] + counts[2] // 3)
+    # With no engine enabled the clusters in progress end, and from then
+    # on no seed is dispatched and no record leaves
+    frozen = [COUNTER_ADDR[name] for name in ("DISPATCHED", "RECORDS", "NONMAX")]
     run.write(ADDR_ENGINE_EN, 0x0)
-    run.wait_cycles(600)
+    run.wait_cycles(200)
+    run.quiet_start()
+    for address in frozen:
+        run.read_keep(address)
+    run.wait_cycles(QUIET_CYCLES)
+    for address in frozen:
+        run.read_same(address)
+    run.quiet_end(QUIET_CYCLES)
     run.write(ADDR_ENGINE_EN, 0x8)
     run.read(ADDR_ENGINE_EN)
     run.wait_idle()
@@ -1103,6 +1143,19 @@ def run_one_engine():
 
     # Only the peaks at (40, 60) and (150, 100) start with no cluster near
     run.read_timed("HOLDS", counters["ROI_SEEDS"] - 2)
+
+    # Engine 3 alone: the second of two lone pixels is dispatched as the
+    # engine ends the first, so their records leave a cluster time apart
+    spaced = Frame()
+    spaced.add({(60, 200): 9})
+    spaced.add({(90, 40): 7})
+    run.add_frame(spaced, 0xB4)
+    run.add_list([(0, 255, 0, 255)], 0xB4)
+    run.write(ADDR_ENGINE_EN, 0x8)
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.record_spacing((60, 200), (90, 40), LONE_PIXEL_CYCLES)
     run.end()
     return run
 
@@ -1279,6 +1332,138 @@ def run_crowded():
     return run
 
 
+# ------------------------------------------------------------------
+# Latency case: isolated worst-case clusters, one frame each
+# ------------------------------------------------------------------
+
+def snake_frame():
+    """Eleven growth steps that all add pixels, in a region whose window
+    straddles the word border at column 96."""
+    seed = (120, 94)
+    snake = {seed: 15}
+    path = [(0, k) for k in range(1, 7)] + [(1, 6), (2, 6)] + [(2, 6 - k) for k in range(1, 12)] + \
+           [(3, -5), (4, -5)] + [(4, -5 + k) for k in range(1, 8)]
+    for dy, dx in path:
+        snake[(seed[0] + dy, seed[1] + dx)] = 3
+    frame = Frame()
+    assert frame.add(snake)
+    return frame, [(0, 255, 0, 255)]
+
+
+def straddle_frame(rng):
+    """A full 12 x 12 region over two words in every row, so that the
+    load and the clears take every word."""
+    seed = (60, 30)
+    pixels = {}
+    for dy in range(-5, 7):
+        for dx in range(-5, 7):
+            pixels[(seed[0] + dy, seed[1] + dx)] = rng.randint(2, 3)
+    pixels[seed] = 15
+    frame = Frame()
+    assert frame.add(pixels)
+    return frame, [(0, 255, 0, 255)]
+
+
+def edge_frame(seed, ends):
+    """A region clipped by the sector edge, with lines of charge 3 from
+    the seed out to the given region border pixels."""
+    pixels = {seed: 13}
+    for end in ends:
+        length = max(abs(end[0] - seed[0]), abs(end[1] - seed[1]))
+        for k in range(1, length + 1):
+            row = seed[0] + k * (end[0] - seed[0]) // length
+            column = seed[1] + k * (end[1] - seed[1]) // length
+            pixels[(row, column)] = 3
+    frame = Frame()
+    assert frame.add(pixels)
+    return frame, [(0, 255, 0, 255)]
+
+
+def nonmax_frame():
+    """A seed beside a greater pixel that lies outside every rectangle."""
+    frame = Frame()
+    assert frame.add({(200, 100): 8, (200, 101): 10})
+    return frame, [(200, 200, 100, 100)]
+
+
+def consumed_frame(rng):
+    """Fourteen candidates under the mask of the seed at (100, 60), held
+    while it grows, then a lone seed far away. With one engine the lone
+    seed ends before the mask checks of the held ones are done, so these
+    are dispatched and consumed in the engine."""
+    seed = (100, 60)
+    pixels = {}
+    for dy in range(0, 7):
+        for dx in range(-5, 7):
+            pixels[(seed[0] + dy, seed[1] + dx)] = 2
+    pixels[seed] = 15
+    spots = [(dy, dx) for dy in range(1, 7) for dx in range(-5, 7)]
+    for dy, dx in rng.sample(spots, 14):
+        pixels[(seed[0] + dy, seed[1] + dx)] = rng.randint(4, 5)
+    frame = Frame()
+    assert frame.add(pixels)
+    assert frame.add({(140, 200): 6})
+    return frame, [(0, 255, 0, 255)]
+
+
+def latency_case():
+    """Writes tests/cases/latency/ for the latency testbench. Every frame
+    but the last holds one isolated cluster or seed, the last one the
+    consumed seeds."""
+    rng = random.Random(21)
+    model = Model()
+    hits = []
+    rois = []
+    frames = []
+    builders = (snake_frame(), straddle_frame(rng),
+                edge_frame((0, 127), [(6, 133), (0, 122)]),
+                edge_frame((1, 253), [(7, 253), (1, 248)]),
+                edge_frame((254, 3), [(249, 3), (254, 9)]),
+                nonmax_frame(), consumed_frame(rng))
+    for index, (frame, rectangles) in enumerate(builders):
+        number = 0x50 + index
+        for word in frame.words(rng) + [end_of_frame_word(number, rng.getrandbits(23))]:
+            model.hit(word)
+            hits.append(word)
+        for word in list_words(rectangles, number, rng):
+            model.roi(word)
+            rois.append(word)
+        search = model.searches[-1]
+        assert search.frame == number
+        frames.append((len(hits), len(rois), search))
+
+    folder = os.path.join(CASES, "latency")
+    os.makedirs(folder, exist_ok=True)
+
+    def write(file_name, lines):
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(HEADER.format(path=f"tests/cases/latency/{file_name}", run="latency"))
+            for line in lines:
+                handle.write(line + "\n")
+
+    # Seeds: [7:0] column, [15:8] row, [23:16] frame, [27:24] outcome,
+    # [31:28] growth steps, [32] must run alone in every pass
+    seed_lines = []
+    record_lines = []
+    frame_lines = []
+    for index, (hit_end, roi_end, search) in enumerate(frames):
+        alone = search.frame != 0x50 + len(builders) - 1
+        for row, column, outcome, steps in search.seeds:
+            value = column | (row << 8) | (search.frame << 16) | (outcome << 24) | (steps << 28)
+            value |= int(alone and outcome != SEED_CONSUMED) << 32
+            seed_lines.append(f"{value:09x}")
+        record_lines += [f"{record.pack():032x}" for record in search.records]
+        value = hit_end | (roi_end << 16) | (len(search.records) << 32) | (search.frame << 40)
+        frame_lines.append(f"{value:012x}")
+
+    write("hits.hex", [f"0000{word:08x}" for word in hits])
+    write("rois.hex", [f"0000{word:08x}" for word in rois])
+    write("records.hex", record_lines)
+    write("seeds.hex", seed_lines)
+    write("frames.hex", frame_lines)
+    return len(hits), len(rois), len(record_lines), len(frames)
+
+
 RUNS = {
     "workload": run_workload,
     "backpressure": run_backpressure,
@@ -1296,7 +1481,11 @@ RUNS = {
 
 
 def main(names):
-    for name in names or RUNS:
+    for name in names or list(RUNS) + ["latency"]:
+        if name == "latency":
+            hits, rois, records, frames = latency_case()
+            print(f"{name:13s} hits {hits:5d}  rois {rois:4d}  records {records:4d}  frames {frames:2d}")
+            continue
         run = RUNS[name]()
         hits, rois, records, groups = run.emit()
         counters = run.model.counters

@@ -54,6 +54,11 @@ COUNTER_ADDR = {name: addr for addr, name in COUNTERS.items()}
 # Counters that depend on timing: only bounds are checked
 TIMED_COUNTERS = ("DISPATCHED", "HOLDS")
 
+# Seed outcomes, with the growth steps run for a record
+SEED_RECORD = 0
+SEED_NONMAX = 1
+SEED_CONSUMED = 2
+
 PAGE_FREE = 0
 PAGE_FILLING = 1
 PAGE_FULL = 2
@@ -158,6 +163,7 @@ class Search:
         self.end_tag = page.end_tag
         self.close_tag = roi_list.close_tag
         self.records = []
+        self.seeds = []
 
 
 class Model:
@@ -291,16 +297,19 @@ class Model:
             seed = pixel(row, column)
             if seed == 0 or seed < seed_threshold:
                 self.count("CONSUMED")
+                result.seeds.append((row, column, SEED_CONSUMED, 0))
                 continue
 
             neighbours = [pixel(row + dy, column + dx)
                           for dy in (-1, 0, 1) for dx in (-1, 0, 1) if dy or dx]
             if max(neighbours) > seed:
                 self.count("NONMAX")
+                result.seeds.append((row, column, SEED_NONMAX, 0))
                 continue
 
             mask = {(0, 0)}
             limit = 0
+            steps = GROWTH_STEPS
             for step in range(1, GROWTH_STEPS + 1):
                 added = set()
                 for dy, dx in mask:
@@ -313,6 +322,7 @@ class Model:
                             if pixel(row + ny, column + nx) > neighbour_threshold:
                                 added.add((ny, nx))
                 if not added:
+                    steps = step
                     break
                 mask |= added
                 if step == GROWTH_STEPS:
@@ -336,6 +346,7 @@ class Model:
                 image[(row + dy) * SIZE + column + dx] = 0
 
             result.records.append(record)
+            result.seeds.append((row, column, SEED_RECORD, steps))
             self.count("RECORDS")
             if record.edge:
                 self.count("EDGE_RECORDS")

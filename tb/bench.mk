@@ -52,3 +52,17 @@ xcheck:
 	$(SIM_FOUR_STATE) -f $(BENCH_DIR)/xcheck.f --top lusaka_crs_xcheck_tb --seed 1 > $(BENCH_DIR)/xcheck.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DIR)/xcheck.log; exit 1; }
 	@grep 'XCHECK PASS' $(BENCH_DIR)/xcheck.log || { tail -n 20 $(BENCH_DIR)/xcheck.log; exit 1; }
+
+# ===================================================================
+# Engine latency bounds on isolated clusters
+# ===================================================================
+
+.PHONY: latency
+
+latency:
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' +define+LCRS_MACRO_X $(BENCH_FILES) tb/lusaka_crs_latency_tb.sv > $(BENCH_DIR)/latency.f
+	$(SIM_FOUR_STATE) -f $(BENCH_DIR)/latency.f --top lusaka_crs_latency_tb --seed 1 > $(BENCH_DIR)/latency.log 2>&1 \
+	  || { grep -e 'FAIL' -e FIGURE $(BENCH_DIR)/latency.log; tail -n 5 $(BENCH_DIR)/latency.log; exit 1; }
+	@grep -e '^FIGURE' $(BENCH_DIR)/latency.log
+	@test "$$(tail -n 1 $(BENCH_DIR)/latency.log)" = "LATENCY PASS" || { tail -n 20 $(BENCH_DIR)/latency.log; exit 1; }

@@ -28,6 +28,8 @@ module lusaka_crs_tb;
   localparam logic [7:0] OP_WAIT_STATUS     = 8'h16;
   localparam logic [7:0] OP_HIT_STALL       = 8'h17;
   localparam logic [7:0] OP_HIT_REPEAT      = 8'h18;
+  localparam logic [7:0] OP_RECORD_SPACING  = 8'h19;
+  localparam logic [7:0] OP_NO_RECORDS      = 8'h1A;
   localparam logic [7:0] OP_WRITE           = 8'h20;
   localparam logic [7:0] OP_READ            = 8'h21;
   localparam logic [7:0] OP_READ_RANGE      = 8'h22;
@@ -40,6 +42,8 @@ module lusaka_crs_tb;
   localparam logic [7:0] OP_BACK_TO_BACK    = 8'h29;
   localparam logic [7:0] OP_WRITE_HELD      = 8'h2A;
   localparam logic [7:0] OP_CHANGE_HELD     = 8'h2B;
+  localparam logic [7:0] OP_READ_KEEP       = 8'h2C;
+  localparam logic [7:0] OP_READ_SAME       = 8'h2D;
   localparam logic [7:0] OP_READY           = 8'h30;
   localparam logic [7:0] OP_CORE_RESET      = 8'h40;
   localparam logic [7:0] OP_CORE_RELEASE    = 8'h41;
@@ -377,6 +381,9 @@ module lusaka_crs_tb;
   longint group_end_cycle [MAX_GROUPS];
   int     current_group = 0;
 
+  // Port cycle of the last record of each seed position
+  longint seed_record_cycle [bit [15:0]];
+
   function automatic string record_text(input logic [127:0] r);
     return $sformatf("frame %0d row %0d column %0d seed %0d count %0d total %0d roi %0d mx %0d my %0d mxx %0d myy %0d mxy %0d edge %0d limit %0d reserved %0d",
                      r[7:0], r[15:8], r[23:16], r[27:24], r[35:28], r[47:36], r[51:48],
@@ -408,6 +415,7 @@ module lusaka_crs_tb;
     int near;
 
     records_received++;
+    seed_record_cycle[data[23:8]] = cycle;
     if (current_group >= group_count) begin
       fail({"extra record: ", record_text(data)});
       return;
@@ -751,10 +759,10 @@ module lusaka_crs_tb;
 
   // The pin falls 0.3 of a period after an edge, or with traffic just
   // before an edge. Transfers go on for three edges, then the pins close.
-  // With traffic, rec_ready is low for edges 1 and 2, so the record on
-  // offer must be held, and high for edge 3, where it leaves. The queue
-  // may leave gaps between records, so only a held record makes rec_valid
-  // predictable.
+  // With traffic, rec_ready is first held low for four edges, which fills
+  // the output register and the two-entry prefetch of the record queue.
+  // It is high for edges 1 to 3, so a whole record must leave at each of
+  // them and none after them.
   task automatic core_reset_fall(input logic [7:0] mode, input logic [31:0] hit_resume,
                                  input logic [31:0] roi_resume);
     int hits_before;
@@ -779,6 +787,18 @@ module lusaka_crs_tb;
       saved_mode = ready_mode;
       ready_mode = READY_NEVER;
       rec_ready = 1'b0;
+
+      polls = 0;
+      do begin
+        @(posedge clk);
+        #(period_ns - RESET_LEAD);
+        polls++;
+      end while (!(polls > 4 && hit_valid && hit_ready && roi_valid && roi_ready && rec_valid)
+                 && polls < 4000);
+      if (polls >= 4000)
+        fail("no cycle with hit and ROI transfers and a held record for the core reset");
+      ready_mode = READY_ALWAYS;
+      rec_ready = 1'b1;
     end else begin
       @(posedge clk);
       #(period_ns * 0.3);
@@ -797,15 +817,12 @@ module lusaka_crs_tb;
           fail($sformatf("hit_ready low at clk edge %0d after the core reset fell", edge_index));
         if (!roi_ready)
           fail($sformatf("roi_ready low at clk edge %0d after the core reset fell", edge_index));
-        if (!rec_valid)
-          fail($sformatf("rec_valid low at clk edge %0d after the core reset fell", edge_index));
-        if (edge_index == 2) begin
-          #0.1;
-          ready_mode = saved_mode;
-          rec_ready = 1'b1;
-        end
+        if (!rec_valid || !rec_ready)
+          fail($sformatf("no record transfer at clk edge %0d after the core reset fell", edge_index));
       end
     end
+    if (traffic)
+      ready_mode = saved_mode;
 
     #0.1;
     if (hit_ready || roi_ready || rec_valid)
@@ -813,8 +830,8 @@ module lusaka_crs_tb;
                      hit_ready, roi_ready, rec_valid));
     if (traffic &&
         (hit_next - hits_before != 3 || roi_next - rois_before != 3 ||
-         records_received - records_before != 1))
-      fail($sformatf("%0d hit words, %0d ROI words and %0d records moved in the three edges before the core reset, expected 3, 3 and 1",
+         records_received - records_before != 3))
+      fail($sformatf("%0d hit words, %0d ROI words and %0d records moved in the three edges before the core reset, expected 3 each",
                      hit_next - hits_before, roi_next - rois_before, records_received - records_before));
 
     // Records of the frame still queued are lost with the queue
@@ -932,6 +949,10 @@ module lusaka_crs_tb;
     record_count = total;
   endtask
 
+  int          quiet_records = 0;
+  longint      quiet_start = 0;
+  logic [31:0] kept_value [256];
+
   task automatic run_script();
     logic [79:0] op;
     logic [7:0]  code;
@@ -1001,6 +1022,38 @@ module lusaka_crs_tb;
           hit_repeat_left = int'(a);
           while (hit_repeat_left > 0)
             @(posedge clk);
+        end
+        OP_RECORD_SPACING: begin
+          op_note = "record spacing";
+          while (!seed_record_cycle.exists(a[15:0]) || !seed_record_cycle.exists(a[31:16]))
+            @(posedge clk);
+          if (seed_record_cycle[a[31:16]] - seed_record_cycle[a[15:0]] != longint'(b))
+            fail($sformatf("record of seed (%0d, %0d) left %0d cycles after that of seed (%0d, %0d), expected %0d",
+                           a[23:16], a[31:24], seed_record_cycle[a[31:16]] - seed_record_cycle[a[15:0]],
+                           a[7:0], a[15:8], b));
+        end
+        OP_NO_RECORDS: begin
+          op_note = "no records";
+          if (address != 0) begin
+            quiet_records = records_received;
+            quiet_start = cycle;
+          end else begin
+            $display("%0d records in a window of %0d cycles with no engine enabled",
+                     records_received - quiet_records, cycle - quiet_start);
+            if (records_received != quiet_records)
+              fail($sformatf("%0d records left with no engine enabled", records_received - quiet_records));
+            if (cycle - quiet_start < longint'(a))
+              fail($sformatf("the time without engines lasted %0d cycles, expected %0d or more",
+                             cycle - quiet_start, a));
+          end
+        end
+        OP_READ_KEEP: begin
+          op_note = $sformatf("read 0x%02h", address);
+          reg_read_word(address, kept_value[address]);
+        end
+        OP_READ_SAME: begin
+          op_note = $sformatf("read 0x%02h again", address);
+          reg_expect(address, kept_value[address]);
         end
         OP_WRITE: begin
           op_note = $sformatf("write 0x%02h", address);
