@@ -24,8 +24,8 @@ set_thread_count $env(THREADS)
 # Cells
 # -------------------------------------------------------------------
 
-# The smallest drive strengths (xp, x1p) are barred as in the layout
-# platform. DFFHQx4 has no scan twin, so flip-flops map to DFFHQN,
+# The drives below x1 (xp) and the 1.5x NAND2 and NOR2 (x1p) are barred,
+# as the layout platform bars them by default. DFFHQx4 has no scan twin, so flip-flops map to DFFHQN,
 # which the layout swaps for SDFH. Scan cells are left to the layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*}
 
