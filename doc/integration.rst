@@ -22,38 +22,90 @@ to 9.
 ---------
 
 ``make views`` writes the views of the frozen design from the routed
-layout (``build/flow/final.def`` and ``final.gds``) into
-``build/views``. ``make eco-views`` writes the same views of the kit
-update (Lusaka-CRS design specification, section 9) into
-``build/views_eco``, timed with the updated kit's extraction rules and
-layer RC. The top level uses the set that matches the kit it is
-signed off with. The files are listed below.
+layout (``build/flow/final.def`` and ``final.gds``). ``make eco-views``
+writes the same views of the kit update (Lusaka-CRS design
+specification, section 9). The top level uses the set that matches
+the kit it is signed off with. The two sets are given below.
 
-========================= ===========================================================
-File                      Content
-========================= ===========================================================
-``lusaka_crs.gds``        merged layout (the kit holds no layout for the memories)
-``lusaka_crs.lef``        abstract: size, signal pins, VDD and VSS pins on M9,
-                          obstructions (section 6)
-``lusaka_crs_SS.lib``     timing model at SS (0.63 V, 100 C), library
-                          ``lusaka_crs_SS``
-``lusaka_crs_FF.lib``     timing model at FF, library ``lusaka_crs_FF``
-``lusaka_crs.v``          routed netlist, without fillers
-``lusaka_crs.spef``       extracted parasitics of the routed netlist
-``constraints/*.sdc``     the committed constraints, driving cell included
-``sdc/*.sdc``             the copy without the driving cell, from which the models
-                          are written
-========================= ===========================================================
+===================== ================= ======================================
+Folder                Database          Kit
+===================== ================= ======================================
+``build/views``       frozen design     frozen kit
+``build/views_eco``   kit update        updated kit (extraction rules and
+                                        layer RC)
+===================== ================= ======================================
+
+Each folder holds the files listed below, each with the mode and the
+corner that it describes. SS is 0.63 V and 100 C.
+
+=========================== ====== ====== =============================================
+File                        Mode   Corner Content
+=========================== ====== ====== =============================================
+``lusaka_crs.gds``          any    any    merged layout (the kit holds no layout for
+                                          the memories)
+``lusaka_crs.lef``          any    any    abstract with size, signal pins, VDD and
+                                          VSS pins on M9 and obstructions (section 6)
+``lusaka_crs.v``            any    any    routed netlist, without fillers
+``lusaka_crs.spef``         any    SS, FF extracted parasitics of the routed netlist
+``lusaka_crs_func_SS.lib``  func   SS     timing model, library ``lusaka_crs_func_SS``
+``lusaka_crs_func_FF.lib``  func   FF     timing model, library ``lusaka_crs_func_FF``
+``lusaka_crs_shift_SS.lib`` shift  SS     timing model, library ``lusaka_crs_shift_SS``
+``lusaka_crs_shift_FF.lib`` shift  FF     timing model, library ``lusaka_crs_shift_FF``
+``lusaka_crs_func_SS.sdc``  func   SS     stand-alone constraints
+``lusaka_crs_func_FF.sdc``  func   FF     stand-alone constraints
+``lusaka_crs_shift_SS.sdc`` shift  SS     stand-alone constraints
+``lusaka_crs_shift_FF.sdc`` shift  FF     stand-alone constraints
+``constraints/*.sdc``       both   any    the committed constraints, which need the
+                                          sign-off procedures (section 8)
+``sdc/*.sdc``               both   any    the committed constraints without the driving
+                                          cell, from which the models are written
+``reports/*.txt``           both   SS, FF worst slacks of each SDC and the result of
+                                          the abstract check
+=========================== ====== ====== =============================================
 
 Each timing model is written in a session that loads only its own
 corner. With both corners loaded, the fast model took the slow
 clock-to-output delays, which would hide hold misses at the top
-level. The models are written from the functional constraints, so
-they describe ``func`` mode at 1.176 ns. They are written without the
-input driving cell, which would otherwise be counted into every arc
-from an input while the top level adds its own driver. The abstract,
-netlist and SPEF do not depend on the corner and come with the SS
-session.
+level. The models are written without the input driving cell, which
+would otherwise be counted into every arc from an input while the top
+level adds its own driver. The two modes give nearly the same model
+(within 0.6 ps). Both carry the checks and arcs of every port, since
+the timer keeps the data and scan checks of a flip-flop whatever the
+value of the scan enable. The abstract, netlist and SPEF depend on
+neither mode nor corner and come with the functional session at SS.
+One extraction serves both corners.
+
+The SDC files stand alone and need no procedure of the sign-off
+command. Each is written with ``write_sdc`` from a session that reads
+the routed layout at its corner, extracts it and reads the committed
+constraints of its mode, with the clocks propagated. The port delays,
+which the committed files count from the register nearest the mean
+clock arrival, are written as numbers. An input delay takes that
+register's late arrival for setup and its early arrival for hold, and
+an output delay the other way round. The first lines of each file name
+the source files, the mode, the corner and the reference register.
+Clocks, uncertainty, derates, case values, loads, the driving cell and
+the exceptions are those of the committed files. Paths from inputs
+read exactly as in the block's own session. The worst output slacks
+read up to 17 ps tighter at SS and 8 ps at FF in the frozen design,
+because a number cannot credit the clock path that the launching
+register shares with the reference register.
+
+``make views`` fails unless both checks below pass. The first reads
+the delivered netlist, SPEF and each SDC in a fresh session, with the
+kit's libraries and nothing else. The SPEF must annotate every driver
+that has a load (ten tie and full adder outputs drive nothing and have
+no wire). No warning may arise while the SDC is read, and no endpoint
+may be unconstrained. The worst setup and hold slacks must equal those
+of the block's own session within 1 ps. In the block's own session
+the timer counts the inputs that drive nothing (35 unused data bits)
+among the unconstrained endpoints, and these are passed. The second
+check reads the technology LEF and the abstract in a fresh session.
+Every port of the netlist must have a pin on the edge and layer of
+section 2, with ``clk`` within its span, and with the direction that
+each of the four timing models gives it. The models may have no other
+port. Every reserved M7 track of section 6 must be open in the
+abstract, and the rest of M7 blocked.
 
 1.2 Databases
 -------------
@@ -77,7 +129,7 @@ Edge   Ports                                                 Layer Pins
 ====== ===================================================== ===== =====
 West   ``hit_*``                                             M4    34
 East   ``rec_*``                                             M4    130
-North  ``roi_*``, ``reg_*`` (``reg_clk``, ``reg_rst_n``       M5    112
+North  ``roi_*``, ``reg_*`` (``reg_clk``, ``reg_rst_n``       M5    111
        among them)
 South  ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,        M5    20
        ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -226,22 +278,24 @@ their typical-only views.
 8 Constraints
 =============
 
+The top level reads the stand-alone constraints of section 1.1, one
+file for each mode and corner, which need nothing beyond the views.
 The committed constraints (``lusaka_crs_func.sdc`` and
 ``lusaka_crs_shift.sdc``, both sourcing ``lusaka_crs_ports.sdc``)
-source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``. Any tool
-that reads them must have that file, or a procedure of the same name
-that returns the clock and a reference pin at the registers' mean
-arrival. Before the clock tree is built (``::clock_tree_built``
-unset), it returns the clock alone and the budgets count from the
-ideal edge.
+serve the block's own flow and sign-off. They source
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which returns the
+clock and a reference pin at the registers' mean arrival, or the
+clock alone before the clock tree is built (``::clock_tree_built``
+unset), when the budgets count from the ideal edge.
 
 The router warns, when it writes the timing models, that exceptions
 given with ``-through`` or ``-to`` are left out and that a model may
 then be too tight. In these constraints that concerns the register-
 port crossing, whose bounds and hold exceptions name their ends with
 ``-to`` a clock. Those paths begin and end inside the block, so no
-arc of the models rests on them. A flat run at the top must read the
-committed constraints to keep them.
+arc of the models rests on them. A flat run at the top keeps them by
+reading the stand-alone constraints, which carry every exception of
+the committed files.
 
 9 Known limits
 ==============
@@ -255,7 +309,8 @@ Memories as black boxes            DRC and LVS treat the 21 fakeram macros as bl
                                    boxes, since the kit holds no layout for them
 Typical-only memory views          memory delays carry a 10% derate at every corner,
                                    and memory timing and power are estimates
-Models in ``func`` mode only       shift mode must be timed flat, from the netlist,
-                                   SPEF and the committed shift constraints
 Exceptions left out of the models  see section 8
+Output budgets as plain numbers    in the stand-alone constraints, worst output slacks
+                                   read up to 17 ps tighter than in the block's own
+                                   session (section 1.1)
 ================================== ===================================================

@@ -1,0 +1,106 @@
+# ===================================================================
+# views_common.tcl - one-corner libraries and layout for view sessions
+# ===================================================================
+
+set view_dir  $::env(VIEW_DIR)
+set mode      $::env(VIEW_MODE)
+set corner    $::env(VIEW_CORNER)
+set kit_name  [dict get $corner_kit_names $corner]
+set view_name lusaka_crs_${mode}_$kit_name
+
+# -------------------------------------------------------------------
+# Libraries of one corner
+# -------------------------------------------------------------------
+proc read_corner_libraries {} {
+    global threads tech_lef cell_lefs macro_lefs platform kit_name corner_vts corner_libraries
+    set_thread_count $threads
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach vt $corner_vts {
+        dict for {group ending} $corner_libraries {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_name}_nldm_$ending
+        }
+    }
+    foreach lef $macro_lefs {
+        read_liberty $platform/lib/NLDM/[file rootname [file tail $lef]].lib
+    }
+
+    # The FF view of the RVT XOR and XNOR cells lacks an arc group of the
+    # SS view. The timer passes it by and warns at its first update, which
+    # check_constraints would count as a fault.
+    suppress_message STA 1122
+}
+
+# -------------------------------------------------------------------
+# Routed layout, extracted
+# -------------------------------------------------------------------
+
+# The ECO database is timed with the updated kit's layer RC and rules
+proc open_view_layout {} {
+    global platform extraction_rules m8_resistance m9_resistance
+    read_corner_libraries
+    read_def $::env(VIEW_DEF)
+    prepare_timing
+    set rules $platform/$extraction_rules
+    if {[info exists ::env(VIEW_KIT_DIR)] && $::env(VIEW_KIT_DIR) ne ""} {
+        source $::env(VIEW_KIT_DIR)/setRC.tcl
+        set_layer_rc -layer M8 -resistance $m8_resistance
+        set_layer_rc -layer M9 -resistance $m9_resistance
+        set rules $::env(VIEW_KIT_DIR)/rcx_patterns.rules
+    }
+    return $rules
+}
+
+# -------------------------------------------------------------------
+# Unconstrained endpoints
+# -------------------------------------------------------------------
+
+# The timer lists an input that drives nothing among the unconstrained
+# endpoints. Some data and write-data bits are unused and their ports
+# have no load, so such inputs are counted apart and every other entry
+# fails the session.
+proc check_view_constraints {} {
+    tee -quiet -variable setup_log {check_setup -verbose}
+    set block [ord::get_db_block]
+    set faults {}
+    set unused {}
+    set listing 0
+    foreach line [split $setup_log "\n"] {
+        if {[regexp {^\s*\[?(WARNING|Warning|ERROR|Error)} $line]} {
+            set listing [regexp {There are \d+ unconstrained endpoints} $line]
+            if {!$listing} {
+                lappend faults $line
+            }
+        } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+            set port [$block findBTerm $name]
+            if {$port ne "NULL" && [$port getIoType] eq "INPUT"
+                    && ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+                lappend unused $name
+            } else {
+                lappend faults "unconstrained endpoint $name"
+            }
+        } else {
+            set listing 0
+        }
+    }
+    puts "[llength $unused] unused inputs drive nothing: $unused"
+    foreach fault $faults {
+        puts $fault
+    }
+    if {[llength $faults] > 0} {
+        fail "check_setup reports [llength $faults] problems"
+    }
+}
+
+# -------------------------------------------------------------------
+# Worst slacks
+# -------------------------------------------------------------------
+proc write_slacks {file_name} {
+    file mkdir [file dirname $file_name]
+    set file [open $file_name w]
+    puts $file [format "setup %.4f" [worst_slack -max]]
+    puts $file [format "hold  %.4f" [worst_slack -min]]
+    close $file
+}
