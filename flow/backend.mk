@@ -82,3 +82,35 @@ backend-picture: $(FLOW_DIR)/routed.png
 
 backend-times:
 	@grep -h 'done in' $(foreach stage,$(BACKEND_STAGES),$(FLOW_DIR)/$(stage).log) 2>/dev/null
+
+# -------------------------------------------------------------------
+# Closing report: worst paths with sign-off's parasitics
+# -------------------------------------------------------------------
+
+# Setup in both modes at SS and hold at FF, each in a session of its
+# own, read from the parasitics that the last sign-off run extracted.
+# The layer use is the routed wire length against the tracks of each
+# layer, and the heat maps are the router's, by layer.
+CLOSING_DEF      ?= $(FLOW_DIR)/final.def
+CLOSING_SPEF_DIR ?= $(BUILD)/signoff/lusaka_crs/parasitics
+CLOSING_DIR      ?= $(FLOW_DIR)/reports
+
+.PHONY: closing-report
+closing-report:
+	@mkdir -p $(CLOSING_DIR)
+	@for view in func:slow:SS shift:slow:SS func:fast:FF; do \
+	  mode=$${view%%:*}; rest=$${view#*:}; corner=$${rest%%:*}; name=$${rest#*:}; \
+	  CLOSING_MODE=$$mode CLOSING_CORNER=$$corner CLOSING_DEF=$(CLOSING_DEF) \
+	  CLOSING_SPEF=$(CLOSING_SPEF_DIR)/$$name.spef CLOSING_OUT=$(CLOSING_DIR)/closing_$${mode}_$$name.txt \
+	    $(FLOW_ENV) $(PNR_RUN) flow/report_closing.tcl > $(CLOSING_DIR)/closing_$${mode}_$$name.log 2>&1 \
+	    || { tail -5 $(CLOSING_DIR)/closing_$${mode}_$$name.log; exit 1; }; \
+	  cat $(CLOSING_DIR)/closing_$${mode}_$$name.txt; echo; \
+	done
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLOSING_DEF) PICTURE_PNG=$(abspath $(CLOSING_DIR))/congestion.png \
+	    PICTURE_LAYERS="M5 M7" PICTURE_WIDTH=700 \
+	    $(FLOW_ENV) $(OPENROAD) -no_splash -gui flow/picture_congestion.tcl > $(CLOSING_DIR)/congestion.log 2>&1
+	@test -s $(CLOSING_DIR)/congestion_M5.png -a -s $(CLOSING_DIR)/congestion_M7.png \
+	    || { tail -5 $(CLOSING_DIR)/congestion.log; exit 1; }
+	$(PYTHON_EXE) flow/layer_usage.py $(CLOSING_DEF) --tech-lef $(TECH_LEF) > $(CLOSING_DIR)/closing_layers.txt \
+	    || { cat $(CLOSING_DIR)/closing_layers.txt; exit 1; }
+	@cat $(CLOSING_DIR)/closing_layers.txt

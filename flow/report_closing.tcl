@@ -1,0 +1,158 @@
+# ===================================================================
+# report_closing.tcl - worst paths of a routed layout, one corner
+# ===================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/backend_settings.tcl
+
+set corner    $::env(CLOSING_CORNER)
+set mode      $::env(CLOSING_MODE)
+set layout    $::env(CLOSING_DEF)
+set spef      $::env(CLOSING_SPEF)
+set out_file  $::env(CLOSING_OUT)
+set kit_name  [dict get $corner_kit_names $corner]
+set path_rows 5
+
+foreach input [list $layout $spef $flow_dir/../constraints/lusaka_crs_$mode.sdc] {
+    if {![file exists $input]} {
+        fail "$input does not exist"
+    }
+}
+
+# -------------------------------------------------------------------
+# One corner and one mode a session
+# -------------------------------------------------------------------
+set_thread_count $threads
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach vt $corner_vts {
+    dict for {group ending} $corner_libraries {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_name}_nldm_$ending
+    }
+}
+foreach lef $macro_lefs {
+    read_liberty $platform/lib/NLDM/[file rootname [file tail $lef]].lib
+}
+read_def $layout
+read_spef $spef
+
+set ::clock_tree_built 1
+set sdc_file $flow_dir/../constraints/lusaka_crs_$mode.sdc
+read_constraints
+set_propagated_clock [all_clocks]
+
+set report [open $out_file w]
+proc note {text} {
+    global report
+    puts $text
+    puts $report $text
+}
+
+# -------------------------------------------------------------------
+# Path summaries
+# -------------------------------------------------------------------
+
+# Each path of report_checks is read back from its text. Input pin
+# lines carry the wire delay into a cell, output pin lines the cell's
+# own delay. The clock network delays give the launch and capture
+# latencies, so the skew is capture minus launch.
+proc path_rows {side count} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+            -sort_by_slack -fields {input_pins} -digits 1
+    }
+    set rows {}
+    foreach block [split [regsub -all {\nStartpoint: } "\n$text" "\x01"] "\x01"] {
+        if {![regexp {^(\S+)} $block -> start]} {
+            continue
+        }
+        if {![regexp {Endpoint: (\S+)} $block -> end]} {
+            continue
+        }
+        if {![regexp {\n\s*([-0-9.]+)\s+slack} $block -> slack]} {
+            fail "no slack in the path from $start"
+        }
+        set latencies [regexp -all -line -inline {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $block]
+        # A set_max_delay path between the clocks has no capture clock
+        if {[llength $latencies] == 4} {
+            set skew [format "%.1f" [expr {[lindex $latencies 3] - [lindex $latencies 1]}]]
+        } else {
+            set skew "-"
+        }
+        set cell 0.0
+        set wire 0.0
+        set outputs 0
+        set in_data 0
+        set register_start 0
+        foreach line [split $block "\n"] {
+            if {[string match "*data arrival time*" $line]} {
+                break
+            }
+            if {[string match "*clock network delay*" $line]} {
+                set in_data 1
+                continue
+            }
+            if {!$in_data || ![regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+) \((\S+)\)} $line -> delay time pin cell_name]} {
+                continue
+            }
+            if {$cell_name in {in out}} {
+                set cell [expr {$cell + $delay}]
+            } elseif {[get_property [get_pins $pin] direction] eq "output"} {
+                set cell [expr {$cell + $delay}]
+                incr outputs
+            } elseif {[string match "$start/*" $pin]} {
+                set register_start 1
+            } else {
+                set wire [expr {$wire + $delay}]
+            }
+        }
+        set levels [expr {$outputs - $register_start}]
+        lappend rows [list $slack $start $end $skew $cell $wire $levels]
+    }
+    return $rows
+}
+
+proc note_paths {title side} {
+    global path_rows
+    set rows [lrange [path_rows $side [expr {2 * $path_rows}]] 0 [expr {$path_rows - 1}]]
+    if {[llength $rows] == 0} {
+        fail "no $side paths reported"
+    }
+    note "\n$title"
+    note [format "%8s %8s %8s %8s %6s  %s" "slack" "skew" "cell" "wire" "levels" "start -> end"]
+    foreach row $rows {
+        lassign $row slack start end skew cell wire levels
+        note [format "%8.1f %8s %8.1f %8.1f %6d  %s -> %s" $slack $skew $cell $wire $levels $start $end]
+    }
+}
+
+note "layout $layout"
+note "parasitics $spef"
+note "mode $mode, corner $kit_name, times in ps"
+note [format "worst setup slack %.1f, worst hold slack %.1f" [worst_slack -max] [worst_slack -min]]
+note_paths "five worst setup paths" max
+note_paths "five worst hold paths" min
+
+# -------------------------------------------------------------------
+# Slew and capacitance
+# -------------------------------------------------------------------
+note "\nworst slew and capacitance pins"
+with_output_to_variable text {report_check_types -max_slew -max_capacitance -digits 1}
+set lines 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+} $line] || [regexp {^max } $line]} {
+        note $line
+        incr lines
+    }
+}
+if {$lines == 0} {
+    fail "no slew or capacitance check reported"
+}
+
+close $report
+set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+puts [format "closing report %s %s done in %.1f s" $mode $kit_name $seconds]
