@@ -5,6 +5,8 @@
 BUILD          ?= build
 SIGNOFF_CONFIG := signoff/lusaka_crs.toml
 SIGNOFF_JOBS   ?= 8
+# --release judges both runs of make signoff at the release bars
+SIGNOFF_FLAGS  ?=
 
 include tools/tools.mk
 include tb/bench.mk
@@ -48,7 +50,7 @@ ci: ci-function xcheck latency flow-ci ci-floorplan flow-early flow-equiv
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory backend || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FLOW_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory latency || status=1; \
@@ -56,7 +58,7 @@ signoff:
 	$(MAKE) --no-print-directory check-layout DEF=$(FLOW_DIR)/final.def || status=1; \
 	$(MAKE) --no-print-directory route-check || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory check-layout DEF=$(ECO_DIR)/final.def || status=1; \
 	exit $$status

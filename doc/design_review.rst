@@ -34,7 +34,8 @@ and covering test. Bench runs are named by their ``+test`` argument.
        13.5 to 14.3 cycles a cluster, 18.5 with six candidates.
      - high
      - The engine reads the three seed rows first and drops a seed
-       after about five cycles. A finished engine returns its mask,
+       5 or 6 cycles after its dispatch (design specification, section
+       4.7). A finished engine returns its mask,
        and the matcher drops held seeds under it without a load. The
        hold buffer has 24 entries.
      - ``workload`` (``FIGURE cycles_per_cluster``, at most 12) and
@@ -224,3 +225,121 @@ cases are listed below in the same form.
        start in the first cycle with ``reg_ack`` low.
      - ``registers`` (request held with a new address, back-to-back
        accesses)
+
+4 Findings of a closure review
+==============================
+
+A review of the closed design read it as a hand-off to the top level.
+Its findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The requirements fix four latencies (a cluster in at most 40
+       cycles, dispatch to a loaded region in at most 9, one dilation
+       step with its stop detect a cycle, memory read data through
+       bank and page select into a register in the read cycle), but
+       the specification gave none in cycles and no test measured
+       them. A region load made a cycle longer would have passed.
+     - serious
+     - The design specification (section 4.7) gives every count of an
+       uncontended cluster, typical and worst, and the read paths with
+       their registers. No count exceeds its bound (7 and 27 cycles at
+       worst), so the RTL is unchanged.
+     - ``make latency`` (fails on five RTL patches), ``one_engine``
+       (exact record spacing), the closing run's slack on the read
+       paths
+   * - C2
+     - The core was sized from the netlist, so any netlist change
+       moved the die after the outline was frozen.
+     - medium
+     - The core is fixed at 330.48 x 207.36 um (die 334.80 x 211.68
+       um) in the floorplan settings, and the outline goal is a
+       locked limit.
+     - floorplan check (``outline``), sign-off goal ``die_area_um2``
+   * - C3
+     - The last whole runs of the frozen design predated the bench's
+       start-up change, so no one commit held both sign-offs.
+     - medium
+     - Both databases rebuilt from an empty build folder and signed
+       off at one commit.
+     - run 008
+   * - C4
+     - The closing records gave slacks without paths, so the margin
+       of each path class could not be judged.
+     - low
+     - ``make closing-report`` gives the worst setup and hold paths,
+       slew and capacitance pins, layer usage and congestion maps.
+     - run 008 record
+   * - C5
+     - The design holds 75,154 cells after synthesis against the
+       requirements' estimate of about 50,000, and the matcher three
+       times the plan's, with no account of either.
+     - low
+     - The design specification (section 4.1) gives the matcher's
+       make-up, the layout's additions and the reason for the cell
+       bar. Nothing was cut or padded.
+     - run 008 netlist and layout counts
+   * - C6
+     - ``core_reset`` tested one record transfer before the reset
+       acts, and ``one_engine`` did not test that the search stops
+       with ``ENGINE_EN`` at 0.
+     - medium
+     - Both runs extended (three record transfers; no record and no
+       dispatch for 1,000 cycles, then the held clusters).
+     - ``core_reset``, ``one_engine``, each failing on a changed RTL
+       copy
+
+5 Findings of a hand-off review
+===============================
+
+The views that go to the top level were read as its owner would read
+them. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The delivered constraints called a procedure of the sign-off
+       tool's own file, so no timing tool at the top level could read
+       them.
+     - serious
+     - Each view set holds constraints for each mode and corner
+       written from the block's own timing session, with the port
+       budgets as plain numbers. A fresh session reads them with the
+       delivered netlist and parasitics and must reproduce the block's
+       worst slacks within 1 ps.
+     - ``make views``, ``make eco-views``
+   * - H2
+     - The timing models described ``func`` only, while the top level
+       times scan shift through the block.
+     - medium
+     - Models in ``func`` and ``shift`` at SS and FF for both
+       databases.
+     - ``make views``, ``make eco-views``
+   * - H3
+     - Nothing checked the views as the top level reads them.
+     - medium
+     - The view targets end with a check of the abstract (pin edges,
+       the reserved M7 tracks), the models' ports and directions and
+       the parasitics' coverage of every net.
+     - ``make views``, ``make eco-views``
+   * - H4
+     - No release had been cut from one commit with both databases
+       judged at the release bars.
+     - medium
+     - Release 1.0, built from a clean clone.
+     - run 008

@@ -333,7 +333,10 @@ record moves at each rising edge at which ``rec_valid`` and
 ``rec_valid`` is high and ``rec_ready`` low. When the queue is full,
 the engines wait, and the search and then the hit interface stall
 behind them. No record is lost or repeated under any pattern of
-``rec_ready``.
+``rec_ready``. Once three or more records are queued and
+``rec_ready`` has been low for four cycles, the output register and
+the queue's two-entry prefetch supply a record at each of the next
+three edges at which ``rec_ready`` is high.
 
 7 Register port
 ===============
@@ -434,8 +437,10 @@ between ``NONMAX`` + ``RECORDS`` and ``ROI_SEEDS``.
 -----------------
 
 A seed is dispatched only to an enabled engine. An engine that is
-disabled while it works finishes its cluster. With no engine enabled,
-the search stops until one is enabled.
+disabled while it works finishes its cluster, and its record is
+queued within 200 ``clk`` cycles of the ``reg_ack`` of the write. With
+no engine enabled, the search stops until one is enabled, and
+``DISPATCHED``, ``NONMAX`` and ``RECORDS`` do not change meanwhile.
 
 8 Requests that meet
 ====================

@@ -103,33 +103,143 @@ A macro read gives its data 218 ps after the clock edge (typical view,
 
 The units, their instance names and their sizes are listed below. The
 sizes are cells after synthesis, memories included. The plan's
-estimates stand beside the counts of the synthesized netlist of
-commit 3ebae65 (four engines, 75,175 cells in all). The plan's total
-of about 54,000 cells was an estimate and is replaced by the measured
-count, with nothing padded or cut. Synthesis flattens ``u_regs`` and
-the reset synchronizers into the top, so the top-level logic, the pin
-gates among it, is counted with ``u_regs``.
+estimates stand beside the counts of run 008, the synthesized netlist
+of the rebuild at the current head (four engines, 75,175 cells in all,
+of which 21 are macros and 75,154 standard cells, 12,256 of them
+flip-flops). The plan's total of about 54,000 cells was an estimate
+and is replaced by the measured count, with nothing padded or cut.
+Synthesis flattens ``u_regs`` and the reset synchronizers into the
+top, so the top-level logic, the pin gates among it, is counted with
+``u_regs``.
 
-======================= ==================================================== ======== ===========
-Instance                Job                                                  Planned  Synthesized
-======================= ==================================================== ======== ===========
-``u_ingress``           hit skid buffer, packer, zero fill, candidate         2,000    1,774
+======================= ==================================================== ======== =========== ==========
+Instance                Job                                                  Planned  Synthesized Flip-flops
+======================= ==================================================== ======== =========== ==========
+``u_ingress``           hit skid buffer, packer, zero fill, candidate         2,000    1,774       471
                         logging and the four candidate macros, page state
-``u_roi``               two ROI lists, two candidates a cycle against 16      3,500    5,339
+``u_roi``               two ROI lists, two candidates a cycle against 16      3,500    5,339       1,132
                         rectangles
-``u_match``             candidate read, pairing, hold check, hold buffer      4,000    11,975
+``u_match``             candidate read, pairing, hold check, hold buffer      4,000    11,975      2,755
                         of 24, mask drop, dispatch
-``u_xbar``              eight bank ports with the 16 frame macros,            12,800   11,668
+``u_xbar``              eight bank ports with the 16 frame macros,            12,800   11,668      744
                         arbitration, page select, extraction, clears
-``u_engine[e]``         load, seed test, growth, moments, clear, record       7,000    9,804
-``u_recq``              record queue, its macro and the output register       1,000    2,250
-``u_regs``              register file, counters, register-port crossing,      2,500    2,943
+``u_engine[e]``         load, seed test, growth, moments, clear, record       7,000    9,804       1,490
+``u_recq``              record queue, its macro and the output register       1,000    2,250       551
+``u_regs``              register file, counters, register-port crossing,      2,500    2,943       633
                         top-level logic
-``u_core_reset``        core reset synchronizer                               small    6
-``u_reg_reset``         register-port reset synchronizer                      small    4
-======================= ==================================================== ======== ===========
+``u_core_reset``        core reset synchronizer                               small    6           6
+``u_reg_reset``         register-port reset synchronizer                      small    4           4
+======================= ==================================================== ======== =========== ==========
 
 The engines are instances ``g_engine[e].u_engine`` of a generate loop.
+
+The matcher holds three times the plan's estimate. Its cells in run
+008 are listed below by group. The flip-flops are counted by register
+in the synthesized netlist, and they match the 2,756 register bits of
+the RTL less bit 0 of ``search_count``, which no logic needs. Every
+other cell is assigned by the registers that it feeds and is fed by,
+so the split of logic shared by two groups is approximate. The kit's
+flip-flops have no load enable, so a register that holds its value
+takes a multiplexer, and usually an inverter, in its feedback. These
+3,897 cells are counted with their registers.
+
+================================ ========================================= ====== ====== ======
+Group                            Content                                   Flops  Other  Cells
+================================ ========================================= ====== ====== ======
+Candidate read and seed queue    pairing state, search parameters, read    290    685    975
+                                 index, candidate and result words,
+                                 8-entry queue of 20 bits
+Check register                   seed at the check, its 12-pixel and       85     304    389
+                                 region bounds
+Hold check comparators           4 compares of 8 bits with each of 24      0      1,283  1,283
+                                 held seeds, 4 busy engines and 4 retired
+                                 regions, 128 in all
+Hold buffer                      24 entries (row, column, ROI, valid,      1,572  3,580  5,152
+                                 checking), waits on 24 entries, 4
+                                 engines and 4 retired masks, 276-bit age
+                                 triangle
+Dispatch decision                eligible entries, oldest by age, seed     0      914    914
+                                 select
+Engine seeds and dispatch port   busy, 4 seeds, ``disp_*``                 92     113    205
+Retired regions                  4 masks of 144 bits with their seeds      644    1,300  1,944
+Mask check pipeline              select, offset, mask bit lookup           67     933    1,000
+Counter events, shared logic                                               5      108    113
+Total                                                                      2,755  9,220  11,975
+================================ ========================================= ====== ====== ======
+
+The flip-flops and their load cells alone make 6,652 cells, more than
+the plan gave the whole unit. The largest registers are the 576-bit
+wait matrix between held seeds, the four returned masks of 144 bits
+and the 276-bit age triangle, which hold 1,428 of the 2,755
+flip-flops. The candidates themselves are tested against the
+rectangles in the ROI unit, not here.
+
+The layout adds cells to the synthesized netlist. Its additions in
+run 008, counted in the final DEF by the names that the flow gives its
+cells, are listed below. Fillers, well taps, end caps and macros are
+left out of the placed count.
+
+===================================================== ========
+Cells                                                 Run 008
+===================================================== ========
+Synthesized standard cells                            75,154
+Removed by repair (buffers, inverters, rebuilt gates) -903
+Repair buffers for slew, load, fanout and setup       7,690
+``scan_en`` tree, built by the same repair            810
+Gates rebuilt by timing repair                        433
+Hold buffers                                          5,237
+Clock tree buffers                                    455
+Memory clock tap buffers                              21
+Port buffers                                          254
+``scan_out`` buffers                                  6
+Placed standard cells                                 89,157
+Well taps and end caps (not counted above)            10,002
+===================================================== ========
+
+Timing repair in global placement adds most of the repair buffers
+(8,180), the clock tree stage adds the clock tree, the memory taps,
+the port buffers and 4,789 hold buffers, and routing adds the other
+448 hold buffers. The ``scan_en`` tree of run 008 holds 810 buffers
+and inverters, up to 20 in series behind the pin's port buffer.
+Repair replaced two of the eight ``scan_out`` buffers with buffers of
+its own. The scan swap replaces each flip-flop in place, so it adds
+no cell. The placed count lies far above the requirements' estimate
+of about 50,000 instances, because the synthesized netlist alone
+holds 75,154 cells. Nothing was cut or padded to meet the estimate.
+
+Synthesis and the layout bar the ``xp`` and ``x1p`` drives of the kit
+(cells matching ``*xp*_ASAP7*`` and ``*x1p*_ASAP7*``), as the kit's
+layout platform does by default, where the reason given is routing
+congestion. The project has no reason of its own beyond that
+default. The ``xp`` cells are the drives below x1, 61 of the 202 cells
+of each threshold flavour that the flow reads, and among them is every
+AOI and OAI cell of three or more inputs except ``AOI211x1`` and
+``AOI221x1``. The
+``x1p`` cells are ``NAND2x1p5`` and ``NOR2x1p5``, which lie between x1
+and x2. Some of them are compared below from the kit's TT Liberty
+(RVT). The drive is the rise delay added per fF of load at the
+smallest input slew.
+
+=================== ======= ============= ==========
+Cell                Drive   Largest input Area
+                    (ps/fF) (fF)          (um2)
+=================== ======= ============= ==========
+``INVxp33``         12.0    0.28          0.0437
+``INVxp67``         6.1     0.44          0.0437
+``INVx1``           4.1     0.62          0.0437
+``NAND2xp33``       12.0    0.35          0.0583
+``NAND2xp67``       6.1     0.76          0.0875
+``NAND2x1``         4.1     0.99          0.0875
+``NAND2x1p5``       2.6     1.53          0.1166
+``NAND2x2``         2.1     2.04          0.1458
+``AOI211xp5``       11.7    0.52          0.0875
+``AOI211x1``        5.8     0.96          0.1750
+=================== ======= ============= ==========
+
+The bar costs the netlist its weakest and smallest cells and the step
+between x1 and x2 of two gates, and a layout without it has not been
+tried. Since no ``xp`` cell is ever used, the kit update's ban on the
+weakest AOI and OAI drives met no instance (section 9).
 
 4.2 Common signals
 ------------------
@@ -267,12 +377,15 @@ Signal                Dir   Width     Meaning
 ------------------
 
 Each engine holds the 12 x 12 region, a 144-bit mask and the moment
-sums. It reads the three seed rows first and tests the seed, so a drop
-ends within about six cycles of the dispatch. It then reads the other
-nine rows, grows the mask one dilation step a cycle with its stop
-detect, sums the moments one or two region rows a cycle, clears the
-mask's pixels by read-modify-write and offers the record to the queue.
-``eng_done`` follows the last clear and the record's acceptance.
+sums. Its first request at each bank reads one of the region rows 1
+to 8, among them the three seed rows, and the rows 0 and 9 to 11
+follow. The seed is tested as soon as its rows are in, and a dropped
+seed ends with ``eng_done`` five or six cycles after the dispatch.
+Otherwise the engine grows the mask one dilation step a cycle with its
+stop detect, sums the moments one or two region rows a cycle, clears
+the mask's pixels by read-modify-write and offers the record to the
+queue. ``eng_done`` follows the last clear and the record's
+acceptance. The cycle counts are given in section 4.7.
 
 A region row i is frame row seed row - 5 + i. Its pixels lie in bank
 (row mod 8) in one or two words, w0 = max(seed column - 5, 0) div 32
@@ -294,7 +407,7 @@ Signal                Dir   Width     Meaning
 ``req_mask``          out   8 x 12    window pixels to clear
 ``req_col``           out   8         seed column, for the window position
 ``gnt``               in    8         bank b takes the request in this cycle
-``rd_valid``          in    8         window of bank b for this engine, in the cycle
+``rd_valid``          in    8         window of bank b for this engine, two cycles
                                       after its grant
 ``rd_pixels``         in    8 x 48    window of bank b (shared by all engines)
 ``rec_valid``         out   1         record offered to the queue
@@ -304,7 +417,140 @@ Signal                Dir   Width     Meaning
 ``ev_nonmax``         out   1         seed not a maximum
 ===================== ===== ========= ===================================================
 
-4.7 Crossbar
+4.7 Fixed latencies
+-------------------
+
+The engine's latencies are fixed when it meets no contention, that is
+when no other engine requests the same banks and the record queue
+takes the record at once. The writer never contends, since it writes
+only the page that is being filled. Cycle 0 is the cycle in which the
+engine's ``disp_valid`` is high while it is in ``IDLE``, and a count
+of n means that the event happens in cycle n. The typical case is a
+seed whose region lies in one word a row, with a cluster that the
+first growth step completes (two pixels of one word), so the second
+step finds no change. The worst case is a region of 12 rows in the
+sector whose window straddles a word boundary, so each row takes two
+words, with a mask that changes in all 11 steps, reaches the region
+border and needs four clears at each bank that holds two region rows.
+The cycles of both cases are listed below.
+
+====================================== ================================ ======== ========
+Event                                  State or signal                  Typical  Worst
+====================================== ================================ ======== ========
+Dispatch taken                         ``IDLE`` to ``LOAD``             0        0
+Reads granted, one word a bank a cycle ``gnt``                          1 to 2   1 to 4
+Windows written into the region        ``rd_valid``                     3 to 4   3 to 6
+Seed decision, drop or first step      ``seed_ready`` in ``LOAD``       4        5
+Region loaded                          every ``row_pending`` at 0       5        7
+Growth steps                           ``step``                         4 to 5   5 to 15
+Cycle between last step and moments    ``FINAL``                        none     16
+Moments, first row pair to last sum    ``final_now`` to ``finishing``   5 to 8   16 to 24
+Clears, first grant to last write-back ``req_clear``, ``write_back``    7 to 8   18 to 25
+Record offered                         ``rec_valid`` in ``RECORD``      9        25
+Cluster ended                          ``eng_done`` in ``DONE``         10       26
+Next dispatch taken                    ``IDLE``                         11       27
+Seed dropped                           ``eng_done`` in ``DONE``         5        6
+Next dispatch after a drop             ``IDLE``                         6        7
+====================================== ================================ ======== ========
+
+The region is loaded 7 cycles after the dispatch at worst, within the
+9 cycles that the requirements allow. An engine finishes a cluster and
+takes its next seed 27 cycles after the dispatch at worst (11 in the
+typical case), within the 40 cycles of the requirements. Each growth
+step, with its stop detect, takes one cycle.
+
+The latency testbench (``make latency``) runs isolated worst-case
+clusters with one engine and with four enabled, follows each engine's
+state, and fails when a cluster without contention needs more than 9
+cycles to a loaded region or 40 cycles to a free engine, or when a
+growth cycle leaves the mask unchanged and growth goes on. In run 008
+it measured 7 cycles to a loaded region, 27 to a free engine (the
+snake of 11 steps), 25 to the record offered and 11 growth steps. Its
+``decision_cycles`` figure (6) counts to the first cycle after
+``LOAD``, one cycle after the decision in the table.
+
+The other cases follow from the same rules. The seed decision comes in
+cycle s, which is 4 for a region of one word a row and 5 when the
+window straddles two words, and the first growth step runs with it.
+Step k runs in cycle s + k - 1, since the rows that it needs are
+always loaded by then. A step that adds no pixel is the last one, and
+the moments start in its cycle f. When all 11 steps add pixels, the
+limit flag is set and a ``FINAL`` cycle follows, so f is s + 11. With
+c steps that added pixels, the moment unit takes rows 5 + d and 5 - d
+for d from min(c, 6) down to 0, one pair a cycle, and its pipeline
+adds two cycles, so the record is offered in cycle f + min(c, 6) + 3.
+Clears start in cycle f + 2, and each holds its bank for two cycles
+(read, then write-back). With m clears at the busiest bank, the last
+write-back is in cycle f + 2m + 1. ``eng_done`` follows in the cycle
+after the later of the two. A seed that waits is dispatched to the
+engine in that cycle, so the engine takes it one cycle later.
+
+The search adds fixed latencies of its own ahead of the dispatch,
+which a testbench can see at the ports. They hold with one engine
+enabled (``ENGINE_EN`` at 1), no search in progress, an empty record
+queue and ``rec_ready`` high. The search of a page starts from the
+later of two port events, the end-of-frame word or the closing ROI
+word, each counted from the cycle in which the pins take it. The
+candidate index k counts from 0 in list order, and the candidates
+ahead of the seed must lie outside every rectangle. The figures after
+the end-of-frame word assume that the writer already holds word 2047
+of the page (a stored pixel in row 255 at column 224 or above). The
+writer otherwise fills the words up to 2047 first, one a cycle, and
+each of those figures grows by 2047 - w, where w is the word of the
+last stored pixel (row x 8 + column div 32). The latencies are listed
+below.
+
+==================================== ================== ===================
+Event                                After closing ROI  After end-of-frame
+                                     word (cycle r)     word (cycle c)
+==================================== ================== ===================
+List closed (``list_valid``)         r + 2              already
+Page full (``full_valid``)           already            c + 3
+First candidate word read            r + 4              c + 5
+Seed dispatched (cycle 0 above)      r + 10 + k div 2   c + 11 + k div 2
+Record at the pins, typical cluster  r + 22 + k div 2   c + 23 + k div 2
+Record at the pins, worst cluster    r + 38 + k div 2   c + 39 + k div 2
+==================================== ================== ===================
+
+From the closing word the search takes one cycle each in the ROI skid
+buffer, the list state, the pairing, the page start, the candidate
+macro read, its register, the ROI test, the seed queue, the check
+register and the dispatch register. The end-of-frame word takes one
+cycle more, since the page turns full a cycle after its last word is
+written. The record queue adds three cycles from the engine's
+``rec_valid`` to ``rec_valid`` at the pins (write buffer, bypass into
+the prefetch, output register).
+
+Every memory read is registered in the cycle after the read, through
+its bank or page select, as the requirements ask. Each of these paths
+runs from the macro's clock to a register in one cycle. The paths are
+listed below.
+
+==================================== ===================================== ==========================================
+Macros                               Select after the macro                Register
+==================================== ===================================== ==========================================
+Frame store, bank b, both pages      page by ``read_page``, word place by  ``u_xbar.g_bank[b].u_port.rd_pixels``
+(``u_page0``, ``u_page1``)           ``held_base`` and ``held_addr``,
+                                     five-stage shifter
+Frame store, clear of bank b         page by ``clear_page``, pixels        write data of the same macro, written in
+                                     zeroed by ``held_mask``               the write-back cycle
+Candidate lists (four macros)        macro by ``read_page`` and            ``u_match.test_word``
+                                     ``read_odd``
+Record queue (``u_store``)           source by ``read_pending``, slot by   ``u_recq.prefetch_data``
+                                     ``prefetch_tail``
+==================================== ===================================== ==========================================
+
+The select inputs all come from registers loaded at the read, so only
+the read data itself arrives late. The engines take ``rd_pixels`` into
+``region`` a cycle later, which gives the wire from the bank blocks to
+the centre column a cycle of its own. None of these paths has a timing
+exception. The constraints bound only the register-port crossing and
+the reset pins, and carry no multicycle path. The memories are
+clocked 40 ps ahead of the registers (section 6.2), which these paths
+take as extra time. In run 008 the worst frame-store read path to
+``rd_pixels`` has a setup slack of XX.X ps at SS.
+
+4.8 Crossbar
 ------------
 
 The crossbar has one port a bank, each with the bank's page 0 and
@@ -312,16 +558,17 @@ page 1 macros. The writer owns every bank of the page that it fills
 and needs no arbitration. The engines share the banks of the search
 page through a round-robin arbiter at each bank, and an engine may use
 all eight banks in one cycle. The grant follows the requests in the
-same cycle and drives the macro's address. The read data passes the
-page mux and the window extraction and reaches the engines in the
-next cycle, where they register it. A clear reads the word, then
-writes it back with the pixels zeroed in the next cycle, so it holds
-the bank for two cycles and keeps words that two engines share
-correct without a write mask. The crossbar's signals are those of the
+same cycle and drives the macro's address. In the next cycle the read
+data passes the page mux and the window extraction into the bank
+port's window register (``rd_pixels``), and the engines take the
+window into their region a cycle after that (section 4.7). A clear
+reads the word, then writes it back with the pixels zeroed in the next
+cycle, so it holds the bank for two cycles and keeps words that two
+engines share correct without a write mask. The crossbar's signals are those of the
 engines (one set a engine), the writer's ``wr_*`` and
 ``search_page``.
 
-4.8 Record queue
+4.9 Record queue
 ----------------
 
 The queue takes one record a cycle from the engines by round-robin,
@@ -332,8 +579,8 @@ from the prefetch whenever it is empty or ``rec_ready`` is high, so
 ``rec_ready`` drives its load enable directly. The queue counts
 ``RECORDS``, ``EDGE_RECORDS`` and ``LIMIT_RECORDS`` as records enter.
 
-4.9 Registers and crossing
---------------------------
+4.10 Registers and crossing
+---------------------------
 
 The register file lives in the ``clk`` domain. The ``reg_clk`` side
 registers the request every cycle, and it loads the write flag,
@@ -352,7 +599,7 @@ would take for its next access. The request, acknowledge and reset cross through
 ``lcrs_sync`` and ``lcrs_reset_sync``, and the data crossings are
 qualified by them.
 
-4.10 Wrappers
+4.11 Wrappers
 -------------
 
 The wrappers are listed below. Each holds one kit cell or macro, or
@@ -692,11 +939,16 @@ A chain must not end on the first stage of a synchronizer, whose
 output would then reach a port. The last other flip-flop of such a
 chain is moved to its end. Each flip-flop passes its inverted output
 (QN) to the next scan input, so the data inverts at every stage. A
-``BUFx4f_ASAP7_75t_R`` drives each ``scan_out`` pin, to keep the
-port's load off the functional net of the last flip-flop. ``scan_en``
-reaches its loads through a tree of ``BUFx4f_ASAP7_75t_R`` with at
-most 24 loads a buffer. The scan shift run passed on all eight chains
-of run 006.
+``BUFx4f_ASAP7_75t_R`` is placed at each ``scan_out`` pin, to keep
+the port's load off the functional net of the last flip-flop; in run
+008 timing repair later replaced two of them with buffers of its own.
+The stitch stage would build a ``scan_en`` tree of
+``BUFx4f_ASAP7_75t_R`` with at most 24 loads a buffer, but repair in
+global placement has already buffered the net by then, so the stage
+keeps that tree. In run 008 it reached the 12,257 loads through 810
+buffers and inverters, up to 20 in series, with at most 45 loads a
+buffer. Shift runs at 100 MHz, so the depth costs nothing that
+matters. The scan shift run passed on all eight chains of run 006.
 
 7 Power grid
 ============
