@@ -138,6 +138,37 @@ note_paths "five worst setup paths" max
 note_paths "five worst hold paths" min
 
 # -------------------------------------------------------------------
+# Memory read paths
+# -------------------------------------------------------------------
+
+# From each memory macro through its select into the register that
+# takes the read data in the read cycle
+if {$mode eq "func"} {
+    note "\nmemory read paths, worst setup slack"
+    set macros [get_cells -filter "ref_name =~ fakeram*" *]
+    if {[llength $macros] != 21} {
+        fail "[llength $macros] memory macros found, 21 expected"
+    }
+    foreach {label pattern} {
+        "frame store to rd_pixels"      {u_xbar.g_bank*u_port.rd_pixels*}
+        "candidate list to test_word"   {u_match.test_word*}
+        "record queue to prefetch_data" {u_recq.prefetch_data*}
+    } {
+        set registers [get_cells $pattern]
+        if {[llength $registers] == 0} {
+            fail "no register matches $pattern"
+        }
+        set ends [find_timing_paths -from $macros -to $registers -path_delay max -sort_by_slack]
+        if {[llength $ends] == 0} {
+            fail "no timed path from a memory to $pattern"
+        }
+        set end [lindex $ends 0]
+        note [format "%8.1f  %-30s %s -> %s" [get_property $end slack] $label \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+}
+
+# -------------------------------------------------------------------
 # Slew and capacitance
 # -------------------------------------------------------------------
 note "\nworst slew and capacitance pins"
