@@ -96,7 +96,15 @@ proc path_rows {side count} {
                 set in_data 1
                 continue
             }
-            if {!$in_data || ![regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+) \((\S+)\)} $line -> delay time pin cell_name]} {
+            if {![regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[v^]\s+(\S+) \((\S+)\)} $line -> delay time pin cell_name]} {
+                continue
+            }
+            # A set_max_delay path shows no clock network and starts at
+            # the launching register's clock pin
+            if {!$in_data && [string first "$start/" $pin] == 0} {
+                set in_data 1
+            }
+            if {!$in_data} {
                 continue
             }
             if {$cell_name in {in out}} {
@@ -104,7 +112,7 @@ proc path_rows {side count} {
             } elseif {[get_property [get_pins $pin] direction] eq "output"} {
                 set cell [expr {$cell + $delay}]
                 incr outputs
-            } elseif {[string match "$start/*" $pin]} {
+            } elseif {[string first "$start/" $pin] == 0} {
                 set register_start 1
             } else {
                 set wire [expr {$wire + $delay}]
