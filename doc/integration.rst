@@ -21,8 +21,12 @@ to 9.
 1.1 Views
 ---------
 
-``make views`` writes the views of the frozen design from the routed
-layout (``build/flow/final.def`` and ``final.gds``). ``make eco-views``
+The views of release 1.0 (commit 7f306dd) were built by run 008 from a
+clean clone, after both databases gave SIGNOFF PASS at the release
+bars (README, section 1.1). That run repeated the figures of runs 006
+and 007 that these notes cite. ``make views`` writes the views of the
+frozen design from the routed layout (``build/flow/final.def`` and
+``final.gds``). ``make eco-views``
 writes the same views of the kit update (Lusaka-CRS design
 specification, section 9). The top level uses the set that matches
 the kit it is signed off with. The two sets are given below.

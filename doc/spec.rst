@@ -547,8 +547,18 @@ the centre column a cycle of its own. None of these paths has a timing
 exception. The constraints bound only the register-port crossing and
 the reset pins, and carry no multicycle path. The memories are
 clocked 40 ps ahead of the registers (section 6.2), which these paths
-take as extra time. In run 008 the worst frame-store read path to
-``rd_pixels`` has a setup slack of XX.X ps at SS.
+take as extra time. The worst setup slacks of these paths at SS in
+run 008, read by ``make closing-report`` with the sign-off run's
+parasitics, are listed below. They are estimates, since the memories
+have typical-only timing views.
+
+================================== =============== ===============
+Path                               Frozen design   Kit update ECO
+================================== =============== ===============
+Frame store to ``rd_pixels``       +379.1 ps       +372.3 ps
+Candidate list to ``test_word``    +714.6 ps       +701.5 ps
+Record queue to ``prefetch_data``  +736.3 ps       +728.8 ps
+================================== =============== ===============
 
 4.8 Crossbar
 ------------

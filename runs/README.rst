@@ -20,9 +20,13 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 005   routed, GDS, whole sign-off  3015682     +111.2    0.0        +13.6   0          0     12,399 um2
 006   whole sign-off, PASS         67d54e3     +60.5     0.0        +16.3   0          0     12,384 um2
 007   kit update ECO, PASS         4c66dbb     +76.6     0.0        +18.2   0          0     12,428 um2
+008   release, frozen, PASS        7f306dd     +60.5     0.0        +16.3   0          0     12,384 um2
+008   release, kit update, PASS    7f306dd     +76.6     0.0        +18.2   0          0     12,428 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
-Run 007 is timed with the updated kit's extraction rules.
+Runs 007 and 008 (kit update) are timed with the updated kit's
+extraction rules. Run 008 rebuilt both databases from a clean clone
+and judged them at the release bars.
 Hold is not judged before the clock tree, and overflow and DRC only
 after routing.
