@@ -104,7 +104,7 @@ A macro read gives its data 218 ps after the clock edge (typical view,
 The units, their instance names and their sizes are listed below. The
 sizes are cells after synthesis, memories included. The plan's
 estimates stand beside the counts of run 008, the synthesized netlist
-of the rebuild at the current head (four engines, 75,175 cells in all,
+of the release build at commit 7f306dd (four engines, 75,175 cells in all,
 of which 21 are macros and 75,154 standard cells, 12,256 of them
 flip-flops). The plan's total of about 54,000 cells was an estimate
 and is replaced by the measured count, with nothing padded or cut.
