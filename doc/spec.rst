@@ -332,8 +332,15 @@ hold buffer, lies within 12 pixels of it in both row and column. A
 held seed enters the 24-entry hold buffer with a mask of the engines
 and entries it waits for. Otherwise it is dispatched to the lowest
 free enabled engine, and it stays at the check while no engine is
-free. A held seed whose mask has cleared is dispatched ahead of new
-seeds. Its entries' waits on it move to the engine that takes it.
+free. An engine counts as free in the cycle of its ``eng_done``, so a
+seed that waits at the check is dispatched in that cycle and taken by
+the engine in the next. With several engines enabled, the dispatch
+latencies of section 4.7 hold for every seed that finds an enabled
+engine free when it reaches the check. Candidates outside every
+rectangle take one cycle a candidate word and nothing at the check, so
+a seed k2 that follows seed k1 in a later candidate word, with no seed
+between them, is dispatched (k2 div 2) - (k1 div 2) cycles after it. A
+held seed whose mask has cleared is dispatched ahead of new seeds. Its entries' waits on it move to the engine that takes it.
 
 When an engine ends a cluster with a record, the matcher copies the
 returned mask and seed, and checks the held seeds against the copy,
@@ -460,7 +467,7 @@ typical case), within the 40 cycles of the requirements. Each growth
 step, with its stop detect, takes one cycle.
 
 The latency testbench (``make latency``) runs isolated worst-case
-clusters with one engine and with four enabled, follows each engine's
+clusters with each engine alone and with all four enabled, follows each engine's
 state, and fails when a cluster without contention needs more than 9
 cycles to a loaded region or 40 cycles to a free engine, or when a
 growth cycle leaves the mask unchanged and growth goes on. In run 008
@@ -567,7 +574,16 @@ The crossbar has one port a bank, each with the bank's page 0 and
 page 1 macros. The writer owns every bank of the page that it fills
 and needs no arbitration. The engines share the banks of the search
 page through a round-robin arbiter at each bank, and an engine may use
-all eight banks in one cycle. The grant follows the requests in the
+all eight banks in one cycle. Each bank's arbiter grants at most one
+engine request a cycle. It grants the lowest-numbered requesting
+engine above the engine that it granted last, or the lowest-numbered
+requesting engine when none above that one requests. The core reset
+sets the arbiter as if the highest engine had been granted last, so
+engine 0 wins the first contention. Only a grant changes this state,
+so it is kept through cycles without requests, through the write-back
+cycle of a clear (in which nothing is granted) and from one search to
+the next. An engine requests a bank only for its region rows inside
+the sector. The grant follows the requests in the
 same cycle and drives the macro's address. In the next cycle the read
 data passes the page mux and the window extraction into the bank
 port's window register (``rd_pixels``), and the engines take the

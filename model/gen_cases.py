@@ -76,6 +76,15 @@ END_FIGURE = 1
 # region lies in one word a row, inside the sector
 LONE_PIXEL_CYCLES = 9
 
+# Record of a five-step cluster over two words a row to that of a lone
+# pixel that waits for the same engine
+SNAKE_TO_PIXEL_CYCLES = 9
+
+# Candidates outside every ROI between two seeds, and the dispatch
+# spacing that they give
+FILLER_CANDIDATES = 7
+LONE_PAIR_DISPATCH_CYCLES = 4
+
 # Least time without records or dispatches while no engine is enabled
 QUIET_CYCLES = 1000
 
@@ -1156,6 +1165,44 @@ def run_one_engine():
     run.release_hits()
     run.wait_idle()
     run.record_spacing((60, 200), (90, 40), LONE_PIXEL_CYCLES)
+
+    # Engine 3 alone: five growth steps reach region rows 2 and 10 (one
+    # bank), with three clears there. Its last write-back comes a cycle
+    # before the record, so the next seed follows a cluster time later.
+    snake = Frame()
+    snake.add({(120, 63): 9, (121, 63): 3, (122, 63): 3, (123, 63): 3, (124, 63): 3,
+               (125, 63): 3, (125, 64): 3, (119, 64): 3, (118, 64): 3, (117, 64): 3})
+    snake.add({(200, 150): 7})
+    assert snake.candidates(4) == 2
+    run.add_frame(snake, 0xB5)
+    run.add_list([(0, 255, 0, 255)], 0xB5)
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.record_spacing((120, 63), (200, 150), SNAKE_TO_PIXEL_CYCLES)
+
+    # Engines 0 and 1, lone pixels. Seven candidates outside the ROI put
+    # the second seed four cycles after the first. Engine 1 clears bank 1
+    # as engine 0 takes a seed in row 255, whose region has no row in
+    # bank 1. A read there by engine 0 would win the bank, which engine 1
+    # was granted last, and delay the seed that waits for engine 1.
+    pair = Frame()
+    pair.add({(50, 20): 8})
+    for index in range(FILLER_CANDIDATES):
+        pair.add({(51 + 2 * (index // 3), 200 + 10 * (index % 3)): 5})
+    pair.add({(57, 80): 8})
+    pair.add({(255, 20): 6})
+    pair.add({(255, 80): 6})
+    assert pair.candidates(4) == FILLER_CANDIDATES + 4
+    run.add_frame(pair, 0xB6)
+    run.add_list([(0, 255, 0, 159)], 0xB6)
+    run.write(ADDR_ENGINE_EN, 0x3)
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.record_spacing((50, 20), (57, 80), LONE_PAIR_DISPATCH_CYCLES)
+    run.record_spacing((50, 20), (255, 20), LONE_PIXEL_CYCLES)
+    run.record_spacing((57, 80), (255, 80), LONE_PIXEL_CYCLES)
     run.end()
     return run
 

@@ -609,10 +609,11 @@ module lusaka_crs_latency_tb;
     if (value[3:0] != 4'(NE))
       fail($sformatf("STATUS gives NUM_ENGINES %0d, the testbench monitors %0d", value[3:0], NE));
 
-    // Engine 0 alone, every engine, then the last engine alone
+    // Engine 0 alone, every engine, then each other engine alone
     run_pass(1);
     run_pass((1 << NE) - 1);
-    run_pass(1 << (NE - 1));
+    for (int e = 1; e < NE; e++)
+      run_pass(1 << e);
     finish_run();
   end
 
