@@ -254,8 +254,8 @@ Its findings are listed below in the same form.
        their registers. No count exceeds its bound (7 and 27 cycles at
        worst), so the RTL is unchanged.
      - ``make latency`` (fails on five RTL patches), ``one_engine``
-       (exact record spacing), the closing run's slack on the read
-       paths
+       (exact record spacings, alone and under bank contention), the
+       closing run's slack on the read paths
    * - C2
      - The core was sized from the netlist, so any netlist change
        moved the die after the outline was frozen.
