@@ -342,8 +342,14 @@ Both view sets were built and passed their checks: each stand-alone
 SDC read with the delivered netlist and SPEF alone reproduced the
 block's worst slacks, every port has its pin on its edge with the
 models' directions, the reserved M7 tracks are open in the abstract,
-and the SPEF annotates every loaded net. The files are listed below,
-in bytes.
+and the SPEF annotates every loaded net. Before the release, each of
+these checks was seen to fail on a broken copy of its input: an SDC
+with one port budget raised by 30 ps (slack off by 13.1 ps), an SDC
+that still sourced the sign-off helper, an SDC naming a port that does
+not exist, an abstract with the first reserved M7 track closed, a pin
+moved to the wrong edge, a SPEF without the net of ``hit_ready``, and
+a model with the direction of ``reg_ack`` flipped. The files are
+listed below, in bytes.
 
 =========================== ============= =============
 File                        Frozen        ECO
