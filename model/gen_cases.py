@@ -23,8 +23,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
 # Array sizes of the testbench
-MAX_HITS = 16384
-MAX_ROIS = 2048
+MAX_HITS = 131072
+MAX_ROIS = 4096
 MAX_RECORDS = 4096
 MAX_GROUPS = 64
 MAX_OPS = 2048
@@ -617,7 +617,7 @@ def run_backpressure():
 
 
 def run_overflow():
-    run = Run("overflow", 3, 40000)
+    run = Run("overflow", 3, 400000)
     rng = run.rng
 
     # 1,025 isolated candidates: the last, at (255, 255), must be dropped
@@ -649,10 +649,48 @@ def run_overflow():
     run.release_hits()
     run.wait_idle()
     run.check_counters()
-    run.end()
     assert run.model.counters["CAND_OVERFLOW"] == 1
     assert run.model.counters["DROPPED_RECTS"] == 1
+
+    # NONMAX carries into its upper half
+    frames = carry_frames(rng, run, 0x52)
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+    run.end()
+    assert run.model.counters["NONMAX"] >> 16 == 1
+    assert run.model.counters["RECORDS"] == len(run.model.searches[0].records) + len(run.model.searches[1].records)
+    assert frames == 75
     return run
+
+
+def carry_frames(rng, run, first_number):
+    """Frames of non-maximum seeds only, until NONMAX passes 65,535.
+
+    Each group is a peak in an uncovered column with three seeds on
+    either side inside the rectangles. The peak lies in no rectangle and
+    is never dispatched, so the six seeds are all dropped as not a 3 x 3
+    maximum. Groups lie more than 12 pixels apart, so only the seeds of
+    one group hold each other.
+    """
+    rectangles = [(0, 255, 16 * index, 16 * index + 14) for index in range(16)]
+    groups = [(8 + 24 * band, 16 * slot + 15) for band in range(10) for slot in range(15)][:146]
+    frame = Frame()
+    for row, column in groups:
+        frame.pixels[(row, column)] = 9
+        for dy in (-1, 0, 1):
+            frame.pixels[(row + dy, column - 1)] = 5
+            frame.pixels[(row + dy, column + 1)] = 5
+    assert frame.candidates(4) == 1022
+
+    nonmax = run.model.counters["NONMAX"]
+    number = first_number
+    while nonmax + 6 * len(groups) * (number - first_number) < 1 << 16:
+        run.add_frame(frame, number & 0xFF)
+        run.add_list(rectangles, number & 0xFF)
+        number += 1
+    return number - first_number
 
 
 def full_cluster(rng, row, column, peak=9):

@@ -10,8 +10,8 @@ module lusaka_crs_tb;
   // Sizes and script codes
   // =================================================================
 
-  localparam int MAX_HITS    = 16384;
-  localparam int MAX_ROIS    = 2048;
+  localparam int MAX_HITS    = 131072;
+  localparam int MAX_ROIS    = 4096;
   localparam int MAX_RECORDS = 4096;
   localparam int MAX_GROUPS  = 64;
   localparam int MAX_OPS     = 2048;
