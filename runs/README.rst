@@ -24,12 +24,14 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 008   release, kit update, PASS    7f306dd     +76.6     0.0        +18.2   0          0     12,428 um2
 009   frozen, whole, PASS          2aa583c     +60.5     0.0        +16.3   0          0     12,384 um2
 009   kit update, whole, PASS      2aa583c     +76.6     0.0        +18.2   0          0     12,428 um2
+010   frozen, whole, PASS          d0345f4     +60.5     0.0        +16.3   0          0     12,384 um2
+010   kit update, whole, PASS      d0345f4     +76.6     0.0        +18.2   0          0     12,428 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
-Runs 007, 008 and 009 (kit update) are timed with the updated kit's
+Runs 007 to 010 (kit update) are timed with the updated kit's
 extraction rules. Run 008 rebuilt both databases from a clean clone
-and judged them at the release bars, and run 009 did the same at the
-head with the extended bench.
+and judged them at the release bars, and runs 009 and 010 did the
+same with the extended bench.
 Hold is not judged before the clock tree, and overflow and DRC only
 after routing.
