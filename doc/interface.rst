@@ -80,7 +80,11 @@ alike. That register's output is called the internal reset below. It
 changes on the third rising edge of the domain's clock after the pin
 changes, or on the fourth if the pin changes within a setup time of
 an edge. The domain's clock must run while its reset pin is low, and
-the pin must stay low for at least four cycles of that clock.
+the pin must stay low for at least four cycles of that clock. At
+power-up both pins are low, and ``rst_n`` rises no earlier than six
+``reg_clk`` cycles after ``reg_rst_n`` has fallen, so that the
+register-port reset has cleared the request (section 7.2) before the
+core leaves its reset.
 
 Because the internal reset comes from a flip-flop, ``hit_ready``,
 ``roi_ready`` and ``rec_valid`` change only after a rising ``clk``
@@ -96,7 +100,7 @@ Item                Core reset (``rst_n`` low)                  Register-port re
 ``hit_ready``       0 while the internal reset is asserted      unaffected
 ``roi_ready``       0 while the internal reset is asserted      unaffected
 ``rec_valid``       0 while the internal reset is asserted      unaffected
-``reg_ack``         unaffected, see section 7.2                 0 while the internal reset is asserted
+``reg_ack``         see section 7.2                             0 while the internal reset is asserted
 Frame store         both pages emptied, the frame in progress   unaffected
                     is lost
 ROI lists           both lists emptied                          unaffected
@@ -369,22 +373,57 @@ domain about two ``reg_clk`` cycles before ``reg_ack`` rises.
 7.2 Accesses during a reset
 ---------------------------
 
-A core reset alone leaves the register-port domain running. An access
-that is waiting for the core while the core is in reset completes
-after the core reset ends, and it is acknowledged then. An access that
-reached the core just before a core reset may be performed once more
-after it. Counters clear by write and not by read, so a repeated
-access changes nothing that the host sees.
+Every access is performed at most once in the core. It is performed at
+the first rising ``clk`` edge before which the synchronized request is
+high and the core's internal reset is deasserted, so the edge that
+asserts the internal reset can still perform an access, and the edge
+that releases it cannot. The core raises its acknowledge at that edge,
+and a read returns the whole 32-bit value that the register holds just
+before it. Without a reset this is the
+edge given in section 7.1. The synchronized request is the request
+register of the ``reg_clk`` side delayed by two ``clk`` edges, and a
+core reset does not clear it.
 
-A register-port reset alone drops the acknowledgement of an access in
-flight. If the request had already reached the core, the access is
-performed there, and the core is otherwise untouched.
+A core reset alone leaves the register-port domain running, and every
+access is then performed exactly once. Its outcome depends on when the
+core reset starts, as the following table gives.
 
-A read that the core repeats after a core reset can change the read
-data in the ``reg_clk`` cycle in which the data is captured. In that
-window of about one flip-flop setup time the captured word may mix
-the values from before and after the reset. A host that reads a
-register across a core reset must read it again.
+=================================== =========================================== ===========================================
+Core reset starts                   Read                                        Write
+=================================== =========================================== ===========================================
+Before the access is performed      Performed at the first ``clk`` edge after   Takes effect at that edge.
+(request waiting or still being     the internal reset is released at which
+synchronized, or the core already   the synchronized request is high, and
+in reset)                           returns the value of that cycle.
+After the access is performed       Not performed again. Returns the value      Took effect before the reset, which then
+                                    from before the reset, and may be           returns the register to its reset value.
+                                    acknowledged while the core is still in
+                                    reset.
+=================================== =========================================== ===========================================
+
+In both cases ``reg_ack`` rises once, and the host sees one whole
+value. The read data that the core passes to the ``reg_clk`` domain
+does not change from the ``clk`` cycle in which the core raises its
+acknowledge until ``reg_ack`` has risen, so no capture can mix two
+values. A host that reads a counter across a core reset can therefore
+receive the count from before the reset, and it must read the counter
+again for the value after it.
+
+A register-port reset clears the request register and the held write
+flag, address and data at the first ``reg_clk`` edge after its
+internal reset is asserted. The access is then withdrawn and its
+acknowledge is dropped. An access that was performed before stays
+performed, and the core is otherwise untouched. If the core is in
+reset with the access waiting, the access is performed if the core's
+internal reset is released before the request register is cleared,
+and it is not performed if the release comes two ``clk`` cycles or
+more after that. In between, either outcome can occur, and a write
+can then reach a wrong address, because the core samples the held
+fields as they clear. The same rule applies when both resets are
+asserted together. A performed access is not acknowledged. If
+``reg_req`` is still high in the first ``reg_clk`` cycle after the
+register-port reset is released, a new access starts, with the pins'
+values of that cycle.
 
 7.3 Register map
 ----------------
@@ -458,8 +497,10 @@ Writer page and search page        Always different pages. A page is written onl
 Two engines on one bank            Round-robin arbitration at the bank. Only latency
                                    changes.
 Records of one frame               Order free. Frames stay in order.
-Register access in core reset      Completes after the core reset ends (section 7.2).
-Register access in port reset      Acknowledge dropped, core side completes (section 7.2).
+Register access in core reset      Performed once, after the core reset ends, or before it
+                                   and then acknowledged during it (section 7.2).
+Register access in port reset      Acknowledge dropped, performed if it reached the core
+                                   (section 7.2).
 Request held high after reg_ack    No second access, reg_ack stays high (section 7.1).
 Full page before its list closes   The page waits for the list (section 5).
 Threshold write in mid-frame       Applies from the next frame (section 3.5).
