@@ -65,6 +65,12 @@ OP_CORE_RESET = 0x40
 OP_CORE_RELEASE = 0x41
 OP_REG_RESET_WRITE = 0x42
 OP_REG_RESET_HELD = 0x43
+OP_RESET_VALUE = 0x44
+OP_SWEEP_READ = 0x45
+OP_SWEEP_WRITE = 0x46
+OP_SWEEP_CHAIN = 0x47
+OP_RESET_AFTER_ACK = 0x48
+OP_SWEEP_BOTH = 0x49
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -462,6 +468,22 @@ class Run:
             expected = self.model.engine_enable
         self.op(OP_REG_RESET_HELD, address, value, expected)
 
+    # Register accesses across a core reset. Each step of a sweep ends
+    # with the core reset, and the last one leaves the register at its
+    # reset value, as in the model.
+
+    def reset_sweeps_ready(self, address):
+        assert self.hits_confirmed == self.hits_released
+        assert self.rois_confirmed == self.rois_released
+        assert not self.model.full_pages and not self.model.closed_lists
+        assert self.model.filling is None and self.model.open_list is None
+        self.op(OP_RESET_VALUE, address, Model().read(address))
+
+    def sweep(self, code, address, value, second=0):
+        assert not self.background
+        self.model.core_reset()
+        self.op(code, address, value, second)
+
     def end(self, flags=0, quiet=2000):
         self.op(OP_END, a=flags, b=quiet)
 
@@ -782,7 +804,7 @@ def dense_run(rng, rows):
 
 
 def run_core_reset():
-    run = Run("core_reset", 5, 60000)
+    run = Run("core_reset", 5, 130000)
     rng = run.rng
     frames = {}
     lists = {}
@@ -840,8 +862,40 @@ def run_core_reset():
     run.check_counters()
     run.read(ADDR_THRESH)
     run.read(ADDR_ENGINE_EN)
-    run.end()
     assert run.model.counters["STALE_LISTS"] == 1
+
+    # Register accesses across a core reset. Every bit of THRESH differs
+    # between the held value and its reset value.
+    held = 0xE0B
+    written = 0xA0E
+    assert held ^ Model().read(ADDR_THRESH) == 0xF0F
+    run.reset_sweeps_ready(ADDR_THRESH)
+    run.sweep(OP_SWEEP_READ, ADDR_THRESH, held)
+    run.read(ADDR_THRESH)
+    run.read(ADDR_ID)
+    run.sweep(OP_SWEEP_WRITE, ADDR_THRESH, held)
+    run.read(ADDR_THRESH)
+    run.sweep(OP_SWEEP_CHAIN, ADDR_THRESH, held)
+    run.read(ADDR_THRESH)
+    run.sweep(OP_RESET_AFTER_ACK, ADDR_THRESH, held, written)
+    run.read(ADDR_THRESH)
+    run.sweep(OP_SWEEP_BOTH, ADDR_THRESH, held)
+    run.read(ADDR_THRESH)
+    run.read(ADDR_ID)
+    run.read(ADDR_ENGINE_EN)
+
+    # Records still flow after the sweeps
+    frame = Frame()
+    random_clusters(rng, frame, 50, seed_threshold=5)
+    run.write(ADDR_THRESH, 0x205)
+    run.add_frame(frame, 0x65)
+    run.add_list(random_rectangles(rng, 6, 0.6), 0x65)
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+    run.end()
+    assert run.model.counters["RECORDS"] > 0
     return run
 
 

@@ -49,6 +49,12 @@ module lusaka_crs_tb;
   localparam logic [7:0] OP_CORE_RELEASE    = 8'h41;
   localparam logic [7:0] OP_REG_RESET_WRITE = 8'h42;
   localparam logic [7:0] OP_REG_RESET_HELD  = 8'h43;
+  localparam logic [7:0] OP_RESET_VALUE     = 8'h44;
+  localparam logic [7:0] OP_SWEEP_READ      = 8'h45;
+  localparam logic [7:0] OP_SWEEP_WRITE     = 8'h46;
+  localparam logic [7:0] OP_SWEEP_CHAIN     = 8'h47;
+  localparam logic [7:0] OP_RESET_AFTER_ACK = 8'h48;
+  localparam logic [7:0] OP_SWEEP_BOTH      = 8'h49;
 
   localparam logic [31:0] ID_VALUE     = 32'h4C435253;
   localparam logic [7:0]  ADDR_ID      = 8'h00;
@@ -223,8 +229,17 @@ module lusaka_crs_tb;
   realtime clk_rise_time     = 0.0;
   realtime reg_clk_rise_time = 0.0;
 
-  always @(posedge clk)
+  // Edges counted and timed in one process, so that the count and the
+  // time of the last edge always agree
+  longint  clk_edges = 0;
+  realtime clk_period_seen = 0.0;
+
+  always @(posedge clk) begin
+    if (clk_edges > 0)
+      clk_period_seen = $realtime - clk_rise_time;
     clk_rise_time = $realtime;
+    clk_edges++;
+  end
 
   always @(posedge reg_clk)
     reg_clk_rise_time = $realtime;
@@ -866,6 +881,499 @@ module lusaka_crs_tb;
   endtask
 
   // =================================================================
+  // Register accesses across a core reset
+  // =================================================================
+
+  // A request registered this close to a clk edge, as a fraction of the
+  // period, can leave the synchronizer a cycle early or late in a
+  // netlist, so the step then accepts both outcomes
+  localparam real CLOSE_FRACTION = 0.2;
+
+  // Port reset pin clear of rising reg_clk edges
+  localparam realtime PORT_RESET_CLEARANCE = 1.0;
+
+  localparam int STEP_NO_RESET  = 0;
+  localparam int STEP_AT_OFFSET = 1;
+  localparam int STEP_AFTER_ACK = 2;
+  localparam int STEP_BOTH      = 3;
+
+  localparam int SWEEP_READ  = 0;
+  localparam int SWEEP_WRITE = 1;
+  localparam int SWEEP_CHAIN = 2;
+  localparam int SWEEP_BOTH  = 3;
+
+  localparam int     MAX_STEP_ACCESSES = 4;
+  localparam longint NO_EDGE = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  logic [31:0] reset_value [256];
+
+  // Accesses of the step
+  int          step_accesses = 0;
+  bit          step_write    [MAX_STEP_ACCESSES];
+  logic [7:0]  step_address  [MAX_STEP_ACCESSES];
+  logic [31:0] step_data     [MAX_STEP_ACCESSES];
+  logic [31:0] step_read     [MAX_STEP_ACCESSES];
+  realtime     step_ack_time [MAX_STEP_ACCESSES];
+
+  // First clk edge that sees the request, and whether the next can be
+  longint      step_edge     [MAX_STEP_ACCESSES];
+  bit          step_close    [MAX_STEP_ACCESSES];
+
+  longint      step_first_edge = 0;
+  longint      step_end_edge = 0;
+  bit          step_placed = 1'b0;
+
+  // Edges of the core reset
+  longint      reset_assert_edge = NO_EDGE;
+  longint      reset_free_edge = NO_EDGE;
+  realtime     reset_free_time = 0.0;
+
+  // Clock arithmetic
+  function automatic realtime clk_phase(input realtime moment);
+    realtime offset;
+    offset = moment - clk_rise_time;
+    return offset - clk_period_seen * $floor(offset / clk_period_seen);
+  endfunction
+
+  function automatic longint clk_edge_at(input realtime moment);
+    return clk_edges + longint'($floor((moment - clk_rise_time) / clk_period_seen));
+  endfunction
+
+  function automatic realtime clk_edge_time(input longint index);
+    return clk_rise_time + real'(index - clk_edges) * clk_period_seen;
+  endfunction
+
+  function automatic bit clear_of_clk(input realtime moment);
+    realtime phase;
+    realtime margin;
+    phase = clk_phase(moment);
+    margin = CLOSE_FRACTION * clk_period_seen;
+    return phase >= margin && clk_period_seen - phase >= margin;
+  endfunction
+
+  function automatic realtime clear_of_reg_clk(input realtime moment);
+    realtime edge_time;
+    edge_time = reg_clk_rise_time + REG_PERIOD * $floor((moment - reg_clk_rise_time) / REG_PERIOD + 0.5);
+    if (moment > edge_time - PORT_RESET_CLEARANCE && moment < edge_time)
+      return edge_time - PORT_RESET_CLEARANCE;
+    if (moment >= edge_time && moment < edge_time + PORT_RESET_CLEARANCE)
+      return edge_time + PORT_RESET_CLEARANCE;
+    return moment;
+  endfunction
+
+  function automatic bit at_reg_clk_fall();
+    realtime gap;
+    gap = $realtime - reg_clk_rise_time - REG_PERIOD / 2.0;
+    return gap > -0.001 && gap < 0.001;
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  // One access from a falling reg_clk edge. With both resets the host
+  // drops the request once the port is in reset.
+  task automatic step_access(input int index, input bit both);
+    longint  last;
+    realtime phase;
+    realtime margin;
+
+    #(REG_DRIVE_DELAY);
+    reg_req   = 1'b1;
+    reg_write = step_write[index];
+    reg_addr  = step_address[index];
+    reg_wdata = step_data[index];
+
+    // Edge that registers the request
+    @(posedge reg_clk);
+    last = clk_edges;
+    phase = $realtime - clk_rise_time;
+    margin = CLOSE_FRACTION * clk_period_seen;
+    step_edge[index] = last + 3;
+    step_close[index] = 1'b0;
+    if (phase < margin) begin
+      step_edge[index] = last + 2;
+      step_close[index] = 1'b1;
+    end else if (clk_period_seen - phase < margin) begin
+      step_close[index] = 1'b1;
+    end
+
+    step_read[index] = 32'd0;
+    do
+      @(negedge reg_clk);
+    while (!reg_ack && !(both && reg_in_reset));
+
+    if (reg_ack) begin
+      step_ack_time[index] = $realtime;
+      step_read[index] = reg_rdata;
+    end
+    #(REG_DRIVE_DELAY);
+    reg_req = 1'b0;
+    do
+      @(negedge reg_clk);
+    while (reg_ack);
+  endtask
+
+  // Shortest legal core reset
+  task automatic core_pulse(input realtime fall_time);
+    wait_until(fall_time);
+    rst_n = 1'b0;
+    reset_assert_edge = clk_edges + 3;
+    #(4.0 * clk_period_seen);
+    rst_n = 1'b1;
+    reset_free_edge = clk_edges + 4;
+    reset_free_time = clk_rise_time + 4.0 * clk_period_seen;
+  endtask
+
+  // Core reset in the first clk cycle after reg_ack rises
+  task automatic core_pulse_after_ack();
+    do begin
+      @(posedge reg_clk);
+      @(posedge clk);
+      #(0.5 * clk_period_seen);
+    end while (!reg_ack);
+    core_pulse($realtime);
+  endtask
+
+  // Both resets, four reg_clk periods and a little more
+  task automatic both_pulse(input realtime fall_time);
+    realtime port_fall;
+    realtime core_rise;
+    realtime port_rise;
+    int      periods;
+
+    port_fall = clear_of_reg_clk(fall_time);
+    periods = int'($ceil((4.0 * REG_PERIOD + 2.5 * PORT_RESET_CLEARANCE) / clk_period_seen));
+    core_rise = fall_time + real'(periods) * clk_period_seen;
+    port_rise = clear_of_reg_clk(core_rise);
+
+    if (port_fall < fall_time) begin
+      wait_until(port_fall);
+      reg_rst_n = 1'b0;
+    end
+    wait_until(fall_time);
+    rst_n = 1'b0;
+    reset_assert_edge = clk_edges + 3;
+    wait_until(port_fall);
+    reg_rst_n = 1'b0;
+
+    if (port_rise < core_rise) begin
+      wait_until(port_rise);
+      reg_rst_n = 1'b1;
+    end
+    wait_until(core_rise);
+    rst_n = 1'b1;
+    reset_free_edge = clk_edges + 4;
+    reset_free_time = clk_rise_time + 4.0 * clk_period_seen;
+    wait_until(port_rise);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Write with no reset near
+  task automatic setup_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    while (!at_reg_clk_fall() || reg_ack)
+      @(negedge reg_clk);
+    reg_request(1'b1, address, data);
+    reg_complete(ignored);
+  endtask
+
+  // One step: accesses back to back, then a check read. The reset pin
+  // falls in mid clk cycle, offset cycles from the first clk edge that
+  // can take the first request.
+  task automatic run_step(input int mode, input int offset, input int accesses, input bit check);
+    realtime register_edge;
+    realtime fall_time;
+    bit      both;
+    bit      ready;
+    int      searched;
+
+    both = mode == STEP_BOTH;
+    reset_assert_edge = NO_EDGE;
+    reset_free_edge = NO_EDGE;
+    reset_free_time = 0.0;
+
+    // Request edge. With clock periods in a whole ratio no edge may be
+    // clear, and the step then takes the first one with room.
+    while (!at_reg_clk_fall())
+      @(negedge reg_clk);
+    register_edge = reg_clk_rise_time;
+    searched = 0;
+    do begin
+      register_edge += REG_PERIOD;
+      searched++;
+      step_first_edge = clk_edge_at(register_edge) + 1;
+      fall_time = clk_edge_time(step_first_edge + offset) - 0.5 * clk_period_seen;
+      ready = clear_of_clk(register_edge) || searched > 8;
+      if (mode == STEP_AT_OFFSET || both)
+        ready &= fall_time > $realtime;
+    end while (!ready);
+
+    step_placed = !both || fall_time > register_edge - REG_PERIOD / 2.0 + REG_DRIVE_DELAY;
+    if (!step_placed)
+      return;
+
+    fork
+      begin
+        wait_until(register_edge - REG_PERIOD / 2.0);
+        for (int i = 0; i < accesses; i++)
+          step_access(i, both);
+        step_end_edge = clk_edges;
+      end
+      begin
+        case (mode)
+          STEP_AT_OFFSET: core_pulse(fall_time);
+          STEP_AFTER_ACK: core_pulse_after_ack();
+          STEP_BOTH:      both_pulse(fall_time);
+          default: ;
+        endcase
+      end
+    join
+
+    step_accesses = accesses;
+    if (check) begin
+      while (!at_reg_clk_fall() || core_in_reset || reg_in_reset)
+        @(negedge reg_clk);
+      step_write[accesses] = 1'b0;
+      step_address[accesses] = step_address[0];
+      step_data[accesses] = 32'd0;
+      step_access(accesses, 1'b0);
+      step_accesses = accesses + 1;
+    end
+  endtask
+
+  // Replay for one choice of the close edges. A write on the edge that
+  // asserts the reset is undone by it.
+  function automatic bit step_replay(input int choice, input logic [31:0] held,
+                                     input logic [31:0] reset_word, output int early,
+                                     output string text);
+    logic [31:0] value;
+    bit          reset_done;
+    longint      perform;
+    bit          agrees;
+
+    value = held;
+    reset_done = 1'b0;
+    early = 0;
+    agrees = 1'b1;
+    text = "";
+    for (int i = 0; i < step_accesses; i++) begin
+      perform = step_edge[i];
+      if (step_close[i] && ((choice >> i) & 1) != 0)
+        perform++;
+      if (perform <= reset_assert_edge) begin
+        early |= 1 << i;
+      end else if (perform < reset_free_edge) begin
+        perform = reset_free_edge;
+        if (step_ack_time[i] < reset_free_time) begin
+          agrees = 1'b0;
+          text = {text, $sformatf(" access %0d acknowledged before the release;", i + 1)};
+        end
+      end
+      if (!reset_done && perform > reset_assert_edge) begin
+        value = reset_word;
+        reset_done = 1'b1;
+      end
+
+      if (step_write[i]) begin
+        value = step_data[i];
+        text = {text, $sformatf(" write 0x%08h", step_data[i])};
+      end else begin
+        text = {text, $sformatf(" read 0x%08h, expected 0x%08h", step_read[i], value)};
+        if (step_read[i] !== value)
+          agrees = 1'b0;
+      end
+      if (reset_assert_edge == NO_EDGE)
+        text = {text, ";"};
+      else if (perform == reset_assert_edge)
+        text = {text, " (performed on the clk edge that asserts the core reset);"};
+      else if (perform < reset_assert_edge)
+        text = {text, $sformatf(" (performed %0d clk edges before the one that asserts the core reset);",
+                                reset_assert_edge - perform)};
+      else
+        text = {text, $sformatf(" (performed %0d clk edges after the one that asserts the core reset);",
+                                perform - reset_assert_edge)};
+    end
+    return agrees;
+  endfunction
+
+  // Some choice of the close edges must explain every word read
+  task automatic judge_step(input string name, input int offset, input logic [31:0] held,
+                            input logic [31:0] reset_word, output int early, output bit close,
+                            output bit found);
+    int    choices;
+    int    mask;
+    int    first_mask;
+    string text;
+    string first_text;
+
+    choices = 1 << step_accesses;
+    found = 1'b0;
+    close = 1'b0;
+    early = 0;
+    for (int choice = 0; choice < choices; choice++) begin
+      if (step_replay(choice, held, reset_word, mask, text) && !found) begin
+        found = 1'b1;
+        early = mask;
+      end
+      if (choice == 0) begin
+        first_text = text;
+        first_mask = mask;
+      end else if (mask != first_mask) begin
+        close = 1'b1;
+      end
+    end
+    if (!found)
+      fail($sformatf("%s, core reset at offset %0d:%s", name, offset, first_text));
+  endtask
+
+  // Reset start at every clk cycle of the handshake
+  task automatic core_reset_sweep(input int kind, input logic [7:0] address, input logic [31:0] value);
+    string       name;
+    int          accesses;
+    int          mode;
+    bit          check;
+    int          first_offset;
+    int          last_offset;
+    int          early;
+    bit          close;
+    bit          found;
+    int          steps;
+    int          close_steps;
+    int          wrong_steps;
+    int          after;
+    int          first_before;
+    int          second_before;
+    logic [31:0] held;
+    logic [31:0] reset_word;
+
+    reset_word = reset_value[address];
+    held = value;
+    accesses = 1;
+    mode = STEP_AT_OFFSET;
+    check = 1'b1;
+    step_address[0] = address;
+    step_address[1] = address;
+    step_write[0] = kind != SWEEP_READ;
+    step_data[0] = value;
+    case (kind)
+      SWEEP_READ: begin
+        name = $sformatf("core reset sweep over a read of 0x%02h", address);
+        check = 1'b0;
+      end
+      SWEEP_WRITE: name = $sformatf("core reset sweep over a write of 0x%02h", address);
+      SWEEP_CHAIN: begin
+        name = $sformatf("core reset sweep over a write and a read of 0x%02h back to back", address);
+        accesses = 2;
+        step_write[1] = 1'b0;
+        step_data[1] = 32'd0;
+      end
+      default: begin
+        name = $sformatf("both resets over a write of 0x%02h", address);
+        mode = STEP_BOTH;
+      end
+    endcase
+
+    // Handshake without a reset
+    if (kind == SWEEP_READ)
+      setup_write(address, held);
+    run_step(STEP_NO_RESET, 0, accesses, check);
+    judge_step(name, 0, held, reset_word, early, close, found);
+
+    first_offset = -(int'($ceil((REG_PERIOD / 2.0 - REG_DRIVE_DELAY) / clk_period_seen)) + 3);
+    last_offset = int'(step_end_edge - step_first_edge) + 2;
+
+    // The write alone is the write sweep, so this one runs from a few
+    // edges before its reg_ack until the read is performed
+    if (kind == SWEEP_CHAIN) begin
+      first_offset = int'(clk_edge_at(step_ack_time[0]) - step_first_edge) - 8;
+      last_offset = int'(step_edge[1] - step_first_edge);
+    end
+
+    steps = 0;
+    close_steps = 0;
+    wrong_steps = 0;
+    first_before = 0;
+    second_before = 0;
+    for (int offset = first_offset; offset <= last_offset && !finished; offset++) begin
+      if (kind == SWEEP_READ)
+        setup_write(address, held);
+      run_step(mode, offset, accesses, check);
+      if (!step_placed)
+        continue;
+      steps++;
+
+      if (mode == STEP_BOTH) begin
+        close = step_close[0] && step_edge[0] == reset_assert_edge;
+        early = (step_edge[0] <= reset_assert_edge) ? 1 : 0;
+        found = step_read[1] === reset_word;
+        if (!found)
+          fail($sformatf("%s at offset %0d: read 0x%08h after the resets, expected 0x%08h",
+                         name, offset, step_read[1], reset_word));
+      end else begin
+        judge_step(name, offset, held, reset_word, early, close, found);
+      end
+      close_steps += close;
+      if (!found) begin
+        wrong_steps++;
+        continue;
+      end
+      first_before += early & 1;
+      second_before += (early >> 1) & 1;
+    end
+    after = steps - wrong_steps - first_before;
+
+    case (kind)
+      SWEEP_READ:
+        $display("%s: %0d steps, read before the reset %0d, after it %0d, too close to call %0d, wrong %0d",
+                 name, steps, first_before, after, close_steps, wrong_steps);
+      SWEEP_WRITE:
+        $display("%s: %0d steps, write before the reset %0d, after it %0d, too close to call %0d, wrong %0d",
+                 name, steps, first_before, after, close_steps, wrong_steps);
+      SWEEP_CHAIN:
+        $display("%s: %0d steps, write before the reset %0d, after it %0d, read before %0d, after %0d, too close to call %0d, wrong %0d",
+                 name, steps, first_before, after, second_before,
+                 steps - wrong_steps - second_before, close_steps, wrong_steps);
+      default:
+        $display("%s: %0d steps, write in the core before the resets %0d, withdrawn %0d, too close to call %0d, wrong %0d",
+                 name, steps, first_before, after, close_steps, wrong_steps);
+    endcase
+  endtask
+
+  // Core reset in the first clk cycle after reg_ack, then a read
+  task automatic core_reset_after_ack(input logic [7:0] address, input logic [31:0] held,
+                                      input logic [31:0] written);
+    logic [31:0] reset_word;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    int          early;
+    bit          close;
+    bit          found;
+
+    reset_word = reset_value[address];
+    for (int i = 0; i < 2; i++)
+      step_address[i] = address;
+
+    setup_write(address, held);
+    step_write[0] = 1'b0;
+    step_write[1] = 1'b0;
+    run_step(STEP_AFTER_ACK, 0, 2, 1'b0);
+    judge_step("core reset after the acknowledge of a read", 0, held, reset_word, early, close, found);
+    if (found && (early & 1) == 0)
+      fail("read acknowledged at the port but not performed before the core reset");
+    first_read = step_read[0];
+    second_read = step_read[1];
+
+    step_write[0] = 1'b1;
+    step_data[0] = written;
+    run_step(STEP_AFTER_ACK, 0, 2, 1'b0);
+    judge_step("core reset after the acknowledge of a write", 0, reset_word, reset_word, early, close, found);
+    $display("core reset in the first clk cycle after reg_ack: read 0x%08h then 0x%08h, write 0x%08h then read 0x%08h",
+             first_read, second_read, written, step_read[1]);
+  endtask
+
+  // =================================================================
   // Watchdog
   // =================================================================
 
@@ -1158,6 +1666,30 @@ module lusaka_crs_tb;
         OP_REG_RESET_HELD: begin
           op_note = "register-port reset, request held";
           reg_reset_held(address, a, b);
+        end
+        OP_RESET_VALUE: begin
+          op_note = $sformatf("reset value of 0x%02h", address);
+          reset_value[address] = a;
+        end
+        OP_SWEEP_READ: begin
+          op_note = "core reset sweep over a read";
+          core_reset_sweep(SWEEP_READ, address, a);
+        end
+        OP_SWEEP_WRITE: begin
+          op_note = "core reset sweep over a write";
+          core_reset_sweep(SWEEP_WRITE, address, a);
+        end
+        OP_SWEEP_CHAIN: begin
+          op_note = "core reset sweep over two accesses";
+          core_reset_sweep(SWEEP_CHAIN, address, a);
+        end
+        OP_SWEEP_BOTH: begin
+          op_note = "both resets over a write";
+          core_reset_sweep(SWEEP_BOTH, address, a);
+        end
+        OP_RESET_AFTER_ACK: begin
+          op_note = "core reset after the acknowledge";
+          core_reset_after_ack(address, a, b);
         end
         OP_END: begin
           op_note = "drain";
