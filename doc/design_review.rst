@@ -343,3 +343,137 @@ them. The findings are listed below in the same form.
      - medium
      - Release 1.0, built from a clean clone.
      - run 008
+
+6 Findings of the crossing review
+=================================
+
+A register read across a core reset could return a word that mixes
+two values (row E1). The fix was first written as a short plan of the
+crossing's new structure and of what a read and a write across each
+reset return. A reviewer who had no part in it, given only the
+requirements, the interface specification and that plan, worked each
+reset through every step of the handshake, back-to-back accesses, a
+write across a core reset, a reset in the first cycle after an
+acknowledge and both resets together. Rows E1 to E5 are the case and
+the work that release 1.1 answers, rows X1 to X4 the faults that the
+review showed, and row X5 one found by reasoning afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read is performed in the core (``core_rdata`` loads,
+       ``core_ack`` rises) and a core reset starts before ``reg_clk``
+       captures it. The reset clears the request synchronizer and
+       ``core_ack``. After it the request is still high, so the core
+       performs the read again and loads the cleared value while the
+       ``reg_clk`` side can still capture on the synchronized
+       acknowledge of the first access. In that cycle each bit of
+       ``reg_rdata`` can come from either value.
+     - serious
+     - The request synchronizer and ``core_ack`` keep their values
+       through a core reset, and ``core_ack`` rises only outside it
+       (design specification, section 4.10). An access is performed
+       once, and its read data holds until ``reg_ack`` has risen
+       (interface specification, section 7.2). The RTL change is
+       ``eco/crossing.patch``.
+     - ``core_reset``, the assertions ``read_data_held`` and
+       ``ack_held``, fault ``release_1_0_crossing``
+   * - E2
+     - No bench run read or wrote a register across a core reset, and
+       zero-delay simulation never shows mixed bits.
+     - serious
+     - ``core_reset`` sweeps one core reset across a read, a write and
+       a back-to-back pair, one start for every ``clk`` cycle of the
+       handshake, and checks each whole word against section 7.2. Two
+       assertions in the RTL state the crossing's property. The run
+       fails on the release 1.0 RTL, and the assertions fail on a
+       copy whose acknowledge is cleared by the reset again.
+     - ``core_reset``, faults ``release_1_0_crossing`` and
+       ``acknowledge_cleared_by_reset``
+   * - E3
+     - A new layout of the corrected RTL would replace the signed-off
+       kit update database, with every placement and route changed.
+     - medium
+     - ``eco/crossing_eco.tcl`` changes the routed kit update database
+       by named registers and the gates that load them, places the
+       new cells where the old ones stood, reroutes only the touched
+       nets and checks timing and limits. The base is rebuilt from
+       committed files and must match ``eco/base.md5``.
+     - ``make crossing``, ``make crossing-base``, sign-off ``equiv``,
+       ``rtl`` and ``frozen``, scan shift
+   * - E4
+     - The ECO database had no sign-off of its own.
+     - medium
+     - ``signoff/lusaka_crs_crossing.toml``: the updated kit's
+       extraction rules at every corner, ``[frozen]`` against the
+       base DEF for ports, pins, pin order and outline, and
+       ``make crossing-check`` for macros, rows, power grid and every
+       standard cell but the ECO's.
+     - run 011
+   * - E5
+     - Release 1.1 had no views, and the build targets did not say
+       which database each builds.
+     - medium
+     - ``make crossing-views``, integration notes section 7, the
+       Makefile's list of databases, and release 1.1 in the README.
+     - run 011
+   * - X1
+     - The request synchronizer and ``core_ack`` are initialized only
+       through the request, which the register-port reset clears. If
+       ``rst_n`` rises before that has reached the core, an unknown
+       request can perform an unknown access after the core reset.
+     - serious
+     - Power-up order in interface section 2.2: both pins low, and
+       ``rst_n`` rises no earlier than six ``reg_clk`` cycles after
+       ``reg_rst_n`` fell. The four-state check powers up in exactly
+       that order and reads all 20 registers at their reset values.
+     - ``make xcheck``. It cannot show a random write, since the
+       simulator takes an unknown enable as no write.
+   * - X2
+     - Both pins fall together, ``rst_n`` for four ``clk`` cycles. The
+       core leaves its reset 20 ns before the register-port reset
+       withdraws the request, and performs a waiting write. The plan
+       said that no access is performed.
+     - moderate
+     - Section 7.2 gives the outcome by the two internal resets:
+       performed (and not acknowledged) if the core reset is released
+       before the request register is cleared, not performed if two
+       ``clk`` cycles or more after, either in between.
+     - ``core_reset`` runs both resets of equal length only. The
+       short core reset inside a long register-port reset is not run.
+   * - X3
+     - A register-port reset while the host holds ``reg_req`` high
+       starts a second access after the release, without a new rise
+       of ``reg_req``. Release 1.0 behaves the same.
+     - moderate
+     - Section 7.2 states that a request still high in the first
+       ``reg_clk`` cycle after the release starts a new access.
+     - not run. The bench drops ``reg_req`` during a register-port
+       reset.
+   * - X4
+     - The plan said "the first cycle after the release" where the
+       access comes at the first edge after the release at which the
+       synchronized request is high, and section 2.2 and section 8
+       still called ``reg_ack`` unaffected by a core reset.
+     - minor
+     - Wording of sections 2.2, 7.2 and 8 corrected.
+     - ``core_reset``
+   * - X5
+     - A register-port reset clears the held write flag, address and
+       data in the same cycle as the request. If a core reset is
+       released within two ``clk`` cycles of that while an access
+       waits, the core can sample the fields as they change and
+       write a wrong address.
+     - minor
+     - None in release 1.1, whose ECO is kept to the acknowledge. The
+       window needs both resets within two ``clk`` cycles while a
+       write waits, and the power-up order excludes it at power-up.
+       Section 7.2 states it. Release 1.0 has the same window.
+     - not covered

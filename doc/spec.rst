@@ -610,20 +610,58 @@ from the prefetch whenever it is empty or ``rec_ready`` is high, so
 
 The register file lives in the ``clk`` domain. The ``reg_clk`` side
 registers the request every cycle, and it loads the write flag,
-address and data only in the cycle in which the request starts. The
-host may change them as it lowers ``reg_req``, and a core reset can
-make the core repeat an access after that point, so the fields must
-not follow the pins. The core performs the access in the cycle after
-the synchronized request rises, registers the read data and raises
-its acknowledge, which it lowers once the synchronized request falls.
-The ``reg_clk`` side captures the read data when the synchronized
-acknowledge rises while the request is high. ``reg_ack`` is set only
-then, and cleared only once both the request and the synchronized
-acknowledge are low. Taken straight from the synchronizer, a core
-reset in mid-access would give a late acknowledge pulse that the host
-would take for its next access. The request, acknowledge and reset cross through
-``lcrs_sync`` and ``lcrs_reset_sync``, and the data crossings are
-qualified by them.
+address and data only in the cycle in which the request starts, so
+that they stay steady for the core whatever the host drives after
+``reg_ack``. The request passes a two-stage synchronizer into the
+``clk`` domain. The core performs the access in the cycle in which the
+synchronized request is high and its acknowledge is still low,
+registers the read data and raises the acknowledge. The ``reg_clk``
+side captures the read data when the synchronized acknowledge rises
+while the request is high. ``reg_ack`` is set only then, and cleared
+only once both the request and the synchronized acknowledge are low,
+so an acknowledge still on its way back never starts or ends an
+access.
+
+A core reset does not clear the request synchronizer or the
+acknowledge. The acknowledge is set only at an edge at which the
+core's reset is deasserted, and cleared when the synchronized request
+is low, also during a core reset:
+
+.. code-block:: text
+
+   core_ack_next = request_sync and (core_ack or not reset)
+
+An access that was performed before a core reset is therefore not
+performed again, and the read data stays as it was until the host has
+taken it. An access that waits while the core is in reset is performed
+at the first edge after the reset. While it waits, the access cycle
+repeats without an acknowledge. Its writes and counter clears are
+then overridden by the reset, and the read data register reloads,
+which the ``reg_clk`` side cannot capture, since no acknowledge is on
+its way. The register-port reset clears the request, and the
+synchronizer and the acknowledge follow it within three ``clk``
+cycles, also during a core reset. The power-up order of the interface
+specification (section 2.2) lets that happen before the core leaves
+its reset, so these registers need no reset of their own.
+
+The crossing keeps two properties, which the RTL states as assertions
+and every bench run checks. The read data register changes only in a
+``clk`` cycle that begins with the acknowledge low
+(``read_data_held``). The acknowledge falls only while ``reg_ack`` is
+high or after a register-port reset has cleared the request
+(``ack_held``). Together they hold the read data from the rise of the
+acknowledge until ``reg_ack`` has risen, so the captured word is never
+a mixture of two values, which zero-delay simulation alone could not
+show.
+
+Release 1.0 cleared the request synchronizer and the acknowledge with
+the core reset. A reset between an access and its capture made the
+core perform the access again after the reset, and the reloaded read
+data could meet the capture of the first acknowledge. Release 1.1
+corrects this by an ECO on the routed kit update database (section
+10), and the RTL change is kept as ``eco/crossing.patch``. The
+request, acknowledge and reset cross through ``lcrs_sync`` and
+``lcrs_reset_sync``, and the data crossings are qualified by them.
 
 4.11 Wrappers
 -------------
@@ -1220,3 +1258,71 @@ banned instance, the ECO stage repaired setup at SS from +46.2 ps
 (frozen layout, updated rules) to +74.5 ps in the flow's extraction,
 and the whole sign-off passed with setup at SS +76.6 ps and hold at
 FF +18.2 ps.
+
+10 Crossing ECO
+===============
+
+10.1 Base
+---------
+
+Release 1.1 corrects the register-port crossing (section 4.10) on the
+routed kit update database of release 1.0, by an ECO and not by a new
+layout. The frozen RTL and the flow stay as they are, so ``make``
+rebuilds both databases of release 1.0. Their flow is deterministic at
+a fixed thread count, and ``make crossing-base`` fails unless the
+rebuilt routed DEF files equal the checksums in ``eco/base.md5``,
+taken at ``THREADS=8``. The RTL of release 1.1 is the frozen RTL with
+``eco/crossing.patch`` applied to a copy in ``build/crossing/rtl``,
+which ``design_crossing.json`` describes. Its synthesized netlist, from
+the frozen design's script and settings, is the reference of the
+equivalence checks. The old-kit database is not changed.
+
+10.2 ECO stage
+--------------
+
+``make crossing`` runs ``eco/crossing_eco.tcl`` on
+``build/eco/kit_update.odb`` and writes every result to
+``build/crossing``. It times the base with the updated kit, finds the
+crossing's registers by name and the gates that load them by their
+connections, and checks that those gates are what the frozen netlist
+made of the old RTL and that their reset input comes from the core
+reset register. The changes are listed below.
+
+================================ =================== ====================================
+Register                         Gate removed        Gate added
+================================ =================== ====================================
+``u_request_sync.stage[0]``      NOR2 with the core  INVx1 from the request register's QN
+                                 reset
+``u_request_sync.stage[1]``      NOR2 with the core  INVx1 from stage 0's QN
+                                 reset
+``core_ack``                     AND2 of             AOI21x1 of core_ack's QN and the
+                                 ``request_sync``    core reset, with stage 1's QN
+                                 and not reset
+================================ =================== ====================================
+
+Each new cell takes the place of the gate that it replaces, and every
+other instance is locked while the placement is legalized, so only
+new cells could move. The three registers take the names that the
+synthesis of the new RTL gives them, since the equivalence checks pair
+registers by name. Only the nets on the pins of removed and added cells
+lose their wires, and the global and detailed routers take them up
+again incrementally. Fillers are placed again. The stage reports the
+instances added, removed, resized, moved and renamed and the nets
+rerouted, and fails on a router violation, a slew, capacitance or
+fanout violation, negative slack in its own extraction, a banned cell,
+a resized cell or a lost M7 obstruction.
+
+10.3 Checks
+-----------
+
+``make crossing-check`` compares the ECO's DEF with the base with
+``eco/check_frozen.py``. Die, rows, pins, power grid and macro
+placement must be identical, no banned cell may appear, and at most
+six standard cells may be added, removed, moved or resized. The M7
+reservation check runs on the ECO's DEF. The sign-off configuration
+``signoff/lusaka_crs_crossing.toml`` has the locked limits, the
+updated kit's extraction rules at every corner, ``[frozen]`` against
+the base DEF for ports, pins, pin order and outline, and two faults
+that must make the bench fail. The first puts the release 1.0
+register file back, the second clears the acknowledge with the core
+reset again while the assertions stay.
