@@ -4,7 +4,9 @@
 # ===================================================================
 """Compares the ECO's DEF with the frozen DEF: die, rows, pins, macro
 placement and the power grid must be identical, and no instance of a
-banned cell may remain."""
+banned cell may remain. With --changes-at-most, the standard cells that
+were added, removed, moved or resized are counted and limited; a cell
+that only changed its name is counted apart."""
 
 import argparse
 import re
@@ -37,12 +39,46 @@ def components(text, path):
     return entries
 
 
+def cell_changes(frozen_cells, eco_cells, macros):
+    def kept(cells):
+        return {name: entry for name, entry in cells.items()
+                if entry[0] not in macros and not entry[0].startswith("FILLER")}
+
+    before = kept(frozen_cells)
+    after = kept(eco_cells)
+    removed = {name: entry for name, entry in before.items() if name not in after}
+    added = {name: entry for name, entry in after.items() if name not in before}
+
+    # A removed and an added cell of one master at one place is a rename
+    renamed = []
+    by_place = {entry: name for name, entry in removed.items()}
+    for name, entry in list(added.items()):
+        old_name = by_place.get(entry)
+        if old_name is not None and old_name in removed:
+            renamed.append(f"{old_name} -> {name}")
+            del removed[old_name]
+            del added[name]
+
+    moved = [name for name, entry in after.items()
+             if name in before and before[name][0] == entry[0] and before[name][1] != entry[1]]
+    resized = [f"{name}: {before[name][0]} -> {entry[0]}" for name, entry in after.items()
+               if name in before and before[name][0] != entry[0]]
+    return {
+        "added": [f"{name} {entry[0]}" for name, entry in sorted(added.items())],
+        "removed": [f"{name} {entry[0]}" for name, entry in sorted(removed.items())],
+        "moved": sorted(moved),
+        "resized": sorted(resized),
+        "renamed": sorted(renamed),
+    }
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frozen", required=True)
     parser.add_argument("--eco", required=True)
     parser.add_argument("--banned", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
+    parser.add_argument("--changes-at-most", type=int)
     arguments = parser.parse_args()
 
     frozen = open(arguments.frozen).read()
@@ -82,6 +118,17 @@ def main():
 
     print(f"macros compared: {macros}, instances: {len(frozen_cells)} frozen, {len(eco_cells)} ECO, "
           f"banned left: {len(left)}")
+
+    # Standard cells that changed, fillers aside
+    if arguments.changes_at_most is not None:
+        changes = cell_changes(frozen_cells, eco_cells, arguments.macros)
+        for kind in ("added", "removed", "moved", "resized", "renamed"):
+            print(f"{kind}: {len(changes[kind])}")
+            for item in changes[kind][:20]:
+                print(f"  {item}")
+        count = sum(len(changes[kind]) for kind in ("added", "removed", "moved", "resized"))
+        if count > arguments.changes_at_most:
+            failures.append(f"{count} standard cells changed, more than {arguments.changes_at_most}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
