@@ -90,7 +90,12 @@ crossing-check: $(CROSSING_DIR)/final.def $(ECO_DIR)/final.def $(UPDATE_KIT_DIR)
 	    --changes-at-most 6
 	$(PYTHON_EXE) flow/check_reservation.py --def $(CROSSING_DIR)/final.def --settings flow/settings.tcl --lef $(TECH_LEF)
 
-# Views of the ECO database, timed with the updated kit
+# Views of the ECO database, timed with the updated kit, and what moved
+# against the views of the base
 crossing-views: $(CROSSING_DIR)/final.gds $(UPDATE_KIT_FILES)
 	$(MAKE) --no-print-directory views VIEW_DIR=$(BUILD)/views_crossing VIEW_DEF=$(CROSSING_DIR)/final.def \
 	    VIEW_GDS=$(CROSSING_DIR)/final.gds VIEW_KIT_DIR=$(abspath $(UPDATE_KIT_DIR))
+	$(MAKE) --no-print-directory eco-views
+	@$(PYTHON_EXE) eco/compare_views.py --base $(BUILD)/views_eco --eco $(BUILD)/views_crossing \
+	    > $(BUILD)/views_crossing/reports/against_base.txt; status=$$?; \
+	    cat $(BUILD)/views_crossing/reports/against_base.txt; exit $$status
