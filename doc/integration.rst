@@ -31,13 +31,19 @@ writes the same views of the kit update (Lusaka-CRS design
 specification, section 9). The top level uses the set that matches
 the kit it is signed off with. The two sets are given below.
 
-===================== ================= ======================================
-Folder                Database          Kit
-===================== ================= ======================================
-``build/views``       frozen design     frozen kit
-``build/views_eco``   kit update        updated kit (extraction rules and
-                                        layer RC)
-===================== ================= ======================================
+========================== ================== ======================================
+Folder                     Database           Kit
+========================== ================== ======================================
+``build/views``            frozen design      frozen kit
+``build/views_eco``        kit update         updated kit (extraction rules and
+                                              layer RC)
+``build/views_crossing``   crossing ECO,      updated kit
+                           release 1.1
+========================== ================== ======================================
+
+Release 1.1 hands over the third set, built by ``make crossing-views``
+(section 10). The first two are release 1.0's and are not changed by
+release 1.1.
 
 Each folder holds the files listed below, each with the mode and the
 corner that it describes. SS is 0.63 V and 100 C.
@@ -120,7 +126,10 @@ Both layout databases are kept. The frozen design is
 with ``final.def``, ``final.v`` and ``final.gds`` in ``build/eco``. The
 update keeps the die, pins, power grid and macro placement of the
 frozen design, which ``make eco-check`` confirms, so the two abstracts
-are interchangeable at the top level.
+are interchangeable at the top level. The crossing ECO of release 1.1
+is ``build/crossing/crossing_eco.odb`` with ``final.def``,
+``final.v`` and ``final.gds`` in ``build/crossing``, made from the kit
+update database by ``make crossing``.
 
 2 Pins
 ======
@@ -228,7 +237,10 @@ Each reset pin is synchronized in its own domain for assertion and
 release, and may be driven asynchronously. The domain's clock must
 run while its reset pin is low, and the pin must stay low for at least
 four cycles of that clock (Lusaka-CRS interface specification,
-section 2.2). The internal reset changes on the third rising edge
+section 2.2). At power-up both pins must be low, and ``rst_n`` must
+not rise earlier than six ``reg_clk`` cycles after ``reg_rst_n`` fell,
+so that the register-port reset has withdrawn any request before the
+core leaves its reset. The internal reset changes on the third rising edge
 after the pin, or on the fourth when the pin changes within a setup
 time of an edge. The path from ``rst_n`` to its synchronizer is
 bounded to two ``clk`` periods (2.352 ns), and that of ``reg_rst_n``
@@ -318,3 +330,35 @@ Output budgets as plain numbers    in the stand-alone constraints, worst output 
                                    read up to 17 ps tighter than in the block's own
                                    session (section 1.1)
 ================================== ===================================================
+
+10 Release 1.1
+==============
+
+Release 1.1 changes the register-port crossing by an ECO on the kit
+update database (Lusaka-CRS design specification, section 10). What
+changes for the top level is listed below.
+
+=========================== ==========================================================
+Item                        Change from release 1.0
+=========================== ==========================================================
+Register reads and writes   Each access is performed once, and a read across a core
+across a core reset         reset returns one whole value, the one from before the
+                            reset if the core had performed the read already
+                            (interface specification, section 7.2). Release 1.0 could
+                            perform the access again and capture a word mixing two
+                            values.
+Reset order at power-up     ``rst_n`` rises no earlier than six ``reg_clk`` cycles
+                            after ``reg_rst_n`` fell (section 5)
+Abstract                    equal to release 1.0's kit update abstract, line for line
+Timing models               only the minimum period of ``reg_clk`` moved by more than
+                            0.5 ps (-4.38 ps at SS, -1.94 ps at FF, both modes). Every
+                            other table entry is within 0.5 ps or fF of release 1.0's
+                            kit update models.
+Netlist, GDS, SPEF          three gates replaced and three registers renamed in the
+                            register file near the north edge, at x = 176.6 to
+                            178.3 um and y = 204.4 to 204.9 um, and ten nets rerouted
+=========================== ==========================================================
+
+``make crossing-views`` ends with ``eco/compare_views.py``, which
+compares the abstract and every entry of the four timing models with
+the kit update's views and writes ``reports/against_base.txt``.
