@@ -13,6 +13,20 @@ lusaka_crs,setup_slack_ns,0.060485
 lusaka_crs,synth_cells,75154
 lusaka_crs,timed_endpoints,54416
 lusaka_crs,wire_length_um,965696
+lusaka_crs_crossing,bench_cycles_per_cluster,7.98
+lusaka_crs_crossing,cell_area_um2,12427.6
+lusaka_crs_crossing,core_area_um2,68528.3
+lusaka_crs_crossing,die_area_um2,70870.5
+lusaka_crs_crossing,excepted_endpoints,2368
+lusaka_crs_crossing,exceptions,16
+lusaka_crs_crossing,hold_slack_ns,0.018198
+lusaka_crs_crossing,max_delays_ns,23.528
+lusaka_crs_crossing,period_ns,1.176
+lusaka_crs_crossing,power_mw,92.727
+lusaka_crs_crossing,setup_slack_ns,0.076627
+lusaka_crs_crossing,synth_cells,74638
+lusaka_crs_crossing,timed_endpoints,54416
+lusaka_crs_crossing,wire_length_um,967337
 lusaka_crs_eco,bench_cycles_per_cluster,7.98
 lusaka_crs_eco,cell_area_um2,12427.7
 lusaka_crs_eco,core_area_um2,68528.3
