@@ -41,7 +41,9 @@ CROSSING_BENCH = BENCH_RTL='$(CROSSING_RTL)' BENCH_DIR=$(CROSSING_DIR)/tb
 
 # Sign-off's function checks: lock, design description, bench runs on
 # the RTL, coverage and mutants
-ci-function: crossing-rtl
+# The sign-off configuration names the updated kit's extraction rules,
+# which must exist even for these checks
+ci-function: crossing-rtl $(UPDATE_KIT_FILES)
 	signoff run $(CROSSING_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
 
