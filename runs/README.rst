@@ -26,11 +26,13 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 009   kit update, whole, PASS      2aa583c     +76.6     0.0        +18.2   0          0     12,428 um2
 010   frozen, whole, PASS          d0345f4     +60.5     0.0        +16.3   0          0     12,384 um2
 010   kit update, whole, PASS      d0345f4     +76.6     0.0        +18.2   0          0     12,428 um2
+011   crossing ECO, whole, PASS    7ae8568     +76.6     0.0        +18.2   0          0     12,428 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
-Runs 007 to 010 (kit update) are timed with the updated kit's
-extraction rules. Run 008 rebuilt both databases from a clean clone
+Runs 007 to 011 (kit update and crossing ECO) are timed with the
+updated kit's extraction rules. Run 011 is release 1.1, the crossing
+ECO on the kit update database of release 1.0. Run 008 rebuilt both databases from a clean clone
 and judged them at the release bars, and runs 009 and 010 did the
 same with the extended bench.
 Hold is not judged before the clock tree, and overflow and DRC only
