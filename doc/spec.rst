@@ -1306,11 +1306,15 @@ new cells could move. The three registers take the names that the
 synthesis of the new RTL gives them, since the equivalence checks pair
 registers by name. Only the nets on the pins of removed and added cells
 lose their wires, and the global and detailed routers take them up
-again incrementally. Fillers are placed again. The stage reports the
-instances added, removed, resized, moved and renamed and the nets
-rerouted, and fails on a router violation, a slew, capacitance or
-fanout violation, negative slack in its own extraction, a banned cell,
-a resized cell or a lost M7 obstruction.
+again incrementally, and the detailed router repairs their spacing
+violations. Fillers are placed again. The stage has no timing repair of
+its own. It extracts the result with the updated rules and fails on a
+router violation, a slew, capacitance or fanout violation, negative
+slack, a banned cell, a resized cell or a lost M7 obstruction, so a
+repair would be added as a further scripted step if one were needed.
+It reports the instances added, removed, resized, moved and renamed,
+the nets rerouted and the timing of the paths into the three registers
+before and after the change.
 
 10.3 Checks
 -----------
