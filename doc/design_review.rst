@@ -421,7 +421,7 @@ review showed, and row X5 one found by reasoning afterwards.
      - Release 1.1 had no views, and the build targets did not say
        which database each builds.
      - medium
-     - ``make crossing-views``, integration notes section 7, the
+     - ``make crossing-views``, integration notes section 10, the
        Makefile's list of databases, and release 1.1 in the README.
      - run 011
    * - X1
