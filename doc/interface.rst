@@ -379,10 +379,9 @@ high and the core's internal reset is deasserted, so the edge that
 asserts the internal reset can still perform an access, and the edge
 that releases it cannot. The core raises its acknowledge at that edge,
 and a read returns the whole 32-bit value that the register holds just
-before it. Without a reset this is the
-edge given in section 7.1. The synchronized request is the request
-register of the ``reg_clk`` side delayed by two ``clk`` edges, and a
-core reset does not clear it.
+before it. Without a reset this is the edge given in section 7.1. The
+synchronized request is the request register of the ``reg_clk`` side
+delayed by two ``clk`` edges, and a core reset does not clear it.
 
 A core reset alone leaves the register-port domain running, and every
 access is then performed exactly once. Its outcome depends on when the
@@ -420,8 +419,9 @@ and it is not performed if the release comes two ``clk`` cycles or
 more after that. In between, either outcome can occur, and a write
 can then reach a wrong address, because the core samples the held
 fields as they clear. The same rule applies when both resets are
-asserted together. A performed access is not acknowledged. If
-``reg_req`` is still high in the first ``reg_clk`` cycle after the
+asserted together. The acknowledge of every access in flight is
+dropped, whether the core has performed it or not. If ``reg_req`` is
+still high in the first ``reg_clk`` cycle after the
 register-port reset is released, a new access starts, with the pins'
 values of that cycle.
 
