@@ -413,17 +413,17 @@ flag, address and data at the first ``reg_clk`` edge after its
 internal reset is asserted. The access is then withdrawn and its
 acknowledge is dropped. An access that was performed before stays
 performed, and the core is otherwise untouched. If the core is in
-reset with the access waiting, the access is performed if the core's
-internal reset is released before the request register is cleared,
-and it is not performed if the release comes two ``clk`` cycles or
-more after that. In between, either outcome can occur, and a write
-can then reach a wrong address, because the core samples the held
-fields as they clear. The same rule applies when both resets are
+reset with the access waiting, the access is performed if the first
+``clk`` edge after the release of the core's internal reset comes
+before the request register is cleared, and it is not performed if
+that edge comes two ``clk`` cycles or more after it. In between,
+either outcome can occur, and a write can then reach a wrong address,
+because the core samples the held fields as they clear. The same rule applies when both resets are
 asserted together. The acknowledge of every access in flight is
 dropped, whether the core has performed it or not. If ``reg_req`` is
-still high in the first ``reg_clk`` cycle after the
-register-port reset is released, a new access starts, with the pins'
-values of that cycle.
+still high in the first ``reg_clk`` cycle after the register-port
+internal reset is released, a new access starts, with the pins' values
+of that cycle.
 
 7.3 Register map
 ----------------
