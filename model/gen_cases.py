@@ -71,6 +71,9 @@ OP_SWEEP_WRITE = 0x46
 OP_SWEEP_CHAIN = 0x47
 OP_RESET_AFTER_ACK = 0x48
 OP_SWEEP_BOTH = 0x49
+OP_PORT_RESET_HOLD = 0x4A
+OP_HOLD_PINS = 0x4B
+OP_PORT_RESET_WAIT = 0x4C
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -467,6 +470,33 @@ class Run:
         if address == ADDR_ENGINE_EN:
             expected = self.model.engine_enable
         self.op(OP_REG_RESET_HELD, address, value, expected)
+
+    def held_through_reset(self, address, first, second, changed_address, changed_value):
+        """Writes whose request stays high through a port reset: `first`
+        with the pins kept, then `second` with the pins changed in the
+        reset to a write of `changed_value` to `changed_address`."""
+        assert not self.background
+        for register, value in ((address, first), (address, second), (changed_address, changed_value)):
+            assert register in (ADDR_THRESH, ADDR_ENGINE_EN)
+            self.model.write(register, value)
+            if register == ADDR_THRESH:
+                assert self.model.read(register) == value
+        assert first != second and changed_address != address
+        self.op(OP_HOLD_PINS, changed_address, changed_value)
+        self.op(OP_PORT_RESET_HOLD, address, first, second)
+
+    def write_in_both_resets(self, address, value, margins):
+        """Write waiting in a core reset that is released `margins` clk
+        periods before the port reset clears the request, and as many
+        after the two periods in which either outcome is allowed."""
+        assert not self.background
+        assert address == ADDR_THRESH and value != Model().read(address)
+        assert 1 <= len(margins) <= 3 and min(margins) >= 3
+        self.model.core_reset()
+        packed = len(margins) << 24
+        for index, margin in enumerate(margins):
+            packed |= margin << (8 * index)
+        self.op(OP_PORT_RESET_WAIT, address, value, packed)
 
     # Register accesses across a core reset. Each step of a sweep ends
     # with the core reset, and the last one leaves the register at its
@@ -922,6 +952,21 @@ def run_reg_reset():
     run.wait_idle()
     run.check_counters()
     run.read(ADDR_ENGINE_EN)
+
+    # Request held high through a port reset
+    run.held_through_reset(ADDR_THRESH, 0x30A, 0x507, ADDR_ENGINE_EN, 0x9)
+    run.read(ADDR_THRESH)
+    run.read(ADDR_ENGINE_EN)
+
+    # Write waiting in a core reset when a port reset withdraws it. Every
+    # bit of THRESH differs from its reset value. The steps stay three clk
+    # periods or more from the two periods in which either outcome is
+    # allowed.
+    run.reset_sweeps_ready(ADDR_THRESH)
+    run.write_in_both_resets(ADDR_THRESH, 0xE0B, (3, 4, 5))
+    run.read(ADDR_THRESH)
+    run.read(ADDR_ENGINE_EN)
+    run.check_counters()
     run.end()
     return run
 

@@ -55,6 +55,9 @@ module lusaka_crs_tb;
   localparam logic [7:0] OP_SWEEP_CHAIN     = 8'h47;
   localparam logic [7:0] OP_RESET_AFTER_ACK = 8'h48;
   localparam logic [7:0] OP_SWEEP_BOTH      = 8'h49;
+  localparam logic [7:0] OP_PORT_RESET_HOLD = 8'h4A;
+  localparam logic [7:0] OP_HOLD_PINS       = 8'h4B;
+  localparam logic [7:0] OP_PORT_RESET_WAIT = 8'h4C;
 
   localparam logic [31:0] ID_VALUE     = 32'h4C435253;
   localparam logic [7:0]  ADDR_ID      = 8'h00;
@@ -1374,6 +1377,237 @@ module lusaka_crs_tb;
   endtask
 
   // =================================================================
+  // Register-port reset over a held or waiting request
+  // =================================================================
+
+  // A new access registered at the first edge after the release is
+  // performed before the second and acknowledged through two reg_clk
+  // stages, so its reg_ack cannot rise before the third edge
+  localparam int HOLD_FIRST_EDGE = 3;
+  localparam int HOLD_LAST_EDGE  = 8;
+
+  // Pins driven during the reset of the second held step
+  logic [7:0]  changed_address = 8'd0;
+  logic [31:0] changed_data = 32'd0;
+
+  // reg_ack seen high while a step watches it
+  bit watch_ack = 1'b0;
+  bit ack_in_step = 1'b0;
+
+  always @(negedge reg_clk)
+    if (watch_ack && reg_ack)
+      ack_in_step = 1'b1;
+
+  function automatic logic [31:0] readable(input logic [7:0] address, input logic [31:0] value);
+    return (address == ADDR_ENGINES) ? (value & all_engines) : value;
+  endfunction
+
+  // Write with reg_req kept high through a port reset of the shortest
+  // legal length. The pin falls just before the edge that registers the
+  // request, so the write reaches the core long before the reset clears
+  // the request. Gives the reg_clk edge after the release at which
+  // reg_ack rose, 0 for none.
+  task automatic held_step(input logic [7:0] address, input logic [31:0] data, input bit change,
+                           output int rise_edge);
+    @(negedge reg_clk);
+    while (reg_ack || reg_in_reset)
+      @(negedge reg_clk);
+    reg_request(1'b1, address, data);
+    #(REG_PERIOD / 2.0 - REG_DRIVE_DELAY - RESET_LEAD);
+    reg_rst_n = 1'b0;
+
+    // Edge 3 asserts the internal reset and edge 4 clears the request
+    for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+      @(negedge reg_clk);
+      if (reg_ack)
+        fail($sformatf("reg_ack high at reg_clk edge %0d of a register-port reset over a write",
+                       edge_index));
+    end
+
+    // New pins while the reset pin is still low
+    if (change) begin
+      #(REG_DRIVE_DELAY);
+      reg_write = 1'b1;
+      reg_addr  = changed_address;
+      reg_wdata = changed_data;
+    end
+    wait_until(reg_clk_rise_time + REG_PERIOD - RESET_LEAD);
+    reg_rst_n = 1'b1;
+
+    while (reg_in_reset)
+      @(negedge reg_clk);
+    if (reg_ack)
+      fail("reg_ack high at the edge that releases the register-port reset");
+
+    rise_edge = 0;
+    for (int edge_index = 1; edge_index <= HOLD_LAST_EDGE && rise_edge == 0; edge_index++) begin
+      @(negedge reg_clk);
+      if (reg_ack)
+        rise_edge = edge_index;
+    end
+    if (rise_edge == 0)
+      fail($sformatf("no reg_ack within %0d reg_clk edges of the release for a request held through the register-port reset",
+                     HOLD_LAST_EDGE));
+    else if (rise_edge < HOLD_FIRST_EDGE)
+      fail($sformatf("reg_ack rose at reg_clk edge %0d after the release, too early for a new access",
+                     rise_edge));
+    reg_release();
+  endtask
+
+  // Held write with the pins kept, then with the pins changed during the
+  // reset to another write
+  task automatic port_reset_hold(input logic [7:0] address, input logic [31:0] first,
+                                 input logic [31:0] second);
+    int          kept_edge;
+    int          changed_edge;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [31:0] changed_read;
+
+    held_step(address, first, 1'b0, kept_edge);
+    reg_read_word(address, first_read);
+    if (first_read !== readable(address, first))
+      fail($sformatf("register 0x%02h read 0x%08h after a write held through the register-port reset, expected 0x%08h",
+                     address, first_read, readable(address, first)));
+
+    held_step(address, second, 1'b1, changed_edge);
+    reg_read_word(address, second_read);
+    reg_read_word(changed_address, changed_read);
+    if (second_read !== readable(address, second))
+      fail($sformatf("register 0x%02h read 0x%08h, expected 0x%08h from the write that reached the core before the register-port reset",
+                     address, second_read, readable(address, second)));
+    if (changed_read !== readable(changed_address, changed_data))
+      fail($sformatf("register 0x%02h read 0x%08h, expected 0x%08h from the access that the held request started with the changed pins",
+                     changed_address, changed_read, readable(changed_address, changed_data)));
+
+    $display("register-port reset with the request held: 2 steps; pins kept, write 0x%08h to 0x%02h, reg_ack at reg_clk edge %0d after the release, read 0x%08h; pins changed to a write of 0x%08h to 0x%02h, reg_ack at edge %0d, read 0x%08h from 0x%02h and 0x%08h from 0x%02h",
+             first, address, kept_edge, first_read, changed_data, changed_address, changed_edge,
+             second_read, address, changed_read, changed_address);
+  endtask
+
+  // Write waiting in a core reset when a port reset withdraws it. The
+  // core pin falls as the request rises, and the port pin half a reg_clk
+  // period after the edge that registers the request. The core reset is
+  // released margin clk periods before the edge that clears the request
+  // register, where the write must be performed, or margin periods after
+  // the two periods that follow that edge, where it must not be. Either
+  // outcome is allowed in those two periods, so the script keeps every
+  // step at least three periods away from them.
+  task automatic wait_step(input logic [7:0] address, input logic [31:0] data, input bit early,
+                           input int margin, output real offset, output logic [31:0] value);
+    realtime fall_edge;
+    realtime core_fall;
+    realtime core_rise;
+    realtime clear_time;
+    realtime port_rise;
+    longint  request_edge;
+    longint  release_edge;
+
+    while (!at_reg_clk_fall() || reg_ack || reg_in_reset || core_in_reset)
+      @(negedge reg_clk);
+    fall_edge = $realtime;
+
+    // Core reset pin in mid clk cycle, request after the falling reg_clk edge
+    core_fall = clk_edge_time(clk_edge_at($realtime)) + 0.5 * clk_period_seen;
+    if (core_fall < $realtime)
+      core_fall += clk_period_seen;
+    wait_until(core_fall);
+    rst_n = 1'b0;
+    reset_assert_edge = clk_edges + 3;
+    wait_until(fall_edge + REG_DRIVE_DELAY);
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = address;
+    reg_wdata = data;
+    ack_in_step = 1'b0;
+    watch_ack = 1'b1;
+
+    // Request edge
+    @(posedge reg_clk);
+    request_edge = clk_edges + 3;
+    if (reset_assert_edge > request_edge - 2)
+      fail("core reset not asserted before the write reached the core");
+
+    clear_time = $realtime + 4.0 * REG_PERIOD;
+    port_rise = $realtime + 6.5 * REG_PERIOD;
+    if (early)
+      release_edge = clk_edge_at(clear_time - real'(margin) * clk_period_seen);
+    else
+      release_edge = clk_edge_at(clear_time + real'(2 + margin) * clk_period_seen) + 1;
+    core_rise = clk_edge_time(release_edge - 3) + 0.5 * clk_period_seen;
+    offset = (clk_edge_time(release_edge) - clear_time) / clk_period_seen;
+
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    if (core_rise <= $realtime)
+      fail($sformatf("core reset release %0.2f clk periods from the clearing edge cannot be placed", offset));
+
+    // The host drops the request after the clearing edge, so that the
+    // reset alone withdraws it
+    fork
+      begin
+        wait_until(core_rise);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_until(clear_time + REG_PERIOD / 2.0 + REG_DRIVE_DELAY);
+        reg_req = 1'b0;
+        wait_until(port_rise);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    while (!at_reg_clk_fall() || reg_in_reset || core_in_reset)
+      @(negedge reg_clk);
+    watch_ack = 1'b0;
+    if (ack_in_step)
+      fail($sformatf("reg_ack rose for a write withdrawn by the register-port reset, core reset released %0.2f clk periods from the clearing edge",
+                     offset));
+    reg_read_word(address, value);
+  endtask
+
+  // Steps on both sides, margins one a byte in [23:0], their count in [31:24]
+  task automatic port_reset_wait(input logic [7:0] address, input logic [31:0] data,
+                                 input logic [31:0] margins);
+    int          count;
+    int          margin;
+    int          performed;
+    int          withdrawn;
+    int          wrong;
+    real         offset;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       offsets [2];
+
+    count = int'(margins[31:24]);
+    performed = 0;
+    withdrawn = 0;
+    wrong = 0;
+    offsets[0] = "";
+    offsets[1] = "";
+    for (int side = 0; side < 2; side++) begin
+      for (int i = 0; i < count && !finished; i++) begin
+        margin = int'(margins[8 * i +: 8]);
+        wait_step(address, data, side == 0, margin, offset, value);
+        offsets[side] = {offsets[side], $sformatf(" %0.2f", offset)};
+        expected = (side == 0) ? data : reset_value[address];
+        if (value !== expected) begin
+          wrong++;
+          fail($sformatf("core reset released %0.2f clk periods from the clearing edge of a register-port reset over a waiting write: register 0x%02h read 0x%08h, expected 0x%08h",
+                         offset, address, value, expected));
+        end else if (side == 0) begin
+          performed++;
+        end else begin
+          withdrawn++;
+        end
+      end
+    end
+
+    $display("register-port reset over a write of 0x%02h waiting in a core reset: %0d steps; core reset released at%s clk periods from the clearing edge, performed %0d; at%s, withdrawn %0d; wrong %0d",
+             address, 2 * count, offsets[0], performed, offsets[1], withdrawn, wrong);
+  endtask
+
+  // =================================================================
   // Watchdog
   // =================================================================
 
@@ -1690,6 +1924,19 @@ module lusaka_crs_tb;
         OP_RESET_AFTER_ACK: begin
           op_note = "core reset after the acknowledge";
           core_reset_after_ack(address, a, b);
+        end
+        OP_HOLD_PINS: begin
+          op_note = "pins of a held request";
+          changed_address = address;
+          changed_data = a;
+        end
+        OP_PORT_RESET_HOLD: begin
+          op_note = "register-port reset, request held through it";
+          port_reset_hold(address, a, b);
+        end
+        OP_PORT_RESET_WAIT: begin
+          op_note = "register-port reset over a waiting write";
+          port_reset_wait(address, a, b);
         end
         OP_END: begin
           op_note = "drain";
