@@ -446,8 +446,9 @@ review showed, and row X5 one found by reasoning afterwards.
        performed (and not acknowledged) if the core reset is released
        before the request register is cleared, not performed if two
        ``clk`` cycles or more after, either in between.
-     - ``core_reset`` runs both resets of equal length only. The
-       short core reset inside a long register-port reset is not run.
+     - ``core_reset`` (both resets of equal length) and ``reg_reset``
+       (a core reset released 3 to 5 ``clk`` periods on either side of
+       the window). The window itself is not run.
    * - X3
      - A register-port reset while the host holds ``reg_req`` high
        starts a second access after the release, without a new rise
@@ -455,8 +456,8 @@ review showed, and row X5 one found by reasoning afterwards.
      - moderate
      - Section 7.2 states that a request still high in the first
        ``reg_clk`` cycle after the release starts a new access.
-     - not run. The bench drops ``reg_req`` during a register-port
-       reset.
+     - ``reg_reset`` (request held through the reset, with the pins
+       kept and with the pins changed)
    * - X4
      - The plan said "the first cycle after the release" where the
        access comes at the first edge after the release at which the
