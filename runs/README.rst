@@ -27,12 +27,15 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 010   frozen, whole, PASS          d0345f4     +60.5     0.0        +16.3   0          0     12,384 um2
 010   kit update, whole, PASS      d0345f4     +76.6     0.0        +18.2   0          0     12,428 um2
 011   crossing ECO, whole, PASS    7ae8568     +76.6     0.0        +18.2   0          0     12,428 um2
+012   function checks, bench       257588b     n/a       n/a        n/a     n/a        n/a   n/a
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
 Runs 007 to 011 (kit update and crossing ECO) are timed with the
 updated kit's extraction rules. Run 011 is release 1.1, the crossing
-ECO on the kit update database of release 1.0. Run 008 rebuilt both databases from a clean clone
+ECO on the kit update database of release 1.0. Run 012 repeated the
+function checks with the extended ``reg_reset`` run, on the databases
+of run 011. Run 008 rebuilt both databases from a clean clone
 and judged them at the release bars, and runs 009 and 010 did the
 same with the extended bench.
 Hold is not judged before the clock tree, and overflow and DRC only
