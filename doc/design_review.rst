@@ -350,13 +350,14 @@ them. The findings are listed below in the same form.
 A register read across a core reset could return a word that mixes
 two values (row E1). The fix was first written as a short plan of the
 crossing's new structure and of what a read and a write across each
-reset return. A reviewer who had no part in it, given only the
-requirements, the interface specification and that plan, worked each
-reset through every step of the handshake, back-to-back accesses, a
-write across a core reset, a reset in the first cycle after an
-acknowledge and both resets together. Rows E1 to E5 are the case and
-the work that release 1.1 answers, rows X1 to X4 the faults that the
-review showed, and row X5 one found by reasoning afterwards.
+reset return. The plan was then reviewed apart from its writing, with
+only the requirements, the interface specification and the plan at
+hand. Each reset was worked through every step of the handshake,
+with back-to-back accesses, a write across a core reset, a reset in
+the first cycle after an acknowledge and both resets together. Rows E1
+to E5 are the case and the work that release 1.1 answers, rows X1 to
+X4 the faults that the review showed, and row X5 one found by
+reasoning afterwards.
 
 .. list-table::
    :header-rows: 1

@@ -226,7 +226,7 @@ the minimum period of ``reg_clk``, 4.38 ps shorter at SS.
 The sweeps of ``core_reset`` use one register and resets of the
 shortest length. Both resets are run with equal lengths only, and a
 register-port reset with ``reg_req`` held high is not run (design
-review X2 and X3). The window of design review X5 is not run. The
+review X2 and X3, run in ``reg_reset`` from run 012 on). The window of design review X5 is not run. The
 four-state check cannot show a write from an unknown request, so the
 power-up order rests on review. The release 1.0 configurations were
 not run at this commit beyond the bench, coverage, mutants and
