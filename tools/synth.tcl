@@ -16,6 +16,7 @@ foreach lib [concat $env(SYNTH_LIBS) $env(SYNTH_MACRO_LIBS)] {
 }
 read_lef -tech $env(SYNTH_TECH_LEF)
 read_lef $env(SYNTH_CELL_LEFS)
+# The updated kit's layer RC, with 12% more capacitance on M2 to M7
 flow_source $env(SYNTH_RC)
 
 set_thread_count $env(THREADS)
@@ -28,6 +29,20 @@ set_thread_count $env(THREADS)
 # as the layout platform bars them by default. DFFHQx4 has no scan twin, so flip-flops map to DFFHQN,
 # which the layout swaps for SDFH. Scan cells are left to the layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF*}
+
+# Cells that the updated kit bans
+set banned {}
+set list_file [open $env(SYNTH_BANNED)]
+foreach line [split [read $list_file] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend banned $line
+    }
+}
+close $list_file
+if {[llength $banned] == 0} {
+    error "no banned cell listed in $env(SYNTH_BANNED)"
+}
+set_dont_use $banned
 
 # -------------------------------------------------------------------
 # Registers and hierarchy

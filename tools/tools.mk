@@ -49,13 +49,14 @@ SYNTH_REF      := $(SYNTH_DIR)/$(SYNTH_TOP)_ref.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_REF)
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk $(UPDATE_KIT_FILES)
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_RTL='$(SYNTH_RTL)' \
 	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_PARAMS='$(SYNTH_PARAMS)' SYNTH_UNITS='$(SYNTH_UNITS)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' \
-	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEFS='$(CELL_LEFS)' SYNTH_RC='$(KIT_DIR)/setRC.tcl' \
+	SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_CELL_LEFS='$(CELL_LEFS)' SYNTH_RC='$(UPDATE_KIT_DIR)/setRC.tcl' \
+	SYNTH_BANNED='$(UPDATE_KIT_DIR)/banned_cells.txt' \
 	THREADS='$(THREADS)' $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
