@@ -1,12 +1,12 @@
 # ===================================================================
-# lusaka_crs_func.sdc - functional mode, core clock at 850 MHz
+# lusaka_crs_func.sdc - functional mode, core clock at 1 GHz
 # ===================================================================
 
 # -------------------------------------------------------------------
 # Clocks
 # -------------------------------------------------------------------
 
-set clk_period     1176
+set clk_period     1000
 set reg_clk_period 10000
 
 create_clock -name clk     -period $clk_period     [get_ports clk]

@@ -100,7 +100,7 @@ set_output_delay {*}$port_edge -min 0                            $port_scan_outp
 # and the words that go with them are read one cycle after that, so a
 # bound below a period of either clock keeps every word settled before
 # it is read.
-set crossing_bound 1176
+set crossing_bound 1000
 
 # Request into the core synchronizer: bounded, as the clocks are
 # asynchronous

@@ -17,7 +17,8 @@ set corner_libraries   {
     SEQ     220123.lib
     SIMPLE  211120.lib.gz
 }
-set extraction_rules   rcx_patterns.rules
+# The updated kit's rules, with 12% more wire capacitance on M2 to M7
+set extraction_rules   $kit_dir/rcx_patterns.rules
 
 # -------------------------------------------------------------------
 # Clock tree

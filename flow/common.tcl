@@ -76,13 +76,39 @@ proc check_constraints {} {
 }
 
 proc prepare_timing {} {
-    global platform m8_resistance m9_resistance dont_use signal_layers clock_layers
+    global platform kit_dir m8_resistance m9_resistance dont_use signal_layers clock_layers
     set_routing_layers -signal $signal_layers -clock $clock_layers
     source $platform/setRC.tcl
+    # The updated kit's layer RC replaces M2 to M7
+    source $kit_dir/setRC.tcl
     # The kit gives M8 and M9 no resistance, which stops power analysis
     set_layer_rc -layer M8 -resistance $m8_resistance
     set_layer_rc -layer M9 -resistance $m9_resistance
-    set_dont_use $dont_use
+    set_dont_use [concat $dont_use [banned_cells]]
+}
+
+# Banned cells of the updated kit that the libraries hold. The list also
+# names flavours that the flow does not load.
+proc banned_cells {} {
+    global kit_dir
+    set names {}
+    set list_file [open $kit_dir/banned_cells.txt]
+    foreach line [split [read $list_file] "\n"] {
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend names $line
+        }
+    }
+    close $list_file
+    if {[llength $names] == 0} {
+        fail "no banned cell listed in $kit_dir/banned_cells.txt"
+    }
+    set loaded {}
+    foreach name $names {
+        if {[[ord::get_db] findMaster $name] ne "NULL"} {
+            lappend loaded $name
+        }
+    }
+    return $loaded
 }
 
 # -------------------------------------------------------------------

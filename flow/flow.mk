@@ -7,11 +7,28 @@ FLOW_NETLIST   ?= $(BUILD)/synth/lusaka_crs.v
 FLOW_SDC       ?= constraints/lusaka_crs_func.sdc
 FLOW_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD       ?= openroad
+PYTHON_EXE     ?= python3
 
-FLOW_COMMON    := flow/settings.tcl flow/common.tcl
+UPDATE_KIT_DIR   ?= $(BUILD)/kit
+UPDATE_KIT_FILES ?= $(UPDATE_KIT_DIR)/banned_cells.txt $(UPDATE_KIT_DIR)/rcx_patterns.rules \
+                    $(UPDATE_KIT_DIR)/setRC.tcl
+
+FLOW_COMMON    := flow/settings.tcl flow/common.tcl $(UPDATE_KIT_FILES)
 FLOW_SDC_FILES := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc))
 FLOW_ENV       := PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_BUILD=$(FLOW_DIR) NETLIST=$(FLOW_NETLIST) \
-                  SDC_FILE=$(FLOW_SDC) THREADS=$(THREADS)
+                  SDC_FILE=$(FLOW_SDC) THREADS=$(THREADS) UPDATE_KIT_DIR=$(abspath $(UPDATE_KIT_DIR))
+
+# -------------------------------------------------------------------
+# Updated kit, derived from the installed one
+# -------------------------------------------------------------------
+
+# Banned cells, extraction rules and layer RC with 12% more wire
+# capacitance on M2 to M7, used from synthesis on
+$(UPDATE_KIT_FILES) &: flow/derive_kit.py
+	$(PYTHON_EXE) flow/derive_kit.py --platform $(FLOW_PLATFORM) --out $(UPDATE_KIT_DIR)
+
+.PHONY: kit
+kit: $(UPDATE_KIT_FILES)
 
 # -------------------------------------------------------------------
 # Stages and their inputs

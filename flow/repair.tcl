@@ -166,7 +166,7 @@ write_def $build/final.def
 write_verilog -remove_cells $netlist_removals $build/final.v
 write_db $build/repair_unchecked.odb
 
-extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 note_slack "repaired, extracted" $report
 if {[limit_violators "after repair"] > 0} {
     lappend faults "slew, capacitance or fanout limits still broken, see $build/reports/repair.txt"

@@ -89,6 +89,102 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_b
     -fields {slew cap fanout} -digits 1 > $build/reports/worst_paths.rpt
 
 # -------------------------------------------------------------------
+# Failing endpoints and worst path by unit and port group
+# -------------------------------------------------------------------
+
+# Unit of a pin: its first instance level, with the engine index kept
+proc unit_of {name} {
+    if {[regexp {^(g_engine\[[0-9]+\])} $name -> engine]} {
+        return $engine
+    }
+    if {[regexp {^(u_[a-z_]+)[./]} $name -> unit]} {
+        return $unit
+    }
+    if {[regexp {^([a-z]+_)} $name -> prefix] && [string first / $name] < 0} {
+        return port
+    }
+    return top
+}
+
+# Levels, cell delay and wire delay of a path. A step between two pins
+# of one instance is a cell arc, every other step is a wire.
+proc path_shape {end} {
+    set levels 0
+    set cell 0.0
+    set wire 0.0
+    set previous ""
+    set previous_time 0.0
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set time [get_property $point arrival]
+        set name [get_full_name $pin]
+        if {$previous ne ""} {
+            set step [expr {$time - $previous_time}]
+            if {[file dirname $name] eq [file dirname $previous] && [string first / $name] >= 0} {
+                set cell [expr {$cell + $step}]
+                incr levels
+            } else {
+                set wire [expr {$wire + $step}]
+            }
+        }
+        set previous $name
+        set previous_time $time
+    }
+    return [list [expr {$levels - 1}] $cell $wire]
+}
+
+proc path_row {label end} {
+    lassign [path_shape $end] levels cell wire
+    return [format "  %-16s %8.1f %6d %8.1f %8.1f  %s to %s" $label [get_property $end slack] $levels \
+        $cell $wire [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+
+# Every endpoint once, worst first. Scan inputs serve the shift mode.
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+set failing {}
+set unit_worst {}
+foreach end $ends {
+    set end_name [get_full_name [get_property $end endpoint]]
+    if {[string match */SI $end_name] || [string match scan_out* $end_name]} {
+        continue
+    }
+    set unit [unit_of $end_name]
+    if {[get_property $end slack] < 0} {
+        dict incr failing $unit
+    }
+    if {![dict exists $unit_worst $unit]} {
+        dict set unit_worst $unit $end
+    }
+}
+note "\nfailing setup endpoints by unit of the endpoint"
+dict for {unit count} $failing {
+    note [format "  %-16s %6d" $unit $count]
+}
+
+# Levels count the cells after the launching register. Cell delay
+# includes its clock-to-output.
+note "\nworst path by unit of the endpoint and by port group (slack, levels, cell and wire delay in ps)"
+foreach unit [lsort [dict keys $unit_worst]] {
+    if {$unit ne "port"} {
+        note [path_row $unit [dict get $unit_worst $unit]]
+    }
+}
+foreach group {hit_ roi_ rec_} {
+    set worst ""
+    foreach direction {-from -to} {
+        set ports [get_ports ${group}*]
+        set ends [find_timing_paths $direction $ports -path_delay max -group_path_count 1 \
+            -endpoint_path_count 1]
+        if {[llength $ends] && ($worst eq "" || [get_property [lindex $ends 0] slack] < [get_property $worst slack])} {
+            set worst [lindex $ends 0]
+        }
+    }
+    if {$worst ne ""} {
+        note [path_row "${group}* ports" $worst]
+    }
+}
+
+# -------------------------------------------------------------------
 # Paths between the clocks
 # -------------------------------------------------------------------
 

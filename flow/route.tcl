@@ -146,7 +146,7 @@ if {[llength $faults] == 0} {
     write_def $build/route_faulty.def
 }
 
-extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 note_slack "routed, extracted" $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $build/reports/route_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/reports/route_hold.rpt

@@ -11,6 +11,8 @@ set build              $::env(FLOW_BUILD)
 set netlist            $::env(NETLIST)
 set sdc_file           $::env(SDC_FILE)
 set threads            $::env(THREADS)
+# Updated kit: banned cells and layer RC, derived by flow/derive_kit.py
+set kit_dir            $::env(UPDATE_KIT_DIR)
 
 set tech_lef           $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs          {}

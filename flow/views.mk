@@ -5,7 +5,6 @@
 VIEW_DIR     ?= $(BUILD)/views
 VIEW_DEF     ?= $(FLOW_DIR)/final.def
 VIEW_GDS     ?= $(FLOW_DIR)/final.gds
-VIEW_KIT_DIR ?=
 VIEW_SDCS    := $(wildcard constraints/*.sdc)
 VIEW_MODES   := func shift
 VIEW_CORNERS := SS FF
@@ -13,7 +12,7 @@ VIEW_COMMON  := flow/views_common.tcl $(BACKEND_COMMON) $(FLOW_COMMON)
 VIEW_NAMES   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),lusaka_crs_$(mode)_$(corner)))
 
 # Mode, corner and script of one session
-view_session = VIEW_MODE=$(1) VIEW_CORNER=$(if $(filter SS,$(2)),slow,fast) VIEW_KIT_DIR=$(VIEW_KIT_DIR) \
+view_session = VIEW_MODE=$(1) VIEW_CORNER=$(if $(filter SS,$(2)),slow,fast) \
     VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_DEF=$(abspath $(VIEW_DEF)) $(FLOW_ENV) $(PNR_RUN) $(3) \
     > $(VIEW_DIR)/$(4).log 2>&1 || { grep -v '^read ' $(VIEW_DIR)/$(4).log | tail -20; rm -f $@; exit 1; }
 

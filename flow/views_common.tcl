@@ -37,19 +37,12 @@ proc read_corner_libraries {} {
 # Routed layout, extracted
 # -------------------------------------------------------------------
 
-# The ECO database is timed with the updated kit's layer RC and rules
 proc open_view_layout {} {
-    global platform extraction_rules m8_resistance m9_resistance
+    global extraction_rules
     read_corner_libraries
     read_def $::env(VIEW_DEF)
     prepare_timing
-    set rules $platform/$extraction_rules
-    if {[info exists ::env(VIEW_KIT_DIR)] && $::env(VIEW_KIT_DIR) ne ""} {
-        source $::env(VIEW_KIT_DIR)/setRC.tcl
-        set_layer_rc -layer M8 -resistance $m8_resistance
-        set_layer_rc -layer M9 -resistance $m9_resistance
-        set rules $::env(VIEW_KIT_DIR)/rcx_patterns.rules
-    }
+    set rules $extraction_rules
     return $rules
 }
 

@@ -1,5 +1,5 @@
 # ===================================================================
-# lusaka_crs_common.toml - sign-off settings of the frozen and ECO designs
+# lusaka_crs_common.toml - sign-off settings shared by the configurations
 # ===================================================================
 
 # ===================================================================

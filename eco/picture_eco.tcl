@@ -1,68 +1,0 @@
-# ===================================================================
-# picture_eco.tcl - routed layout with the ECO's cells marked
-# ===================================================================
-
-set flow_dir [file join [file dirname [info script]] .. flow]
-source $flow_dir/settings.tcl
-source $flow_dir/common.tcl
-
-open_libraries 0
-read_def $::env(PICTURE_DEF)
-set block [ord::get_db_block]
-
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Layers/V8" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-
-# Marked cells and the box around them
-set marked {}
-foreach inst [$block getInsts] {
-    foreach pattern $::env(PICTURE_MARK) {
-        if {[string match $pattern [$inst getName]]} {
-            lappend marked $inst
-        }
-    }
-}
-if {[llength $marked] == 0} {
-    fail "no instance matches $::env(PICTURE_MARK)"
-}
-set x0 1e9
-set y0 1e9
-set x1 -1e9
-set y1 -1e9
-foreach inst $marked {
-    gui::highlight_inst [$inst getName] 0
-    set box [$inst getBBox]
-    set x0 [expr {min($x0, [um [$box xMin]])}]
-    set y0 [expr {min($y0, [um [$box yMin]])}]
-    set x1 [expr {max($x1, [um [$box xMax]])}]
-    set y1 [expr {max($y1, [um [$box yMax]])}]
-}
-puts "marked [llength $marked] instances within ($x0 $y0) ($x1 $y1) um"
-
-# The frame is drawn wide enough to show on the whole die
-set margin 6.0
-set fx0 [expr {$x0 - $margin}]
-set fy0 [expr {$y0 - $margin}]
-set fx1 [expr {$x1 + $margin}]
-set fy1 [expr {$y1 + $margin}]
-gui::add_ruler $fx0 $fy0 $fx1 $fy0 "" frame_south
-gui::add_ruler $fx1 $fy0 $fx1 $fy1 "" frame_east
-gui::add_ruler $fx1 $fy1 $fx0 $fy1 "" frame_north
-gui::add_ruler $fx0 $fy1 $fx0 $fy0 "" frame_west
-
-set die [$block getDieArea]
-set width 2000
-if {[info exists ::env(PICTURE_WIDTH)]} {
-    set width $::env(PICTURE_WIDTH)
-}
-save_image -area [list 0 0 [um [$die xMax]] [um [$die yMax]]] -width $width $::env(PICTURE_PNG)
-
-# Close view of the frame, with cells and without wires
-gui::set_display_controls "Nets/*" visible false
-set close [file rootname $::env(PICTURE_PNG)]_close.png
-save_image -area [list [expr {$fx0 - 4}] [expr {$fy0 - 4}] [expr {$fx1 + 4}] [expr {$fy1 + 4}]] -width 1000 $close
-exit
