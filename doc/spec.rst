@@ -451,19 +451,21 @@ Seed decision, drop or first step      ``seed_ready`` in ``LOAD``       4       
 Region loaded                          every ``row_pending`` at 0       5        7
 Growth steps                           ``step``                         4 to 5   5 to 15
 Cycle between last step and moments    ``FINAL``                        none     16
-Moments, first row pair to last sum    ``final_now`` to ``finishing``   5 to 8   16 to 24
+Moments, first row pair to last sum    ``final_now`` to ``finishing``   5 to 9   16 to 25
 Clears, first grant to last write-back ``req_clear``, ``write_back``    7 to 8   18 to 25
-Record offered                         ``rec_valid`` in ``RECORD``      9        25
-Cluster ended                          ``eng_done`` in ``DONE``         10       26
-Next dispatch taken                    ``IDLE``                         11       27
+Record offered                         ``rec_valid`` in ``RECORD``      10       26
+Cluster ended                          ``eng_done`` in ``DONE``         11       27
+Next dispatch taken                    ``IDLE``                         12       28
 Seed dropped                           ``eng_done`` in ``DONE``         5        6
 Next dispatch after a drop             ``IDLE``                         6        7
 ====================================== ================================ ======== ========
 
 The region is loaded 7 cycles after the dispatch at worst, within the
 9 cycles that the requirements allow. An engine finishes a cluster and
-takes its next seed 27 cycles after the dispatch at worst (11 in the
-typical case), within the 40 cycles of the requirements. Each growth
+takes its next seed 28 cycles after the dispatch at worst (12 in the
+typical case), within the 40 cycles of the requirements. The row
+totals stage of the 1 GHz grade (section 11.2) added one cycle to the
+moments and to every later event of a cluster. Each growth
 step, with its stop detect, takes one cycle.
 
 The latency testbench (``make latency``) runs isolated worst-case
@@ -485,7 +487,7 @@ the moments start in its cycle f. When all 11 steps add pixels, the
 limit flag is set and a ``FINAL`` cycle follows, so f is s + 11. With
 c steps that added pixels, the moment unit takes rows 5 + d and 5 - d
 for d from min(c, 6) down to 0, one pair a cycle, and its pipeline
-adds two cycles, so the record is offered in cycle f + min(c, 6) + 3.
+adds three cycles, so the record is offered in cycle f + min(c, 6) + 4.
 Clears start in cycle f + 2, and each holds its bank for two cycles
 (read, then write-back). With m clears at the busiest bank, the last
 write-back is in cycle f + 2m + 1. ``eng_done`` follows in the cycle
@@ -515,8 +517,8 @@ List closed (``list_valid``)         r + 2              already
 Page full (``full_valid``)           already            c + 3
 First candidate word read            r + 4              c + 5
 Seed dispatched (cycle 0 above)      r + 10 + k div 2   c + 11 + k div 2
-Record at the pins, typical cluster  r + 22 + k div 2   c + 23 + k div 2
-Record at the pins, worst cluster    r + 38 + k div 2   c + 39 + k div 2
+Record at the pins, typical cluster  r + 23 + k div 2   c + 24 + k div 2
+Record at the pins, worst cluster    r + 39 + k div 2   c + 40 + k div 2
 ==================================== ================== ===================
 
 From the closing word the search takes one cycle each in the ROI skid
@@ -1330,3 +1332,166 @@ the base DEF for ports, pins, pin order and outline, and two faults
 that must make the bench fail. The first puts the release 1.0
 register file back, the second clears the acknowledge with the core
 reset again while the assertions stay.
+
+11 1 GHz grade
+==============
+
+The 1 GHz grade is the same block re-implemented at a ``clk`` period of
+1.000 ns in ``func``, on the updated kit of section 9 from the first
+synthesis, in the die and pin order of release 1.1. Every other target
+is unchanged: 35 ps and 8 ps of uncertainty, the port budgets in
+picoseconds, ``reg_clk`` and scan shift at 100 MHz, the layers and the
+M7 reservation, 32% of SLVT and 3% of static drop a rail. Its RTL
+starts from release 1.1's. This section is the plan of the grade,
+written from the trial of run 013 before any RTL change.
+
+11.1 Trial
+----------
+
+Run 013 synthesized the release 1.1 RTL on the updated kit at
+1.000 ns and placed it on the release 1.1 floorplan, with scan, clock
+gates, the 5% derate and the uncertainty in. Its placed figures at SS
+are listed below.
+
+================================== =====================================
+Figure                             Run 013, placed
+================================== =====================================
+Synthesized cells                  74,651, of them 12,256 flip-flops
+Standard cells placed              93,395
+Worst and total negative slack     -75.5 ps, -2,220.9 ps
+Failing endpoints                  318: 301 ``u_match``, 8 ``u_xbar``,
+                                   5 ``u_roi``, 1 in each engine, 1
+                                   ``u_recq``
+SLVT share                         3.9% of the standard cells
+Global route overflow at placement 31 gcell edges
+================================== =====================================
+
+The worst path of each unit that fails, and of each port group, is
+listed below (slack in ps; levels after the launching register; cell
+delay with the clock-to-output, in ps).
+
+================= ======= ====== ===== ===== ==========================================
+Endpoint unit     Slack   Levels Cell  Wire  Path
+================= ======= ====== ===== ===== ==========================================
+``u_xbar``        -75.5   8      668   166   ``u_ingress.wr_data`` to the write data
+                                             of a bank 6 macro
+``u_roi``         -33.4   15     870   27    ``read_slot`` to ``test_hit``
+engine 1          -30.3   15     844   2     ``pair_difference`` to ``first``
+``u_match``       -17.2   22     780   64    ``lookup_row_index`` to ``wait_entry``
+engine 3          -9.5    24     843   3     ``square_inner`` to ``mxx``
+``u_recq``        -5.9    13     713   120   ``store_count`` to ``buffer_valid``
+``hit_`` ports    +120.5  5      243   18    ``hit_valid`` to the hit skid buffer
+``roi_`` ports    +100.1  0      90    3     port reset to ``roi_ready``
+``rec_`` ports    +139.6  5      258   49    ``rec_ready`` to ``rec_data``
+================= ======= ====== ===== ===== ==========================================
+
+The trial was also taken through the tree, routing and repair without
+a change. Repair closed it at +2.2 ps of setup at SS and +9.9 ps of
+hold at FF in the flow's extraction. Its worst path then ran from
+``roi_data`` into the ROI skid buffer, behind an input buffer and two
+hold buffers, as in release 1.1. The margin is too small for
+sign-off's own extraction, so the paths above are fixed in the RTL.
+
+11.2 RTL changes
+----------------
+
+Each path is fixed as listed below. Only the moments stage costs a
+cycle, and no change is seen at the ports in cycles.
+
+=============================== ====================================== ============================
+Path                            Change                                 Cycles
+=============================== ====================================== ============================
+Writer to the banks 4 to 7      The writer's registers are duplicated, none; the same write cycle
+                                one copy for banks 0 to 3 and one for
+                                4 to 7, so that each is placed near
+                                its own banks
+ROI read slot to the test       One copy of ``read_slot`` for each     none
+                                rectangle's selects (16 copies)
+Moments row sums                A row totals stage: the offset and the +1 cycle in ``SUM`` for every
+and accumulators                square are each summed in two parts,   cluster
+                                added in the new stage, and each
+                                accumulator adds three terms
+Matcher mask lookup             Engine, row and column are decoded     none
+                                one-hot in the offset stage
+Hit and ROI skid buffers        The data registers load on the         none
+                                registered ready and the entry flags,
+                                never on ``in_valid``
+Record queue count              none; the path is wire and is left to  none
+                                placement and repair
+=============================== ====================================== ============================
+
+The moments stage moves the end of ``SUM``, the record and the next
+dispatch one cycle later. Against the fixed latencies of section 4.7,
+the worst cluster takes 28 cycles from dispatch to the next dispatch
+(limit 40), the typical one 12, and the region is still loaded 7
+cycles after the dispatch (limit 9). A seed that is dropped does not
+reach ``SUM`` and keeps its 6 cycles. The throughput falls by at most
+one engine cycle a cluster, a quarter of a cycle a cluster with four
+engines, against the 3.8 cycles of margin of release 1.1's workload
+run (8.16 of 12). At the ports, hits, ROIs and the register port keep
+their cycles. A record leaves one cycle later than in release 1.1,
+and the interface specification fixes no cycle count for it.
+
+The matcher's hold rule sees every new stage. The row totals stage
+lies inside the engine, between the mask's last step and the clears,
+so a cluster is in progress through it as before, and the matcher
+receives the mask when the engine ends. The duplicated writer and the
+read slot copies change no cycle and no order.
+
+11.3 Threshold voltages
+-----------------------
+
+Synthesis maps logic to RVT, LVT and SLVT and flip-flops to RVT and
+LVT, since the update bans every SLVT flip-flop. The clock tree uses
+LVT buffers. Repair may change the flavour of a cell. A step after
+the last repair gives each SLVT cell whose worst setup slack at SS is
+above 40 ps its LVT twin of the same footprint, which needs no new
+routing, and keeps the swap only while the worst slack stays above
+the figure before the step. The SLVT share is aimed at under 10% of
+the standard cells and measured on the routed DEF by
+``make check-layout`` against the limit of 32%. Leakage is reported
+from sign-off's power check beside release 1.1's 2.74 mW.
+
+11.4 Clock tree
+---------------
+
+The port budgets count from the mean arrival of ``clk`` at the
+registers. At 1.000 ns an ROI input leaves 325 ps inside the block
+after 640 ps of external delay and 35 ps of uncertainty. Release 1.1's
+ROI path took 365 ps with its hold buffers, so every register behind a
+data port must be clocked no earlier than the mean, and the tree keeps
+the registers within 20 ps of it (target skew 20 ps, as before). The
+clock-to-output of the ready outputs leaves more room. Hold at FF has
+8 ps of uncertainty, and the memories' clock pins stay 40 ps ahead of
+the registers' mean arrival for their 50 ps hold. Useful skew is not
+used. The insertion delay follows from the tree and is carried into
+the timing models.
+
+11.5 Power grid
+---------------
+
+The current rises with the clock, 1/0.85 times release 1.1's for the
+same energy a cycle. The grid is analysed with the workload at
+1.000 ns and the macro power scaled to 1 GHz (1.765 mW for each
+``fakeram_256x128`` and 0.588 mW for each ``fakeram7_256x32``). The
+worst drop of release 1.1 lay at the candidate macros in the ingress
+strip, the farthest from the feed points, and in the bank blocks. The
+M9 straps, which carry the current from the feed points, are widened,
+and the feed points stay at 50 um a rail, so the top level's bump
+plan does not change. M5 to M7 keep their straps and vias, so the M7
+reservation is untouched.
+
+11.6 Spare cells
+----------------
+
+Spare cells serve metal-only ECOs. They are placed in groups beside
+the units that they could serve: the ingress strip, each bank block,
+the ROI unit and the matcher, the register file, each engine and the
+record strip. A group holds two ``INVx2``, two ``NAND2x1``, two
+``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``AO22x1`` as a
+multiplexer, and one plain ``DFFHQNx1``. The inputs of a group are
+tied low by a tie cell of its own and the outputs are left open. The
+spare flip-flops are clocked by ``clk``, since a metal-only ECO cannot
+add a clock tree branch, and are not scan cells, so they lie on no
+chain. The groups are inserted at placement and legalized with the
+other cells.
