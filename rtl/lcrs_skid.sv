@@ -51,14 +51,17 @@ module lcrs_skid #(
         end
     end
 
-    // Data
+    // Data. The registers load on the registered ready and the entry
+    // flags alone, never on in_valid, so that the input port drives one
+    // multiplexer level. A word loaded without in_valid is never marked
+    // valid.
     always_ff @(posedge clk) begin
-        if (pop) begin
-            head_data <= tail_valid ? tail_data : in_data;
-        end else if (push && !head_valid) begin
+        if (pop && tail_valid) begin
+            head_data <= tail_data;
+        end else if (pop || !head_valid) begin
             head_data <= in_data;
         end
-        if (push) begin
+        if (in_ready) begin
             tail_data <= in_data;
         end
     end
