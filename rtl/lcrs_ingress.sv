@@ -35,6 +35,12 @@ module lcrs_ingress (
     output logic [7:0]   wr_addr,
     output logic [127:0] wr_data,
 
+    output logic         east_wr_en,
+    output logic         east_wr_page,
+    output logic [2:0]   east_wr_bank,
+    output logic [7:0]   east_wr_addr,
+    output logic [127:0] east_wr_data,
+
     output logic         ev_frame,
     output logic         ev_hit,
     output logic         ev_hit_drop,
@@ -281,12 +287,16 @@ module lcrs_ingress (
         end
     end
 
-    // Frame-store write
+    // Frame-store write, one copy for banks 0 to 3 and one for banks 4
+    // to 7. Each copy is placed near its own banks, which halves the
+    // longest wire from the packer to a macro at 1 GHz.
     always_ff @(posedge clk) begin
         if (reset) begin
             wr_en <= 1'b0;
+            east_wr_en <= 1'b0;
         end else begin
             wr_en <= write_word;
+            east_wr_en <= write_word;
         end
     end
 
@@ -295,6 +305,10 @@ module lcrs_ingress (
         wr_bank <= pack_index[5:3];
         wr_addr <= {pack_index[10:6], pack_index[2:0]};
         wr_data <= pack_data;
+        east_wr_page <= fill_page;
+        east_wr_bank <= pack_index[5:3];
+        east_wr_addr <= {pack_index[10:6], pack_index[2:0]};
+        east_wr_data <= pack_data;
     end
 
     // ---------------------------------------------------------------

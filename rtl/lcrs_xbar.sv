@@ -15,6 +15,12 @@ module lcrs_xbar #(
     input  logic [7:0]                          wr_addr,
     input  logic [127:0]                        wr_data,
 
+    input  logic                                east_wr_en,
+    input  logic                                east_wr_page,
+    input  logic [2:0]                          east_wr_bank,
+    input  logic [7:0]                          east_wr_addr,
+    input  logic [127:0]                        east_wr_data,
+
     input  logic [NUM_ENGINES-1:0][7:0]         req_valid,
     input  logic [NUM_ENGINES-1:0][7:0][7:0]    req_addr,
     input  logic [NUM_ENGINES-1:0][7:0]         req_clear,
@@ -57,6 +63,28 @@ module lcrs_xbar #(
         end
     end
 
+    // Writer copies: banks 0 to 3 take the west one, 4 to 7 the east one
+    logic [7:0]        bank_wr_en;
+    logic [7:0]        bank_wr_page;
+    logic [7:0][7:0]   bank_wr_addr;
+    logic [7:0][127:0] bank_wr_data;
+
+    always_comb begin
+        for (int b = 0; b < 8; b++) begin
+            if (b < 4) begin
+                bank_wr_en[b] = wr_en && (wr_bank == 3'(b));
+                bank_wr_page[b] = wr_page;
+                bank_wr_addr[b] = wr_addr;
+                bank_wr_data[b] = wr_data;
+            end else begin
+                bank_wr_en[b] = east_wr_en && (east_wr_bank == 3'(b));
+                bank_wr_page[b] = east_wr_page;
+                bank_wr_addr[b] = east_wr_addr;
+                bank_wr_data[b] = east_wr_data;
+            end
+        end
+    end
+
     // Bank ports
     for (genvar b = 0; b < 8; b++) begin : g_bank
         lcrs_bank_port #(
@@ -65,10 +93,10 @@ module lcrs_xbar #(
             .clk         (clk),
             .reset       (reset),
             .search_page (search_page),
-            .wr_en       (wr_en && (wr_bank == 3'(b))),
-            .wr_page     (wr_page),
-            .wr_addr     (wr_addr),
-            .wr_data     (wr_data),
+            .wr_en       (bank_wr_en[b]),
+            .wr_page     (bank_wr_page[b]),
+            .wr_addr     (bank_wr_addr[b]),
+            .wr_data     (bank_wr_data[b]),
             .req_valid   (bank_valid[b]),
             .req_addr    (bank_addr[b]),
             .req_clear   (bank_clear[b]),

@@ -101,6 +101,11 @@ module lusaka_crs #(
     logic [2:0]                wr_bank;
     logic [7:0]                wr_addr;
     logic [127:0]              wr_data;
+    logic                      east_wr_en;
+    logic                      east_wr_page;
+    logic [2:0]                east_wr_bank;
+    logic [7:0]                east_wr_addr;
+    logic [127:0]              east_wr_data;
 
     // ROI lists to matcher
     logic                      list_valid;
@@ -195,6 +200,11 @@ module lusaka_crs #(
         .wr_bank       (wr_bank),
         .wr_addr       (wr_addr),
         .wr_data       (wr_data),
+        .east_wr_en    (east_wr_en),
+        .east_wr_page  (east_wr_page),
+        .east_wr_bank  (east_wr_bank),
+        .east_wr_addr  (east_wr_addr),
+        .east_wr_data  (east_wr_data),
         .ev_frame      (ev_frame),
         .ev_hit        (ev_hit),
         .ev_hit_drop   (ev_hit_drop),
@@ -275,6 +285,11 @@ module lusaka_crs #(
         .wr_bank     (wr_bank),
         .wr_addr     (wr_addr),
         .wr_data     (wr_data),
+        .east_wr_en   (east_wr_en),
+        .east_wr_page (east_wr_page),
+        .east_wr_bank (east_wr_bank),
+        .east_wr_addr (east_wr_addr),
+        .east_wr_data (east_wr_data),
         .req_valid   (req_valid),
         .req_addr    (req_addr),
         .req_clear   (req_clear),
