@@ -53,6 +53,7 @@ module lcrs_roi (
     logic [7:0]  slot_frame [2];
     logic        write_slot;
     logic        read_slot;
+    logic [15:0] read_slot_copy;
 
     logic        head_closing;
     logic        take_word;
@@ -100,6 +101,16 @@ module lcrs_roi (
             if (list_release && list_valid) begin
                 read_slot <= !read_slot;
             end
+        end
+    end
+
+    // One copy of the read slot for each rectangle's selects, so that no
+    // register drives all 512 of them. Every copy follows read_slot.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_slot_copy <= '0;
+        end else if (list_release && list_valid) begin
+            read_slot_copy <= {16{!read_slot}};
         end
     end
 
@@ -153,8 +164,8 @@ module lcrs_roi (
 
     always_comb begin
         for (int i = 0; i < 16; i++) begin
-            test_rect[i] = rect[read_slot][i];
-            rect_used[i] = slot_count[read_slot] > i[4:0];
+            test_rect[i] = rect[read_slot_copy[i]][i];
+            rect_used[i] = slot_count[read_slot_copy[i]] > i[4:0];
         end
     end
 
