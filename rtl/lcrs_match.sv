@@ -528,8 +528,10 @@ module lcrs_match #(
     logic [HOLD-1:0] lookup_entry;
     logic [NE-1:0]   lookup_engine;
     logic            lookup_region;
-    logic [3:0]      lookup_row_index;
-    logic [3:0]      lookup_col_index;
+    logic [3:0]      offset_row_index;
+    logic [3:0]      offset_col_index;
+    logic [NE-1:0][11:0] lookup_row_select;
+    logic [11:0]     lookup_col_select;
     logic [11:0]     lookup_mask_row;
     logic            lookup_bit;
     logic            drop;
@@ -581,22 +583,21 @@ module lcrs_match #(
     assign select_cancel = |(select_engine & capture);
     assign offset_cancel = |(offset_engine & capture);
 
-    // Mask bit lookup
+    // Mask bit lookup. Engine, row and column come decoded from the
+    // offset stage.
+    assign offset_row_index = offset_row_difference[3:0] + 4'd5;
+    assign offset_col_index = offset_col_difference[3:0] + 4'd5;
+
     always_comb begin
         lookup_mask_row = '0;
         for (int e = 0; e < NE; e++) begin
             for (int i = 0; i < 12; i++) begin
-                if (lookup_engine[e] && (lookup_row_index == i[3:0])) begin
+                if (lookup_row_select[e][i]) begin
                     lookup_mask_row = lookup_mask_row | retire_mask[e][12*i +: 12];
                 end
             end
         end
-        lookup_bit = 1'b0;
-        for (int j = 0; j < 12; j++) begin
-            if (lookup_col_index == j[3:0]) begin
-                lookup_bit = lookup_mask_row[j];
-            end
-        end
+        lookup_bit = |(lookup_mask_row & lookup_col_select);
     end
 
     assign drop = lookup_valid && lookup_region && lookup_bit;
@@ -618,8 +619,14 @@ module lcrs_match #(
         lookup_entry <= offset_entry;
         lookup_engine <= offset_engine;
         lookup_region <= in_region(offset_row_difference) && in_region(offset_col_difference);
-        lookup_row_index <= offset_row_difference[3:0] + 4'd5;
-        lookup_col_index <= offset_col_difference[3:0] + 4'd5;
+        for (int e = 0; e < NE; e++) begin
+            for (int i = 0; i < 12; i++) begin
+                lookup_row_select[e][i] <= offset_engine[e] && (offset_row_index == i[3:0]);
+            end
+        end
+        for (int j = 0; j < 12; j++) begin
+            lookup_col_select[j] <= offset_col_index == j[3:0];
+        end
     end
 
     // ---------------------------------------------------------------
