@@ -83,11 +83,11 @@ END_FIGURE = 1
 
 # Dispatch to the next dispatch of one engine for a lone pixel whose
 # region lies in one word a row, inside the sector
-LONE_PIXEL_CYCLES = 9
+LONE_PIXEL_CYCLES = 10
 
 # Record of a five-step cluster over two words a row to that of a lone
 # pixel that waits for the same engine
-SNAKE_TO_PIXEL_CYCLES = 9
+SNAKE_TO_PIXEL_CYCLES = 10
 
 # Candidates outside every ROI between two seeds, and the dispatch
 # spacing that they give

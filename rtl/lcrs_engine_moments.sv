@@ -35,19 +35,27 @@ module lcrs_engine_moments (
     logic [1:0][3:0]       pixels_staged;
 
     logic [1:0][7:0]       charge_next;
-    logic [1:0][9:0]       first_next;
+    logic [1:0][9:0]       first_inner_next;
+    logic [1:0][9:0]       first_outer_next;
     logic [1:0][8:0]       square_inner_next;
     logic [1:0][10:0]      square_outer_next;
+    logic [1:0][3:0]       pixels_summed;
+    logic [1:0][7:0]       charge_summed;
+    logic [1:0][9:0]       first_inner;
+    logic [1:0][9:0]       first_outer;
+    logic [1:0][8:0]       square_inner;
+    logic [1:0][10:0]      square_outer;
     logic [1:0][3:0]       pixels;
     logic [1:0][7:0]       charge;
     logic [1:0][9:0]       first;
-    logic [1:0][8:0]       square_inner;
-    logic [1:0][10:0]      square_outer;
+    logic [1:0][11:0]      square;
 
     logic                  rows_valid;
     logic                  rows_last;
     logic                  sums_valid;
     logic                  sums_last;
+    logic                  totals_valid;
+    logic                  totals_last;
 
     // Horner sums: rows d above and below the seed row are added together,
     // and every later step moves the rows already added one row further out.
@@ -55,20 +63,23 @@ module lcrs_engine_moments (
     logic [11:0]           row_difference;
     logic [12:0]           column_difference;
 
-    // Pipeline: select, row sums, accumulate
+    // Pipeline: select, row sums, row totals, accumulate
     assign selecting = start || (rows_valid && !rows_last);
-    assign finishing = sums_valid && sums_last;
+    assign finishing = totals_valid && totals_last;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             rows_valid <= 1'b0;
             sums_valid <= 1'b0;
+            totals_valid <= 1'b0;
         end else begin
             rows_valid <= selecting;
             sums_valid <= rows_valid;
+            totals_valid <= sums_valid;
         end
         rows_last <= extent[0];
         sums_last <= rows_last;
+        totals_last <= sums_last;
     end
 
     // Masked rows 5 + d and 5 - d
@@ -112,18 +123,19 @@ module lcrs_engine_moments (
         end
     end
 
-    // Row sums: charge, column offset and its square, the square in two
-    // parts to keep the adder trees short
+    // Row sums: charge, column offset and its square, the offset and the
+    // square each in two parts to keep the adder trees short at 1 GHz
     always_comb begin
         for (int k = 0; k < 2; k++) begin
             charge_next[k] = {3'b000, pair_sum[k][0]} + {3'b000, pair_sum[k][1]} + {3'b000, pair_sum[k][2]}
                              + {3'b000, pair_sum[k][3]} + {3'b000, pair_sum[k][4]} + {4'b0000, seed_column[k]}
                              + {4'b0000, last_column[k]};
-            first_next[k] = 10'(signed'(pair_difference[k][0])) * 10'sd5
-                            + 10'(signed'(pair_difference[k][1])) * 10'sd4
-                            + 10'(signed'(pair_difference[k][2])) * 10'sd3
-                            + 10'(signed'(pair_difference[k][3])) * 10'sd2
-                            + 10'(signed'(pair_difference[k][4])) + 10'(last_column[k]) * 10'd6;
+            first_outer_next[k] = 10'(signed'(pair_difference[k][0])) * 10'sd5
+                                  + 10'(signed'(pair_difference[k][1])) * 10'sd4
+                                  + 10'(last_column[k]) * 10'd6;
+            first_inner_next[k] = 10'(signed'(pair_difference[k][2])) * 10'sd3
+                                  + 10'(signed'(pair_difference[k][3])) * 10'sd2
+                                  + 10'(signed'(pair_difference[k][4]));
             square_inner_next[k] = 9'(pair_sum[k][2]) * 9'd9 + 9'(pair_sum[k][3]) * 9'd4 + 9'(pair_sum[k][4]);
             square_outer_next[k] = 11'(pair_sum[k][0]) * 11'd25 + 11'(pair_sum[k][1]) * 11'd16
                                    + 11'(last_column[k]) * 11'd36;
@@ -131,11 +143,22 @@ module lcrs_engine_moments (
     end
 
     always_ff @(posedge clk) begin
-        pixels <= pixels_staged;
-        charge <= charge_next;
-        first <= first_next;
+        pixels_summed <= pixels_staged;
+        charge_summed <= charge_next;
+        first_inner <= first_inner_next;
+        first_outer <= first_outer_next;
         square_inner <= square_inner_next;
         square_outer <= square_outer_next;
+    end
+
+    // Row totals
+    always_ff @(posedge clk) begin
+        pixels <= pixels_summed;
+        charge <= charge_summed;
+        for (int k = 0; k < 2; k++) begin
+            first[k] <= first_inner[k] + first_outer[k];
+            square[k] <= {3'b000, square_inner[k]} + {1'b0, square_outer[k]};
+        end
     end
 
     // Sums
@@ -151,10 +174,9 @@ module lcrs_engine_moments (
             offset_sum <= '0;
             row_difference <= '0;
             column_difference <= '0;
-        end else if (sums_valid) begin
+        end else if (totals_valid) begin
             count <= count + {4'b0000, pixels[0]} + {4'b0000, pixels[1]};
-            mxx <= mxx + {6'd0, square_inner[0]} + {4'd0, square_outer[0]}
-                   + {6'd0, square_inner[1]} + {4'd0, square_outer[1]};
+            mxx <= mxx + {3'd0, square[0]} + {3'd0, square[1]};
             mx <= mx + {{3{first[0][9]}}, first[0]} + {{3{first[1][9]}}, first[1]};
             total <= total + {4'b0000, charge[0]} + {4'b0000, charge[1]};
             offset_sum <= offset_sum + {1'b0, total};
