@@ -7,7 +7,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/lusaka_crs.toml
 
 BACKEND_COMMON := flow/backend_settings.tcl flow/corners.tcl
-BACKEND_STAGES := cts route repair
+BACKEND_STAGES := cts route repair eco
 BACKEND_LEFS   := $(TECH_LEF) $(CELL_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x128.lef \
                   $(FLOW_PLATFORM)/lef/fakeram7_256x32.lef
 BACKEND_GDS    := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -18,14 +18,15 @@ BACKEND_GDS    := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_
 cts_inputs     := flow/cts.tcl $(BACKEND_COMMON) $(FLOW_DIR)/place_detail.odb $(FLOW_SDC_FILES)
 route_inputs   := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/cts.odb $(FLOW_SDC_FILES)
 repair_inputs  := flow/repair.tcl $(BACKEND_COMMON) $(FLOW_DIR)/route.odb $(FLOW_SDC_FILES)
+eco_inputs     := flow/eco.tcl $(BACKEND_COMMON) $(FLOW_DIR)/repair.odb $(FLOW_SDC_FILES)
 
 # Each stage reruns when the checksums of its inputs change, as the
 # placement stages do
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call flow_stage,$(stage))))
 
-# The repair stage writes the final DEF and netlist with its database
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/repair.odb
-	@test -s $@ || { echo "$@ is missing, rerun the repair stage"; exit 1; }
+# The ECO stage writes the final DEF and netlist with its database
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/eco.odb
+	@test -s $@ || { echo "$@ is missing, rerun the ECO stage"; exit 1; }
 
 # -------------------------------------------------------------------
 # GDS, picture and checks
@@ -68,7 +69,7 @@ backend-signoff: $(BACKEND_CONFIG)
 # -------------------------------------------------------------------
 # Targets
 # -------------------------------------------------------------------
-.PHONY: backend backend-cts backend-route backend-repair backend-gds backend-picture backend-times
+.PHONY: backend backend-cts backend-route backend-repair backend-eco backend-gds backend-picture backend-times
 
 backend: backend-gds backend-picture
 	@$(MAKE) --no-print-directory route-check
@@ -77,6 +78,7 @@ backend: backend-gds backend-picture
 backend-cts: $(FLOW_DIR)/cts.odb
 backend-route: $(FLOW_DIR)/route.odb
 backend-repair: $(FLOW_DIR)/repair.odb
+backend-eco: $(FLOW_DIR)/eco.odb
 backend-gds: $(FLOW_DIR)/final.gds
 backend-picture: $(FLOW_DIR)/routed.png
 

@@ -59,7 +59,12 @@ set repair_utilization 80
 
 # Lower layers lose some capacity to pin access. M6 and M7 keep all of
 # theirs, since the M7 obstructions already take a third of M7
-set route_adjustments  {M2 0.40 M3 0.25 M4 0.10 M5 0.05 M6 0.0 M7 0.0}
+set route_adjustments  {M2 0.40 M3 0.25 M4 0.0 M5 0.05 M6 0.0 M7 0.0}
+# M4 holds back capacity for the memories' pins only over their pin
+# edge and within this reach of it, half a pair channel
+set macro_pin_layer      M4
+set macro_pin_adjustment 0.10
+set macro_pin_reach      6.0
 set route_iterations   100
 set route_drc_report   route_drc.rpt
 
@@ -71,6 +76,19 @@ set route_drc_report   route_drc.rpt
 set repair_slew_margin 10
 set repair_cap_margin  10
 set repair_drc_report  repair_drc.rpt
+
+# -------------------------------------------------------------------
+# ECO on the routed design
+# -------------------------------------------------------------------
+set eco_setup_margin   5
+set eco_hold_margin    10
+
+# Threshold recovery: an SLVT cell with more setup slack than the
+# margin takes its LVT twin, in batches, while the worst setup slack
+# stays above the floor
+set threshold_margin   40
+set threshold_floor    25
+set threshold_batch    200
 
 # -------------------------------------------------------------------
 # Finishing

@@ -255,3 +255,46 @@ proc power_on_tracks {layer intervals} {
     }
     return $clashes
 }
+
+# -------------------------------------------------------------------
+# Global routing capacity
+# -------------------------------------------------------------------
+
+# The layer adjustments hold back capacity for pin access. Standard
+# cells have their pins on M1 and M2, and only the memories have pins
+# on M4, all along one edge. M4 therefore holds back capacity only
+# beside those pin edges, and keeps all of it elsewhere, in the bands
+# of standard cells above and below the macro tiers in particular,
+# where the die's east-west routes pass the macros.
+proc apply_route_adjustments {} {
+    global route_adjustments macro_pin_layer macro_pin_adjustment macro_pin_reach
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set reach [dbu $macro_pin_reach]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set region [list [um [expr {max([tcl::mathfunc::min {*}$xs] - $reach, [$die xMin])}]] \
+                         [um [tcl::mathfunc::min {*}$ys]] \
+                         [um [expr {min([tcl::mathfunc::max {*}$xs] + $reach, [$die xMax])}]] \
+                         [um [tcl::mathfunc::max {*}$ys]]]
+        set_global_routing_region_adjustment $region -layer $macro_pin_layer -adjustment $macro_pin_adjustment
+    }
+}

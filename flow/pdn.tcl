@@ -109,8 +109,9 @@ foreach net_name {VDD VSS} {
 # M9 feed points
 # -------------------------------------------------------------------
 
-# Every other M9 strap of each net takes a feed point each 50 um along
-# its length, a 50 um pitch for each rail.
+# Every M9 strap of each net that lies a multiple of 50 um from the
+# first takes a feed point each 50 um along its length, a 50 um pitch
+# for each rail.
 set m9 [$tech findLayer M9]
 set sources [open $build/power_sources.toml w]
 puts $sources "# ==================================================================="
@@ -134,7 +135,7 @@ foreach net_name {VDD VSS} {
     set strap_index 0
     foreach strap [lsort -integer -index 0 $straps] {
         lassign $strap x y1 y2
-        if {$strap_index % 2 == 0} {
+        if {$strap_index % round($feed_pitch / $m9_pitch) == 0} {
             set length [expr {$y2 - $y1}]
             set feeds [expr {max(1, int($length / [dbu $feed_pitch]))}]
             set start [expr {$y1 + ($length - ($feeds - 1) * [dbu $feed_pitch]) / 2}]

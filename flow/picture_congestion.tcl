@@ -15,9 +15,7 @@ set_thread_count $threads
 # routing stage's layers and adjustments. The routed wires of the DEF
 # take up the grid's capacity, so the map shows the routed layout.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 global_route -congestion_iterations $route_iterations -allow_congestion
 
 gui::set_display_controls "Nets/*" visible false

@@ -13,6 +13,73 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 
+# -------------------------------------------------------------------
+# Spare cells
+# -------------------------------------------------------------------
+
+# Each group stands at the mean place of its unit's cells and is
+# legalized with them. Inputs are tied low, outputs stay open, and the
+# flip-flop takes clk, since a metal-only ECO cannot add a clock branch.
+# The spares come after scan stitching, so they lie on no chain, and
+# they are kept from repair, which would otherwise remove them or give
+# each tied pin a tie cell of its own.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set clock_net [[$block findBTerm $core_clock] getNet]
+set spare_count 0
+foreach {group pattern} $spare_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![regexp $pattern [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr members
+    }
+    if {$members == 0} {
+        fail "no cell of spare group $group matches $pattern"
+    }
+    set x [expr {round($sum_x / $members)}]
+    set y [expr {round($sum_y / $members)}]
+
+    foreach tie {a b} {
+        set tie_inst [odb::dbInst_create $block [$db findMaster $spare_tie_cell] spare_${group}_tie_$tie]
+        $tie_inst setLocation $x $y
+        $tie_inst setPlacementStatus PLACED
+        set tie_net($tie) [odb::dbNet_create $block spare_${group}_low_$tie]
+        [$tie_inst findITerm L] connect $tie_net($tie)
+        $tie_inst setDoNotTouch 1
+    }
+    set index 0
+    foreach {master tie} $spare_cells {
+        set name spare_${group}_[string tolower [lindex [split $master _] 0]]_$index
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                $iterm connect $clock_net
+            } else {
+                $iterm connect $tie_net($tie)
+            }
+        }
+        $inst setDoNotTouch 1
+        incr index
+        incr spare_count
+    }
+    foreach tie {a b} {
+        $tie_net($tie) setDoNotTouch 1
+    }
+}
+puts "spare cells: $spare_count in [expr {[llength $spare_groups] / 2}] groups"
+
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal: $message"

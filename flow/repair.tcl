@@ -65,9 +65,7 @@ foreach inst [$block getInsts] {
 # touches them. The margins cover what extraction adds to the estimate
 # of the global routes, which left pins a few picoseconds over the slew
 # limit when routing repaired without them.
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 global_route -start_incremental
 estimate_parasitics -global_routing
 note_slack "routed, estimated" $report
@@ -162,8 +160,7 @@ if {$reserved_after != $reserved_before} {
 # Written before extraction, which drops the router's patches. The
 # database keeps a name of its own until the limits are checked on the
 # extracted wires, so that a faulty stage runs again.
-write_def $build/final.def
-write_verilog -remove_cells $netlist_removals $build/final.v
+write_def $build/repair.def
 write_db $build/repair_unchecked.odb
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing

@@ -40,13 +40,13 @@ if {$reserved_before == 0} {
 # -------------------------------------------------------------------
 # Global route
 # -------------------------------------------------------------------
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+apply_route_adjustments
 
 proc route_globally {label} {
     global route_iterations report
-    set command [list global_route -congestion_iterations $route_iterations -verbose]
+    global build
+    set command [list global_route -congestion_iterations $route_iterations -verbose \
+        -congestion_report_file $build/reports/congestion_[string map {" " _} $label].rpt]
     if {[catch {tee -quiet -variable route_log $command} message]} {
         fail "global route ($label) stopped: $message"
     }

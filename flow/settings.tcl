@@ -119,8 +119,10 @@ set m5_pitch           5.376
 # kit's only wide via from M5 to M6 wants 0.288 um there
 set m8_width           0.288
 set m8_pitch           5.4
-set m9_width           1.6
-set m9_pitch           25.0
+# M9 carries much of the drop at 1 GHz: twice release 1.1's straps, at
+# the kit's widest M9 (2 um)
+set m9_width           2.0
+set m9_pitch           12.5
 set feed_pitch         50.0
 set m8_resistance      0.0084
 set m9_resistance      0.0089
@@ -147,6 +149,37 @@ set scan_en_buffer     BUFx4f_ASAP7_75t_R
 set scan_en_fanout     24
 set sync_first_stage   {stage\\?\[0\\?\]}
 set chain_tolerance    2
+
+# -------------------------------------------------------------------
+# Spare cells for metal-only ECOs
+# -------------------------------------------------------------------
+
+# One group beside each unit that a later ECO could touch, at the mean
+# place of the unit's cells
+set spare_groups       {
+    ingress  {^u_ingress[./]}
+    west     {^u_xbar[./]g_bank\\?\[[0-3]\\?\]}
+    east     {^u_xbar[./]g_bank\\?\[[4-7]\\?\]}
+    roi      {^u_roi[./]}
+    match    {^u_match[./]}
+    regs     {^u_regs[./]}
+    engine0  {^g_engine\\?\[0\\?\]}
+    engine1  {^g_engine\\?\[1\\?\]}
+    engine2  {^g_engine\\?\[2\\?\]}
+    engine3  {^g_engine\\?\[3\\?\]}
+    recq     {^u_recq[./]}
+}
+# Cells of a group and the tie cell that holds their inputs. Two ties a
+# group keep each tie net under 16 loads.
+set spare_cells        {
+    INVx2_ASAP7_75t_R   a  INVx2_ASAP7_75t_R   a
+    NAND2x1_ASAP7_75t_R a  NAND2x1_ASAP7_75t_R a
+    NOR2x1_ASAP7_75t_R  a  NOR2x1_ASAP7_75t_R  a
+    DFFHQNx1_ASAP7_75t_R a
+    AOI22x1_ASAP7_75t_R b  OAI22x1_ASAP7_75t_R b
+    AO22x1_ASAP7_75t_R  b
+}
+set spare_tie_cell     TIELOx1_ASAP7_75t_R
 
 # -------------------------------------------------------------------
 # Reports

@@ -7,62 +7,62 @@
 
 [power.sources]
 VDD = [
-    ["M9", 20.910, 30.840],
-    ["M9", 20.910, 80.840],
-    ["M9", 20.910, 130.840],
-    ["M9", 20.910, 180.840],
-    ["M9", 70.910, 30.840],
-    ["M9", 70.910, 80.840],
-    ["M9", 70.910, 130.840],
-    ["M9", 70.910, 180.840],
-    ["M9", 120.910, 30.840],
-    ["M9", 120.910, 80.840],
-    ["M9", 120.910, 130.840],
-    ["M9", 120.910, 180.840],
-    ["M9", 170.910, 30.840],
-    ["M9", 170.910, 80.840],
-    ["M9", 170.910, 130.840],
-    ["M9", 170.910, 180.840],
-    ["M9", 220.910, 30.840],
-    ["M9", 220.910, 80.840],
-    ["M9", 220.910, 130.840],
-    ["M9", 220.910, 180.840],
-    ["M9", 270.910, 30.840],
-    ["M9", 270.910, 80.840],
-    ["M9", 270.910, 130.840],
-    ["M9", 270.910, 180.840],
-    ["M9", 320.910, 30.840],
-    ["M9", 320.910, 80.840],
-    ["M9", 320.910, 130.840],
-    ["M9", 320.910, 180.840],
+    ["M9", 11.535, 30.840],
+    ["M9", 11.535, 80.840],
+    ["M9", 11.535, 130.840],
+    ["M9", 11.535, 180.840],
+    ["M9", 61.535, 30.840],
+    ["M9", 61.535, 80.840],
+    ["M9", 61.535, 130.840],
+    ["M9", 61.535, 180.840],
+    ["M9", 111.535, 30.840],
+    ["M9", 111.535, 80.840],
+    ["M9", 111.535, 130.840],
+    ["M9", 111.535, 180.840],
+    ["M9", 161.535, 30.840],
+    ["M9", 161.535, 80.840],
+    ["M9", 161.535, 130.840],
+    ["M9", 161.535, 180.840],
+    ["M9", 211.535, 30.840],
+    ["M9", 211.535, 80.840],
+    ["M9", 211.535, 130.840],
+    ["M9", 211.535, 180.840],
+    ["M9", 261.535, 30.840],
+    ["M9", 261.535, 80.840],
+    ["M9", 261.535, 130.840],
+    ["M9", 261.535, 180.840],
+    ["M9", 311.535, 30.840],
+    ["M9", 311.535, 80.840],
+    ["M9", 311.535, 130.840],
+    ["M9", 311.535, 180.840],
 ]
 VSS = [
-    ["M9", 8.410, 30.840],
-    ["M9", 8.410, 80.840],
-    ["M9", 8.410, 130.840],
-    ["M9", 8.410, 180.840],
-    ["M9", 58.410, 30.840],
-    ["M9", 58.410, 80.840],
-    ["M9", 58.410, 130.840],
-    ["M9", 58.410, 180.840],
-    ["M9", 108.410, 30.840],
-    ["M9", 108.410, 80.840],
-    ["M9", 108.410, 130.840],
-    ["M9", 108.410, 180.840],
-    ["M9", 158.410, 30.840],
-    ["M9", 158.410, 80.840],
-    ["M9", 158.410, 130.840],
-    ["M9", 158.410, 180.840],
-    ["M9", 208.410, 30.840],
-    ["M9", 208.410, 80.840],
-    ["M9", 208.410, 130.840],
-    ["M9", 208.410, 180.840],
-    ["M9", 258.410, 30.840],
-    ["M9", 258.410, 80.840],
-    ["M9", 258.410, 130.840],
-    ["M9", 258.410, 180.840],
-    ["M9", 308.410, 30.840],
-    ["M9", 308.410, 80.840],
-    ["M9", 308.410, 130.840],
-    ["M9", 308.410, 180.840],
+    ["M9", 5.285, 30.840],
+    ["M9", 5.285, 80.840],
+    ["M9", 5.285, 130.840],
+    ["M9", 5.285, 180.840],
+    ["M9", 55.285, 30.840],
+    ["M9", 55.285, 80.840],
+    ["M9", 55.285, 130.840],
+    ["M9", 55.285, 180.840],
+    ["M9", 105.285, 30.840],
+    ["M9", 105.285, 80.840],
+    ["M9", 105.285, 130.840],
+    ["M9", 105.285, 180.840],
+    ["M9", 155.285, 30.840],
+    ["M9", 155.285, 80.840],
+    ["M9", 155.285, 130.840],
+    ["M9", 155.285, 180.840],
+    ["M9", 205.285, 30.840],
+    ["M9", 205.285, 80.840],
+    ["M9", 205.285, 130.840],
+    ["M9", 205.285, 180.840],
+    ["M9", 255.285, 30.840],
+    ["M9", 255.285, 80.840],
+    ["M9", 255.285, 130.840],
+    ["M9", 255.285, 180.840],
+    ["M9", 305.285, 30.840],
+    ["M9", 305.285, 80.840],
+    ["M9", 305.285, 130.840],
+    ["M9", 305.285, 180.840],
 ]

@@ -1,0 +1,204 @@
+# ===================================================================
+# eco.tcl - last violations and threshold recovery, routed design
+# ===================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+source $flow_dir/backend_settings.tcl
+source $flow_dir/corners.tcl
+
+open_corners repair
+prepare_timing
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+file mkdir $build/reports
+set report [open $build/reports/eco.txt w]
+set faults {}
+
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+lassign [note_slack "routed, extracted" $report] setup_before hold_before
+
+# -------------------------------------------------------------------
+# Last violations
+# -------------------------------------------------------------------
+
+# Timing repair on the extracted wires, with only the new and resized
+# cells placed and their nets routed again. A layout without a
+# violation passes through unchanged.
+if {$setup_before < 0 || $hold_before < 0} {
+    remove_fillers
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    apply_route_adjustments
+    global_route -start_incremental
+    if {$setup_before < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
+    }
+    if {$hold_before < 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+    }
+
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {[catch {check_placement -verbose} message]} {
+        fail "placement is not legal after the ECO: $message"
+    }
+
+    set touched [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_iterations $route_iterations
+    set drc_report $build/reports/eco_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations 0
+    if {[file exists $drc_report]} {
+        set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
+    }
+    puts $report "cells added or resized: [llength $changed], nets routed again: [dict size $touched]"
+    puts $report "router violations: $violations"
+    if {$violations > 0} {
+        lappend faults "$violations router violations, see $drc_report"
+    }
+    filler_placement $filler_cells
+    connect_supplies
+    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    note_slack "after the ECO" $report
+} else {
+    puts $report "no setup or hold violation: nothing to repair"
+}
+
+# -------------------------------------------------------------------
+# Threshold recovery
+# -------------------------------------------------------------------
+
+# An SLVT cell whose worst setup slack at SS stays above the margin
+# takes its LVT twin, which has the same footprint and pins, so no wire
+# changes. Swaps go in batches, worst slack last, and a batch that
+# takes the worst slack below the figure before the step, or below
+# zero, is undone.
+proc cell_slack {cell} {
+    set worst -1e9
+    set pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $pins] > 0} {
+        set worst 1e9
+    }
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc count_slvt {} {
+    set slvt 0
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    return [list $slvt $cells]
+}
+
+lassign [note_slack "before recovery" $report] setup_start hold_start
+# The floor is the worst slack before the step, or the margin kept for
+# sign-off's extraction where the layout has more
+set setup_floor [expr {min($setup_start, $threshold_floor)}]
+lassign [count_slvt] slvt_before cells
+set candidates {}
+foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+    set master [get_property $cell ref_name]
+    set twin [regsub {_SL$} $master _L]
+    if {[string match FILLER* $master] || [$db findMaster $twin] eq "NULL"} {
+        continue
+    }
+    set slack [cell_slack $cell]
+    if {$slack > $threshold_margin} {
+        lappend candidates [list $slack $cell $twin $master]
+    }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+
+set swapped 0
+set undone 0
+for {set first 0} {$first < [llength $candidates]} {incr first $threshold_batch} {
+    set batch [lrange $candidates $first [expr {$first + $threshold_batch - 1}]]
+    set done {}
+    foreach candidate $batch {
+        lassign $candidate slack cell twin master
+        replace_cell $cell $twin
+    }
+    if {[worst_slack -max -scene slow] < $setup_floor} {
+        foreach candidate $batch {
+            lassign $candidate slack cell twin master
+            replace_cell $cell $master
+        }
+        incr undone [llength $batch]
+    } else {
+        incr swapped [llength $batch]
+    }
+}
+lassign [count_slvt] slvt_after cells
+puts $report [format "threshold recovery: %d SLVT cells above %.0f ps of slack, %d swapped to LVT, %d undone" \
+    [llength $candidates] $threshold_margin $swapped $undone]
+puts $report [format "SLVT share: %.2f%% before, %.2f%% after, of %d standard cells" \
+    [expr {100.0 * $slvt_before / $cells}] [expr {100.0 * $slvt_after / $cells}] $cells]
+lassign [note_slack "after recovery" $report] setup_after hold_after
+if {$setup_after < 0 || $hold_after < 0} {
+    lappend faults [format "setup %.1f ps or hold %.1f ps still negative after the ECO" $setup_after $hold_after]
+}
+
+# -------------------------------------------------------------------
+# Final views
+# -------------------------------------------------------------------
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $build/reports/eco_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/reports/eco_hold.rpt
+close $report
+exec cat $build/reports/eco.txt >@ stdout
+if {[llength $faults] > 0} {
+    fail [join $faults "; "]
+}
+write_def $build/final.def
+write_verilog -remove_cells $netlist_removals $build/final.v
+save_stage eco
