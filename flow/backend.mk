@@ -4,7 +4,7 @@
 
 PYTHON_EXE     ?= python3
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/lusaka_crs.toml
+SIGNOFF_CONFIG ?= signoff/lusaka_crs_1g.toml
 
 BACKEND_COMMON := flow/backend_settings.tcl flow/corners.tcl
 BACKEND_STAGES := cts route repair eco
@@ -94,7 +94,7 @@ backend-times:
 # The layer use is the routed wire length against the tracks of each
 # layer, and the heat maps are the router's, by layer.
 CLOSING_DEF      ?= $(FLOW_DIR)/final.def
-CLOSING_SPEF_DIR ?= $(BUILD)/signoff/lusaka_crs/parasitics
+CLOSING_SPEF_DIR ?= $(BUILD)/signoff/lusaka_crs_1g/parasitics
 CLOSING_DIR      ?= $(FLOW_DIR)/reports
 
 .PHONY: closing-report

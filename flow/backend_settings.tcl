@@ -83,6 +83,19 @@ set repair_drc_report  repair_drc.rpt
 set eco_setup_margin   5
 set eco_hold_margin    10
 
+# Ports whose hold the ECO stage times against the register nearest
+# the mean clock arrival at FF, as a session of the fast corner alone
+# does. With both corners loaded, the constraints take a register near
+# the mean at both, which read hit inputs 28 ps too kindly at FF.
+set hold_ports         {
+    clk     {hit_valid hit_data[*] roi_valid roi_data[*] rec_ready rst_n scan_en test_mode
+             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+            {hit_ready roi_ready rec_valid rec_data[*]
+             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+    reg_clk {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[7]}
+            {reg_ack reg_rdata[*] scan_out[7]}
+}
+
 # Threshold recovery: an SLVT cell with more setup slack than the
 # margin takes its LVT twin, in batches, while the worst setup slack
 # stays above the floor

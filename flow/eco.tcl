@@ -21,6 +21,25 @@ set report [open $build/reports/eco.txt w]
 set faults {}
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
+
+# Hold at the ports against the register nearest the mean arrival at
+# FF. The extra minimum delays add to those of the constraints, and the
+# worse of the two is timed.
+foreach {clock inputs outputs} $hold_ports {
+    set arrivals [dict get [::clock_arrival::sinks $clock] fast]
+    set mean [::clock_arrival::mean $arrivals]
+    set reference ""
+    set nearest 1e9
+    dict for {pin time} $arrivals {
+        if {abs($time - $mean) < $nearest} {
+            set nearest [expr {abs($time - $mean)}]
+            set reference $pin
+        }
+    }
+    set_input_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $inputs]
+    set_output_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $outputs]
+    puts $report "hold at the $clock ports from [get_full_name $reference], [format %.1f $mean] ps at FF, the mean"
+}
 lassign [note_slack "routed, extracted" $report] setup_before hold_before
 
 # -------------------------------------------------------------------

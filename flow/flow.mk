@@ -97,7 +97,7 @@ flow-check:
 CI_DEF         := $(FLOW_DIR)/scan_stitch.def
 CI_NETLIST     := $(FLOW_DIR)/scan_stitch.v
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/lusaka_crs.toml
+SIGNOFF_CONFIG ?= signoff/lusaka_crs_1g.toml
 EARLY_DIR      ?= $(BUILD)/signoff/early
 
 .PHONY: flow-ci flow-early flow-equiv
