@@ -1216,6 +1216,16 @@ def run_equal_peaks():
     run.add_frame(second, 0xA1)
     run.add_list([(0, 255, 0, 255)], 0xA1)
 
+    # A column of pixels rising to its seed at the bottom, and a lone
+    # seed four rows below it, held until the column's cluster ends. The
+    # seed lies outside the cluster's mask, which covers the rows above
+    # the cluster's seed but none below, so the matcher must not drop it.
+    third = Frame()
+    third.add({(55, 100): 6, (56, 100): 7, (57, 100): 8, (58, 100): 9, (59, 100): 10,
+               (60, 100): 15, (64, 100): 12})
+    run.add_frame(third, 0xA2)
+    run.add_list([(0, 255, 0, 255)], 0xA2)
+
     run.release_rois()
     run.release_hits()
     run.wait_idle()
@@ -1226,6 +1236,9 @@ def run_equal_peaks():
              (36, 230), (36, 231), (37, 230), (37, 231), (125, 10), (125, 11), (125, 12)}
     seeds = [(r.row, r.column) for s in run.model.searches for r in s.records if (r.row, r.column) in pairs]
     assert len(seeds) == 5, seeds
+    below = [(r.row, r.column) for s in run.model.searches for r in s.records if (r.row, r.column) in
+             {(60, 100), (64, 100)}]
+    assert sorted(below) == [(60, 100), (64, 100)], below
     return run
 
 
