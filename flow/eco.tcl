@@ -47,9 +47,10 @@ lassign [note_slack "routed, extracted" $report] setup_before hold_before
 # -------------------------------------------------------------------
 
 # Timing repair on the extracted wires, with only the new and resized
-# cells placed and their nets routed again. A layout without a
-# violation passes through unchanged.
-if {$setup_before < 0 || $hold_before < 0} {
+# cells placed and their nets routed again. Hold is repaired below its
+# margin, since sign-off read it up to 4 ps worse than this stage. A
+# layout that meets both passes through unchanged.
+if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
     remove_fillers
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -60,7 +61,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
     }
-    if {$hold_before < 0} {
+    if {$hold_before < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
     }
 
@@ -117,7 +118,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     extract_parasitics -ext_model_file $extraction_rules -for_timing
     note_slack "after the ECO" $report
 } else {
-    puts $report "no setup or hold violation: nothing to repair"
+    puts $report "setup met and hold above its margin: nothing to repair"
 }
 
 # -------------------------------------------------------------------

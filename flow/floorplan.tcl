@@ -181,25 +181,18 @@ foreach {x1 x2 y1 y2} $mouths {
 # -------------------------------------------------------------------
 # Pins
 # -------------------------------------------------------------------
-dict for {edge patterns} $pin_edges {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            set name [get_full_name $port]
-            if {$name ne "clk"} {
-                lappend names $name
-            }
-        }
+# The grade keeps the slot of release 1.1, so every signal pin stands
+# where release 1.1 has it, on the edges and in the order that
+# pin_edges gives (the floorplan check holds them to it)
+source $flow_dir/$pin_places
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
     }
-    set_io_pin_constraint -pin_names $names -region $edge:*
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        fail "pin [$bterm getName] has no place in $pin_places"
+    }
 }
-
-# The core clock enters at the south centre
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names clk \
-    -region bottom:[expr {$middle - $clock_pin_span / 2}]-[expr {$middle + $clock_pin_span / 2}]
-
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 
 # -------------------------------------------------------------------
 # Engine regions

@@ -35,7 +35,8 @@ kit: $(UPDATE_KIT_FILES)
 # -------------------------------------------------------------------
 FLOW_STAGES    := floorplan scan_swap pdn place_global scan_stitch place_detail
 
-floorplan_inputs    := flow/floorplan.tcl flow/engine_regions.tcl $(FLOW_NETLIST) $(FLOW_SDC_FILES)
+floorplan_inputs    := flow/floorplan.tcl flow/engine_regions.tcl flow/pins_release_1_1.tcl $(FLOW_NETLIST) \
+                       $(FLOW_SDC_FILES)
 scan_swap_inputs    := flow/scan_swap.tcl $(FLOW_DIR)/floorplan.odb
 pdn_inputs          := flow/pdn.tcl $(FLOW_DIR)/scan_swap.odb
 place_global_inputs := flow/place_global.tcl $(FLOW_DIR)/pdn.odb $(FLOW_SDC_FILES)
@@ -132,3 +133,17 @@ flow-clean:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.log $(FLOW_DIR)/reports
 
 FORCE:
+
+# -------------------------------------------------------------------
+# Pin places of release 1.1
+# -------------------------------------------------------------------
+
+# Rebuilds release 1.1's routed layout in its own checkout and writes
+# the pin places that the floorplan keeps
+.PHONY: pins-release-1.1
+pins-release-1.1:
+	$(MAKE) release-1.1 RELEASE_TARGET=crossing
+	$(PYTHON_EXE) flow/pins_from_def.py --def $(BUILD)/release-1.1/build/crossing/final.def \
+	    --source "release 1.1 (commit 7ae8568), build/crossing/final.def of make release-1.1 RELEASE_TARGET=crossing" \
+	    --out flow/pins_release_1_1.tcl
+

@@ -81,6 +81,8 @@ set pin_edges          {
     bottom {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
 set clock_pin_span     10.0
+# Pin places of release 1.1, written by flow/pins_from_def.py
+set pin_places         pins_release_1_1.tcl
 set pin_layers_h       M4
 set pin_layers_v       M5
 

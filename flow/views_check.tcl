@@ -21,8 +21,9 @@ read_spef $view_dir/lusaka_crs.spef
 # -------------------------------------------------------------------
 
 # A tie cell or a full adder output that feeds nothing has no wire, and
-# so no parasitics. Such drivers are counted apart, and any other
-# driver without parasitics fails the check.
+# so no parasitics, nor has a spare cell's open output. Such drivers
+# are counted apart, and any other driver without parasitics fails the
+# check.
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
         $annotation -> unannotated listing partial]} {
@@ -32,8 +33,8 @@ set floating {}
 set bare {}
 foreach name [split [string trim $listing] "\n"] {
     set pin [get_pins [string trim $name]]
-    set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || ([llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
         lappend floating [get_full_name $pin]
     } else {
         lappend bare [get_full_name $pin]
@@ -74,16 +75,23 @@ proc read_slacks {file_name} {
 
 set block [read_slacks $view_dir/reports/${view_name}_block.txt]
 set alone [read_slacks $view_dir/reports/${view_name}_alone.txt]
+# Paths that end inside the block must read as in the block's session.
+# An output delay alone is a number, which cannot credit the clock path
+# that the launching register shares with the reference register, so
+# a path to an output may read tighter alone, never looser.
 set faults 0
 foreach side {setup hold} {
-    set difference [expr {[dict get $alone $side] - [dict get $block $side]}]
-    puts [format "%-5s block %10.4f ps  alone %10.4f ps  difference %7.4f ps" \
-        $side [dict get $block $side] [dict get $alone $side] $difference]
-    if {abs($difference) > 1.0} {
-        incr faults
+    foreach kind {internal output} {
+        set key ${side}_$kind
+        set difference [expr {[dict get $alone $key] - [dict get $block $key]}]
+        puts [format "%-5s %-8s block %10.4f ps  alone %10.4f ps  difference %7.4f ps" \
+            $side $kind [dict get $block $key] [dict get $alone $key] $difference]
+        if {($kind eq "internal" && abs($difference) > 1.0) || ($kind eq "output" && $difference > 1.0)} {
+            incr faults
+        }
     }
 }
 if {$faults > 0} {
-    fail "$view_name.sdc alone misses the block's own slacks by more than 1 ps"
+    fail "$view_name.sdc alone misses the block's own slacks by more than 1 ps, or reads an output looser"
 }
-puts "PASS $view_name.sdc reads alone with the block's own slacks"
+puts "PASS $view_name.sdc reads alone with the block's own slacks (outputs no looser)"

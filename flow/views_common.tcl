@@ -90,10 +90,29 @@ proc check_view_constraints {} {
 # -------------------------------------------------------------------
 # Worst slacks
 # -------------------------------------------------------------------
+# Worst setup and hold slack of the paths that end inside the block and
+# of those that end at an output port
 proc write_slacks {file_name} {
     file mkdir [file dirname $file_name]
     set file [open $file_name w]
-    puts $file [format "setup %.4f" [worst_slack -max]]
-    puts $file [format "hold  %.4f" [worst_slack -min]]
+    foreach {side delay} {setup max hold min} {
+        set worst [dict create internal "" output ""]
+        foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+                         -sort_by_slack] {
+            set kind [expr {[get_property [get_property $end endpoint] is_port] ? "output" : "internal"}]
+            if {[dict get $worst $kind] eq ""} {
+                dict set worst $kind [get_property $end slack]
+            }
+            if {[dict get $worst internal] ne "" && [dict get $worst output] ne ""} {
+                break
+            }
+        }
+        dict for {kind slack} $worst {
+            if {$slack eq ""} {
+                error "no $side path to an endpoint of kind $kind"
+            }
+            puts $file [format "%s_%s %.4f" $side $kind $slack]
+        }
+    }
     close $file
 }
