@@ -82,7 +82,7 @@ RELEASE_TARGET ?= signoff
 
 .PHONY: release-1.0 release-1.1 release-checkout-1.0 release-checkout-1.1
 
-release-checkout-%:
+release-checkout-1.0 release-checkout-1.1: release-checkout-%:
 	rm -rf $(BUILD)/release-$*
 	mkdir -p $(BUILD)/release-$*
 	git archive $(RELEASE_$(subst .,_,$*)) | tar -x -C $(BUILD)/release-$*
