@@ -479,3 +479,188 @@ reasoning afterwards.
        write waits, and the power-up order excludes it at power-up.
        Section 7.2 states it. Release 1.0 has the same window.
      - not covered
+
+7 Findings of the 1 GHz grade
+=============================
+
+Release 2.0 is the same block re-implemented at 1 GHz on the updated
+kit (design specification, section 11). Rows G1 to G6 are the cases
+and the work that the grade answers. The plan of section 11 was
+written from the trial of run 013 before any RTL change, and was then
+reviewed apart from its writing, with only the requirements and the
+design and interface specifications at hand. The review worked each
+new stage under back-pressure, a seed near a cluster in progress, a
+clear against a seed read, the step limit and edge flag, a core reset
+in every new stage and the throughput bound. Its findings are rows
+G1.1 to G1.8. Rows P1 to P5 are the faults of a review of the job's
+own plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1's RTL at 1.000 ns on the updated kit: placed at
+       -75.5 ps (writer to bank 6), with failing paths in the ROI
+       test, the moments and the matcher's mask lookup, and IR drop
+       of 3.17% on VDD with the release 1.1 grid.
+     - serious
+     - A plan written from the trial before the RTL: a change for
+       each path and its cost in cycles, the threshold-voltage plan,
+       the clock tree targets, the power grid and the spare cells
+       (design specification, section 11).
+     - run 013
+   * - G1.1
+     - The trial's routed worst path ran from ``roi_data`` into the
+       ROI skid buffer through two hold buffers at +2.2 ps, and the
+       skid change removes only ``roi_valid`` from the load enables.
+       A clock rule that the port registers be clocked no earlier
+       than the mean cannot hold with a 20 ps skew target.
+     - serious
+     - The skid buffer's data registers load on the registered ready,
+       so the input drives one multiplexer level. The clock rule was
+       wrong and is replaced by the tree's skew target around the
+       mean (section 11.4); a later capture clock would lose its gain
+       to hold buffers. An input register ahead of the skid buffer
+       was not needed once the routed figure was read.
+     - run 014 (``roi_data`` into the skid buffer at +33.8 ps in the
+       flow's extraction, before the grid change), sign-off setup at
+       SS and port skew of the grade
+   * - G1.2
+     - Wider M9 straps were claimed to cure the drop, while by the
+       flow's own resistances M9 carries under 1 mV of it.
+     - serious
+     - Sign-off's drop analysis takes 0.401 ohm a square for M8 and
+       M9. Halving each layer's resistance in turn showed that M8 and
+       M9 carry most of the drop (section 11.5). M9 is doubled in
+       count at the kit's widest 2.0 um; M8 keeps its straps, since
+       more M8 stacks took M6 tracks where routing overflowed.
+     - the layer analysis of section 11.5, sign-off ``ir`` of the
+       grade
+   * - G1.3
+     - Synthesis could merge the duplicated writer registers and the
+       read slot copies back into one, since they have the same
+       inputs.
+     - medium
+     - The synthesis script keeps every register by name. The grade's
+       netlist holds 128 ``east_wr_data`` flip-flops beside the 128
+       ``wr_data`` ones, and 16 ``read_slot_copy`` flip-flops; the
+       writer path no longer fails after placement.
+     - run 014 (netlist count, placed timing)
+   * - G1.4
+     - One more cycle a cluster was called a quarter of a cycle with
+       four engines, which fails where clusters run one after another
+       behind the hold rule.
+     - minor
+     - Section 11.2 states one cycle a cluster and takes the figure
+       from the workload run.
+     - ``workload`` (8.16 cycles a cluster on the grade's RTL)
+   * - G1.5
+     - The record queue's count path (-5.9 ps placed) was left to
+       placement and repair although it is logic, not wire.
+     - minor
+     - Left as planned: after the RTL changes it met at placement
+       and after routing.
+     - run 014, sign-off setup at SS
+   * - G1.6
+     - The plan contradicted itself: no port change in cycles against
+       a record one cycle later, a failing count of 318 against a
+       breakdown of 319, the row totals stage placed before the
+       clears, and the interface specification still at 850 MHz.
+     - minor
+     - Corrected in sections 11.1 and 11.2 and in the interface
+       specification's port list.
+     - reading of the documents
+   * - G1.7
+     - A skid buffer whose head register cannot load in the cycle in
+       which it is emptied takes a word every second cycle.
+     - minor
+     - The head register loads when it is empty or emptied, so the
+       port keeps one word a cycle.
+     - ``workload`` (throughput) and ``backpressure``
+   * - G1.8
+     - Spare cells serve no function, and a spare scan flip-flop on no
+       chain fails the scan checks.
+     - minor
+     - The spares are the one stated exception (section 11.6); their
+       flip-flops are plain ones on ``clk`` and lie on no chain.
+     - scan shift of the grade's final netlist (8 chains pass),
+       sign-off ``structure``
+   * - G2
+     - The grade's RTL must keep the locked testbench's signals and
+       bounds and pass its twelve runs.
+     - serious
+     - Five RTL changes, each naming its path of run 013 (section
+       11.2). The one_engine case's record spacings of a lone pixel
+       move from 9 to 10 cycles with the moments stage, after section
+       4.7 stated it.
+     - bench (12 of 12), ``make latency`` (7 and 28 cycles), sign-off
+       coverage and mutants
+   * - G3
+     - The layout must hold the release 1.1 outline, pins and macros
+       at 1 GHz, with the SLVT share and IR drop in limits and spare
+       cells for metal-only ECOs.
+     - serious
+     - Floorplan, macros and pins as release 1.1; threshold recovery
+       in the ECO stage; tree targets of section 11.4; M9 replanned;
+       110 spare cells in 11 groups; eight chains; an ECO stage on
+       the routed database.
+     - ``make check-layout`` (SLVT 1.7%), ``make flow-check``, scan
+       shift, sign-off ``ir``, ``placement``, ``routing``
+   * - G4
+     - The grade must pass sign-off at the release bars.
+     - serious
+     - ``signoff/lusaka_crs_1g.toml`` with the updated kit's rules at
+       every corner.
+     - the release run of the grade
+   * - G5
+     - The grade's views must be built and checked, and the abstract
+       compared with release 1.1's.
+     - medium
+     - ``make views`` and ``make views-compare``; integration notes
+       section 11.
+     - the views run of the grade
+   * - G6
+     - README section 1.1 quoted release 1.1's verdict as 31 passed,
+       where run 011 printed 32.
+     - minor
+     - The README quotes the run. Row X5 stays as it is.
+     - reading of run 011's record
+   * - P1
+     - Release 1.1's grid fails IR drop at 1 GHz (2.71% scales to
+       about 3.2%).
+     - serious
+     - The trial read the drop at 1.000 ns with the scaled macro
+       power (3.17%), and the grid was replanned (section 11.5).
+     - run 013, sign-off ``ir`` of the grade
+   * - P2
+     - With the testbench locked, a surviving mutant in restructured
+       logic would have no remedy.
+     - serious
+     - New stimulus with the model's results may be added to case
+       data to answer a survivor.
+     - sign-off ``mutants`` of the grade
+   * - P3
+     - A spare scan flip-flop on no chain fails the locked scan-chain
+       check.
+     - serious
+     - Spare flip-flops are plain ``DFFHQNx1`` cells.
+     - ``make scan-shift`` on the grade's final netlist
+   * - P4
+     - A ``tb/pending`` beside ``signoff/pending`` stops every sign-off
+       run.
+     - serious
+     - ``signoff/pending`` is the project's one list of open items.
+     - CI's sign-off run at the head
+   * - P5
+     - An older release rebuilt beside today's lock fails its lock
+       check.
+     - medium
+     - An older release is rebuilt in a checkout of its own, where
+       the lock check reads not applicable (README, section 1.2).
+     - the README's commands, tried on release 1.1

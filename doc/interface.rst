@@ -26,7 +26,7 @@ both valid and ready are high.
 ============== ===== ========= ==============================================
 Port           Dir   Width     Function
 ============== ===== ========= ==============================================
-``clk``        in    1         core clock, 850 MHz
+``clk``        in    1         core clock, 1 GHz (850 MHz before release 2.0)
 ``rst_n``      in    1         core reset, active low, asynchronous
 ``hit_valid``  in    1         hit word valid
 ``hit_ready``  out   1         hit word accepted

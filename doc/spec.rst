@@ -11,8 +11,10 @@ Lusaka-CRS is a cluster-aware region-of-interest hit selector for one
 zero-suppressed hits, finds the charge clusters whose seeds lie in the
 frame's regions of interest, and sends one 128-bit record for each.
 The data concentrator carries four copies. The block is one flat
-level, ``lusaka_crs``, on ASAP7 at 850 MHz (1.176 ns) at the SS corner
-(0.63 V, 100 C). Ports, word formats and registers are given in the
+level, ``lusaka_crs``, on ASAP7 at 1 GHz (1.000 ns) at the SS corner
+(0.63 V, 100 C), on the updated kit of section 9. Releases 1.0 and 1.1
+ran at 850 MHz (1.176 ns), and section 11 gives what the 1 GHz grade,
+release 2.0, changed. Ports, word formats and registers are given in the
 Lusaka-CRS interface specification. This document gives the
 organisation, the memories, the units, the floorplan and the clocking.
 
@@ -38,7 +40,7 @@ The clocks are listed below. They are asynchronous to each other.
 =========== ============================== =========================================
 Clock       Period                         Use
 =========== ============================== =========================================
-``clk``     1.176 ns (func), 10 ns (shift) every core register and all 21 macros
+``clk``     1.000 ns (func), 10 ns (shift) every core register and all 21 macros
 ``reg_clk`` 10 ns                          register port and its side of the crossing
 =========== ============================== =========================================
 
@@ -1033,7 +1035,7 @@ M1, M2 horizontal 0.018 um  every row (rails)                  VDD, VSS
 M5     vertical   0.12 um   5.376 um a pair, 0.072 um apart    VDD, VSS
 M8     horizontal 0.288 um  5.4 um a net, the nets 2.7 um      VDD, VSS
                             apart
-M9     vertical   1.6 um    25 um a net, the nets 12.5 um      VDD, VSS
+M9     vertical   2.0 um    12.5 um a net, the nets 6.25 um    VDD, VSS
                             apart, block pins
 ====== ========== ========= ================================== ==========
 
@@ -1054,11 +1056,13 @@ connected.
 7.2 Feed points
 ---------------
 
-The block is fed at points on its M9 straps. Every other M9 strap of
+The block is fed at points on its M9 straps. Every fourth M9 strap of
 each net takes a point every 50 um along its length, centred on the
 strap, which gives each net a 50 um grid of 28 points (VDD at x =
-20.91 + 50 k um, VSS at x = 8.41 + 50 k um, both at y = 30.84,
-80.84, 130.84 and 180.84 um). The power grid stage writes them to
+11.535 + 50 k um, VSS at x = 5.285 + 50 k um, both at y = 30.84,
+80.84, 130.84 and 180.84 um). Releases 1.0 and 1.1 had M9 straps of
+1.6 um at 25 um a net, fed on every other strap at x = 20.91 + 50 k
+(VDD) and 8.41 + 50 k um (VSS), at the same y. The power grid stage writes them to
 ``build/flow/power_sources.toml``. The committed copy is
 ``signoff/lusaka_crs_power.toml``, and sign-off fails when the two
 differ.
@@ -1359,7 +1363,7 @@ Figure                             Run 013, placed
 Synthesized cells                  74,651, of them 12,256 flip-flops
 Standard cells placed              93,395
 Worst and total negative slack     -75.5 ps, -2,220.9 ps
-Failing endpoints                  318: 301 ``u_match``, 8 ``u_xbar``,
+Failing endpoints                  319: 301 ``u_match``, 8 ``u_xbar``,
                                    5 ``u_roi``, 1 in each engine, 1
                                    ``u_recq``
 SLVT share                         3.9% of the standard cells
@@ -1396,7 +1400,8 @@ sign-off's own extraction, so the paths above are fixed in the RTL.
 ----------------
 
 Each path is fixed as listed below. Only the moments stage costs a
-cycle, and no change is seen at the ports in cycles.
+cycle. Hits, ROIs and the register port keep their cycles at the
+ports, and a record leaves one cycle later.
 
 =============================== ====================================== ============================
 Path                            Change                                 Cycles
@@ -1425,18 +1430,21 @@ dispatch one cycle later. Against the fixed latencies of section 4.7,
 the worst cluster takes 28 cycles from dispatch to the next dispatch
 (limit 40), the typical one 12, and the region is still loaded 7
 cycles after the dispatch (limit 9). A seed that is dropped does not
-reach ``SUM`` and keeps its 6 cycles. The throughput falls by at most
-one engine cycle a cluster, a quarter of a cycle a cluster with four
-engines, against the 3.8 cycles of margin of release 1.1's workload
-run (8.16 of 12). At the ports, hits, ROIs and the register port keep
-their cycles. A record leaves one cycle later than in release 1.1,
-and the interface specification fixes no cycle count for it.
+reach ``SUM`` and keeps its 6 cycles. Each cluster holds its engine
+one cycle longer. Where clusters run one after another, behind the
+hold rule, that is one cycle more a cluster. The workload run gives
+the figure. A record leaves one cycle later than in release 1.1, and
+the interface specification fixes no cycle count for it.
 
-The matcher's hold rule sees every new stage. The row totals stage
-lies inside the engine, between the mask's last step and the clears,
-so a cluster is in progress through it as before, and the matcher
-receives the mask when the engine ends. The duplicated writer and the
-read slot copies change no cycle and no order.
+The row totals stage lies inside the engine and runs while the engine
+is in ``SUM``, overlapped with the clears, which start two cycles
+after the mask is final (section 4.7). A cluster is in progress
+through it, and the matcher receives the mask when the engine ends,
+as before. The duplicated writer and the read slot copies load the
+same values in the same cycles as the single registers did, take the
+core reset alike, and change no cycle and no order. The skid buffer's
+head register still loads in the cycle in which it is emptied, so a
+port keeps its rate of one word a cycle.
 
 11.3 Threshold voltages
 -----------------------
@@ -1457,41 +1465,78 @@ from sign-off's power check beside release 1.1's 2.74 mW.
 
 The port budgets count from the mean arrival of ``clk`` at the
 registers. At 1.000 ns an ROI input leaves 325 ps inside the block
-after 640 ps of external delay and 35 ps of uncertainty. Release 1.1's
-ROI path took 365 ps with its hold buffers, so every register behind a
-data port must be clocked no earlier than the mean, and the tree keeps
-the registers within 20 ps of it (target skew 20 ps, as before). The
-clock-to-output of the ready outputs leaves more room. Hold at FF has
-8 ps of uncertainty, and the memories' clock pins stay 40 ps ahead of
-the registers' mean arrival for their 50 ps hold. Useful skew is not
-used. The insertion delay follows from the tree and is carried into
-the timing models.
+after 640 ps of external delay and 35 ps of uncertainty, less the
+setup time and the amount by which the capture register is clocked
+before the mean. The port registers are therefore held to the tree's
+target skew of 20 ps around the mean, within sign-off's port skew
+limit, and the input paths are shortened in the RTL (section 11.2)
+rather than by skew. A register clocked later would gain setup time
+on its input but lose as much again to hold buffers at FF. Hold at FF
+has 8 ps of uncertainty, and the memories' clock pins stay 40 ps ahead
+of the registers' mean arrival for their 50 ps hold. Useful skew is
+not used. The insertion delay follows from the tree and is carried
+into the timing models.
 
 11.5 Power grid
 ---------------
 
 The current rises with the clock, 1/0.85 times release 1.1's for the
-same energy a cycle. The grid is analysed with the workload at
-1.000 ns and the macro power scaled to 1 GHz (1.765 mW for each
-``fakeram_256x128`` and 0.588 mW for each ``fakeram7_256x32``). The
-worst drop of release 1.1 lay at the candidate macros in the ingress
-strip, the farthest from the feed points, and in the bank blocks. The
-M9 straps, which carry the current from the feed points, are widened,
-and the feed points stay at 50 um a rail, so the top level's bump
-plan does not change. M5 to M7 keep their straps and vias, so the M7
-reservation is untouched.
+same energy a cycle. Run 013 read the release 1.1 grid at 1.000 ns
+with the workload and the macro power scaled to 1 GHz (1.765 mW for
+each ``fakeram_256x128`` and 0.588 mW for each ``fakeram7_256x32``):
+the block took 108.5 mW, and VDD dropped 22.2 mV (3.17%), over the
+limit, and VSS 16.6 mV (2.38%). The worst drop lay at the candidate
+macros in the ingress strip, as in release 1.1.
+
+The share of each layer was read by running sign-off's drop analysis
+of that database again with one layer's resistance halved at a time.
+Sign-off takes 0.401 ohm a square for M8 and M9, so these two straps
+carry most of the drop. The results are listed below.
+
+====================================== ==========
+Resistance halved                      VDD drop
+====================================== ==========
+none (release 1.1 grid)                22.2 mV
+M8                                     17.4 mV
+M9                                     18.4 mV
+M8 and M9                              13.7 mV
+vias from M5 to M9                     20.5 mV
+M5                                     21.5 mV
+M1 and M2 rails with their vias        22.0 mV
+vias from M2 to M5                     22.0 mV
+====================================== ==========
+
+M8 cannot grow wider than 0.288 um, which the wide via from M5 to M6
+under its stacks sets (section 7.1), and twice as many M8 straps put
+a via stack at twice as many M5 crossings. Those stacks take M6
+tracks beside every M5 strap, and in a trial layout the global router
+then found a track short in the band below the west bank block, where
+the matcher's cells spill. The grade therefore keeps release 1.1's M5
+and M8 straps and strengthens M9 alone. M9 straps are 2.0 um wide,
+the kit's widest, at 12.5 um a net, twice release 1.1's count. Halving
+M9's resistance took the drop from 22.2 to 18.4 mV in the analysis
+above, and the grade's straps give 2.5 times release 1.1's M9
+conductance. Every fourth M9 strap of a net takes the feed points, so
+they stay 50 um apart a rail, and the top level's bump pitch does not
+change. The M7 reservation is untouched, since nothing changes below
+M8.
 
 11.6 Spare cells
 ----------------
 
 Spare cells serve metal-only ECOs. They are placed in groups beside
 the units that they could serve: the ingress strip, each bank block,
-the ROI unit and the matcher, the register file, each engine and the
-record strip. A group holds two ``INVx2``, two ``NAND2x1``, two
-``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one ``AO22x1`` as a
-multiplexer, and one plain ``DFFHQNx1``. The inputs of a group are
-tied low by a tie cell of its own and the outputs are left open. The
-spare flip-flops are clocked by ``clk``, since a metal-only ECO cannot
-add a clock tree branch, and are not scan cells, so they lie on no
-chain. The groups are inserted at placement and legalized with the
-other cells.
+the ROI unit, the matcher, the register file, each engine and the
+record strip, eleven groups in all. A group holds two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one
+``AO22x1`` as a multiplexer, and one plain ``DFFHQNx1`` (RVT), 110
+cells in all. The inputs of a group are tied low by two tie cells of
+its own, and the outputs are left open. The spare flip-flops are
+clocked by ``clk``, since a metal-only ECO cannot add a clock tree
+branch, and are not scan cells, so they lie on no chain. The groups
+are inserted after scan stitching, at the mean place of their unit's
+cells, legalized with the other cells, and marked so that no later
+repair removes or changes them. Their names start with ``spare_``
+and name the group (``spare_match_nand2x1_2``). They serve no function
+until an ECO wires them, which is the one exception to every cell
+serving the function.
