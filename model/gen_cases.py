@@ -1353,6 +1353,31 @@ def run_one_engine():
     run.record_spacing((50, 20), (57, 80), LONE_PAIR_DISPATCH_CYCLES)
     run.record_spacing((50, 20), (255, 20), LONE_PIXEL_CYCLES)
     run.record_spacing((57, 80), (255, 80), LONE_PIXEL_CYCLES)
+
+    # Engine 0 alone. A column below a peak holds candidates three to six
+    # rows below the seed, under its mask, which are dropped without a
+    # load, so DISPATCHED is exact. A block above a second peak has four
+    # lone seeds three to six rows below that peak, outside its mask and
+    # under columns of it, and each must leave a record.
+    tall = Frame()
+    assert tall.add({(100, 100): 15, (101, 100): 3, (102, 100): 3, (103, 100): 5, (104, 100): 6,
+                     (105, 100): 7, (106, 100): 8})
+    block = {(row, column): 3 for row in range(145, 151) for column in range(96, 105)}
+    block[(150, 100)] = 15
+    assert tall.add(block)
+    for seed in [(153, 96), (154, 99), (155, 102), (156, 104)]:
+        assert tall.add({seed: 9})
+    run.add_frame(tall, 0xB7)
+    run.add_list([(0, 255, 0, 255)], 0xB7)
+    run.write(ADDR_ENGINE_EN, 0x1)
+    run.clear_counters()
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+    counters = run.model.counters
+    assert (counters["RECORDS"], counters["NONMAX"], counters["CONSUMED"]) == (6, 0, 4), counters
+    run.read_timed("DISPATCHED", counters["RECORDS"] + counters["NONMAX"])
     run.end()
     return run
 
