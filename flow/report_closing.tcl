@@ -177,6 +177,32 @@ if {$mode eq "func"} {
 }
 
 # -------------------------------------------------------------------
+# Slack histogram
+# -------------------------------------------------------------------
+
+# Worst slack of every endpoint, in bins of 25 ps, setup at the slow
+# corner and hold at the fast one
+set delay [expr {$corner eq "slow" ? "max" : "min"}]
+set counts [dict create]
+set endpoints 0
+foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+    set bin [expr {int(floor([get_property $end slack] / 25.0)) * 25}]
+    if {$bin >= 500} {
+        set bin 500
+    }
+    dict incr counts $bin
+    incr endpoints
+}
+if {$endpoints == 0} {
+    fail "no endpoint timed for the histogram"
+}
+note "\n[expr {$delay eq "max" ? "setup" : "hold"}] slack histogram, $endpoints endpoints (ps)"
+foreach bin [lsort -integer [dict keys $counts]] {
+    set label [expr {$bin == 500 ? "500 and more" : "$bin to [expr {$bin + 25}]"}]
+    note [format "  %-14s %7d" $label [dict get $counts $bin]]
+}
+
+# -------------------------------------------------------------------
 # Slew and capacitance
 # -------------------------------------------------------------------
 note "\nworst slew and capacitance pins"
