@@ -357,7 +357,9 @@ with back-to-back accesses, a write across a core reset, a reset in
 the first cycle after an acknowledge and both resets together. Rows E1
 to E5 are the case and the work that release 1.1 answers, rows X1 to
 X4 the faults that the review showed, and row X5 one found by
-reasoning afterwards.
+reasoning afterwards. The targets and files named in this section are
+those of release 1.1's commit, which ``make release-1.1`` rebuilds. The
+1 GHz grade keeps the fix in ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +531,8 @@ own plan.
        to hold buffers. An input register ahead of the skid buffer
        was not needed once the routed figure was read.
      - run 014 (``roi_data`` into the skid buffer at +33.8 ps in the
-       flow's extraction, before the grid change), sign-off setup at
-       SS and port skew of the grade
+       flow's extraction), run 016 (setup at SS +48.2 ps, none of the
+       five worst paths at an input; port skew 31.7 ps of 50)
    * - G1.2
      - Wider M9 straps were claimed to cure the drop, while by the
        flow's own resistances M9 carries under 1 mV of it.
@@ -540,8 +542,8 @@ own plan.
        M9 carry most of the drop (section 11.5). M9 is doubled in
        count at the kit's widest 2.0 um; M8 keeps its straps, since
        more M8 stacks took M6 tracks where routing overflowed.
-     - the layer analysis of section 11.5, sign-off ``ir`` of the
-       grade
+     - the layer analysis of section 11.5, run 016 (``ir``: 1.77% on
+       VDD, 1.97% on VSS)
    * - G1.3
      - Synthesis could merge the duplicated writer registers and the
        read slot copies back into one, since they have the same
@@ -566,7 +568,8 @@ own plan.
      - minor
      - Left as planned: after the RTL changes it met at placement
        and after routing.
-     - run 014, sign-off setup at SS
+     - run 016 (``store_count`` to ``buffer_data`` at +56.5 ps, the
+       fifth worst setup path at SS)
    * - G1.6
      - The plan contradicted itself: no port change in cycles against
        a record one cycle later, a failing count of 318 against a
@@ -610,21 +613,24 @@ own plan.
        in the ECO stage; tree targets of section 11.4; M9 replanned;
        110 spare cells in 11 groups; eight chains; an ECO stage on
        the routed database.
-     - ``make check-layout`` (SLVT 1.7%), ``make flow-check``, scan
-       shift, sign-off ``ir``, ``placement``, ``routing``
+     - run 016: ``make check-layout`` (SLVT 1.0%), ``make
+       flow-check``, scan shift, sign-off ``ir``, ``placement``,
+       ``routing``
    * - G4
      - The grade must pass sign-off at the release bars.
      - serious
      - ``signoff/lusaka_crs_1g.toml`` with the updated kit's rules at
        every corner.
-     - the release run of the grade
+     - runs 015 (hold at FF failed, fixed in the ECO stage), 016 and
+       017 (release)
    * - G5
      - The grade's views must be built and checked, and the abstract
        compared with release 1.1's.
      - medium
      - ``make views`` and ``make views-compare``; integration notes
        section 11.
-     - the views run of the grade
+     - run 016 (``make views`` and ``make views-compare``: no signal
+       pin moved)
    * - G6
      - README section 1.1 quoted release 1.1's verdict as 31 passed,
        where run 011 printed 32.
@@ -644,23 +650,27 @@ own plan.
      - serious
      - New stimulus with the model's results may be added to case
        data to answer a survivor.
-     - sign-off ``mutants`` of the grade
+     - runs 015 and 016 (``mutants``); the ``equal_peaks`` and
+       ``one_engine`` frames added for the lookup's survivor
    * - P3
      - A spare scan flip-flop on no chain fails the locked scan-chain
        check.
      - serious
      - Spare flip-flops are plain ``DFFHQNx1`` cells.
-     - ``make scan-shift`` on the grade's final netlist
+     - ``make scan-shift`` on the grade's final netlist (runs 014,
+       016)
    * - P4
      - A ``tb/pending`` beside ``signoff/pending`` stops every sign-off
        run.
      - serious
      - ``signoff/pending`` is the project's one list of open items.
-     - CI's sign-off run at the head
+     - CI from a clean clone of ddd9e85 (``lock``, ``design``,
+       ``bench``, ``coverage``, ``mutants`` pass)
    * - P5
      - An older release rebuilt beside today's lock fails its lock
        check.
      - medium
      - An older release is rebuilt in a checkout of its own, where
        the lock check reads not applicable (README, section 1.2).
-     - the README's commands, tried on release 1.1
+     - the README's commands, tried on release 1.1 (``N/A lock``,
+       design and bench pass)

@@ -9,8 +9,12 @@ Lusaka-CRS integration notes
 Lusaka-CRS is delivered as one flat hard block, ``lusaka_crs``, on
 ASAP7. The die is 334.80 x 211.68 um, its signal pins lie on M4 and
 M5 at the die edges, its supply pins on M9, and the concentrator
-carries four copies. The block runs at 850 MHz on ``clk`` and
-100 MHz on ``reg_clk``. The ports and their behaviour are given in
+carries four copies. Release 2.0, the 1 GHz grade, runs at 1 GHz on
+``clk`` and 100 MHz on ``reg_clk``, and section 11 gives what it
+changes for the top level: views, latency, port skew, power, drop
+and the differences from release 1.1. Sections 1 to 10 give the
+block's interface to the top, common to all releases, with the
+figures of releases 1.0 and 1.1 (850 MHz) where a run is named. The ports and their behaviour are given in
 the Lusaka-CRS interface specification, and the floorplan, clocking
 and power grid in the Lusaka-CRS design specification, sections 5
 to 9.
@@ -21,29 +25,21 @@ to 9.
 1.1 Views
 ---------
 
-The views of release 1.0 (commit 7f306dd) were built by run 008 from a
-clean clone, after both databases gave SIGNOFF PASS at the release
-bars (README, section 1.1). That run repeated the figures of runs 006
-and 007 that these notes cite. ``make views`` writes the views of the
-frozen design from the routed layout (``build/flow/final.def`` and
-``final.gds``). ``make eco-views``
-writes the same views of the kit update (Lusaka-CRS design
-specification, section 9). The top level uses the set that matches
-the kit it is signed off with. The two sets are given below.
+``make views`` writes the views of release 2.0 from the routed layout
+(``build/flow/final.def`` and ``final.gds``), timed with the updated
+kit's layer RC and extraction rules. The views of releases 1.0 and 1.1
+are written in a checkout of their own commit (README, section 1.2).
+The sets are given below.
 
-========================== ================== ======================================
-Folder                     Database           Kit
-========================== ================== ======================================
-``build/views``            frozen design      frozen kit
-``build/views_eco``        kit update         updated kit (extraction rules and
-                                              layer RC)
-``build/views_crossing``   crossing ECO,      updated kit
-                           release 1.1
-========================== ================== ======================================
-
-Release 1.1 hands over the third set, built by ``make crossing-views``
-(section 10). The first two are release 1.0's and are not changed by
-release 1.1.
+============================================== ================== ======================================
+Folder                                         Database           Kit
+============================================== ================== ======================================
+``build/views``                                release 2.0,       updated kit (extraction rules and
+                                               1 GHz grade        layer RC)
+``build/release-1.1/build/views_crossing``     release 1.1        updated kit
+``build/release-1.0/build/views``,             release 1.0        frozen kit, updated kit
+``build/release-1.0/build/views_eco``
+============================================== ================== ======================================
 
 Each folder holds the files listed below, each with the mode and the
 corner that it describes. SS is 0.63 V and 100 C.
@@ -120,22 +116,20 @@ abstract, and the rest of M7 blocked.
 1.2 Databases
 -------------
 
-Both layout databases are kept. The frozen design is
-``build/flow/repair.odb`` with ``final.def``, ``final.v`` and
-``final.gds`` beside it. The kit update is ``build/eco/kit_update.odb``
-with ``final.def``, ``final.v`` and ``final.gds`` in ``build/eco``. The
-update keeps the die, pins, power grid and macro placement of the
-frozen design, which ``make eco-check`` confirms, so the two abstracts
-are interchangeable at the top level. The crossing ECO of release 1.1
-is ``build/crossing/crossing_eco.odb`` with ``final.def``,
-``final.v`` and ``final.gds`` in ``build/crossing``, made from the kit
-update database by ``make crossing``.
+The database of release 2.0 is ``build/flow/eco.odb``, the ECO stage's
+database, with ``final.def``, ``final.v`` and ``final.gds`` beside it.
+Each stage leaves its own database in ``build/flow`` (floorplan to
+detailed placement, tree, route, repair, ECO). Releases 1.0 and 1.1
+keep the databases of their own commits: the frozen design and its kit
+update, and the crossing ECO of release 1.1 on that kit update.
 
 2 Pins
 ======
 
 The pins are grouped by edge as listed below. Their order along each
-edge is chosen by the pin placer and is given by the abstract.
+edge was chosen by the pin placer for release 1.0 and is given by the
+abstract. Releases 1.1 and 2.0 keep every signal pin where release 1.0
+placed it.
 
 ====== ===================================================== ===== =====
 Edge   Ports                                                 Layer Pins
@@ -362,3 +356,96 @@ Netlist, GDS, SPEF          three gates replaced and three registers renamed in 
 ``make crossing-views`` ends with ``eco/compare_views.py``, which
 compares the abstract and every entry of the four timing models with
 the kit update's views and writes ``reports/against_base.txt``.
+
+11 Release 2.0, the 1 GHz grade
+===============================
+
+Release 2.0 is the same block re-implemented for a 1 GHz grade of the
+same slot (Lusaka-CRS design specification, section 11). What changes
+for the top level is listed below. The figures are those of run 016,
+whose layout the release run rebuilt (README, section 1).
+
+11.1 Ports and cycles
+---------------------
+
+The ports, their budgets in picoseconds, the reset rules and the
+register port are those of release 1.1. In cycles, hits, ROIs and the
+register port are unchanged. Each record leaves one cycle later than
+in release 1.1, since the moments gained a row totals stage: a typical
+cluster's record is at the pins 23 + k div 2 cycles after the closing
+ROI word and 24 + k div 2 after the end-of-frame word, a worst one 39
+and 40 (design specification, section 4.7). The interface
+specification fixes no record latency, and the record order within a
+frame stays free.
+
+11.2 Abstract and models
+------------------------
+
+``make views-compare`` compares the grade's views with release 1.1's
+(run 011's view set) and writes ``reports/against_release_1_1.txt``.
+The differences of the abstract are listed below.
+
+=========================== ==========================================================
+Item                        Release 2.0 against release 1.1
+=========================== ==========================================================
+Size                        equal, 334.80 x 211.68 um
+Signal pins                 all 295 equal in layer, place and size
+Supply pins on M9           26 VDD and 27 VSS straps of 2.0 um, at 12.5 um a net (13
+                            and 13 of 1.6 um at 25 um in release 1.1)
+Obstructions                equal, with every reserved M7 track open
+=========================== ==========================================================
+
+Every timing model is new, since the layout is. At SS 221 of the 295
+pins have an entry that moved by more than 5 ps or fF, at FF 217. The
+minimum period of ``clk`` fell by 142.8 ps at SS, and the clock-to-output
+arcs of the ready and record outputs by up to 143 ps, as the block now
+closes at 1.000 ns. The top level must read the grade's models and
+constraints afresh. The stand-alone constraints read paths to outputs
+up to 13.5 ps tighter than the block's own session, never looser, and
+every other path equally (section 1.1).
+
+11.3 Latency and port skew
+--------------------------
+
+The latencies that sign-off measured in run 016 are listed below, in
+ps from the clock pin to the registers' mean rising-edge arrival.
+
+======= ====== ======= ===============================
+Clock   Corner Mean    Port skew (limit)
+======= ====== ======= ===============================
+clk     SS     326.8   31.7 (50), tree skew 72.9
+clk     TT     248.0   22.2 (50)
+clk     FF     204.1   16.8 (50)
+reg_clk SS     59.2    0.4 (500)
+reg_clk TT     43.4    0.4 (500)
+reg_clk FF     34.8    0.5 (500)
+======= ====== ======= ===============================
+
+``clk``'s latency at SS is 18.1 ps later than release 1.0's 308.7 ps,
+so a top level that moves from release 1.1's views to the grade's must
+balance its tree again. The largest clock-pin slew was 48.3 ps at TT.
+
+11.4 Power and drop
+-------------------
+
+The block drew 109.5 mW in the workload run at 1.000 ns (TT), 91.7 mW
+of it in the memories at the scaled figures of 1.765 and 0.588 mW a
+macro, an estimate on their typical-only views. Leakage was 2.75 mW,
+as release 1.1's 2.74 mW. That is about 156 mA a rail at 0.7 V. The
+static drop, with the feed points of the design specification section
+7.2, was 12.4 mV (1.77%) on VDD and 13.8 mV (1.97%) on VSS, with at
+most 6.1 mA in one resistor of the grid. The top level budgeted release
+1.1's 19.0 mV. The grade needs 13.8 mV of the chip's limit, provided the top feeds the M9
+straps at the new feed points (VDD at x = 11.535 + 50 k um, VSS at
+x = 5.285 + 50 k um, both at y = 30.84 to 180.84 um) at least as
+densely.
+
+11.5 Spare cells
+----------------
+
+The grade carries 110 spare cells in eleven groups, placed beside the
+units (design specification, section 11.6), for metal-only ECOs at the
+top level's request. Their names start with ``spare_``. Their inputs
+are tied low by two ``TIELOx1`` cells a group, their outputs are open,
+and the spare flip-flops are clocked by ``clk``. They appear in the
+netlist, the GDS and the SPEF, and in no timing model arc.

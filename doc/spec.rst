@@ -476,7 +476,8 @@ state, and fails when a cluster without contention needs more than 9
 cycles to a loaded region or 40 cycles to a free engine, or when a
 growth cycle leaves the mask unchanged and growth goes on. In run 008
 it measured 7 cycles to a loaded region, 27 to a free engine (the
-snake of 11 steps), 25 to the record offered and 11 growth steps. Its
+snake of 11 steps), 25 to the record offered and 11 growth steps. On
+the grade's RTL (run 014) it measured 7, 28, 26 and 11. Its
 ``decision_cycles`` figure (6) counts to the first cycle after
 ``LOAD``, one cycle after the decision in the table.
 
@@ -663,7 +664,8 @@ the core reset. A reset between an access and its capture made the
 core perform the access again after the reset, and the reloaded read
 data could meet the capture of the first acknowledge. Release 1.1
 corrects this by an ECO on the routed kit update database (section
-10), and the RTL change is kept as ``eco/crossing.patch``. The
+10). Its RTL change was kept as ``eco/crossing.patch`` in release
+1.1 and is part of ``rtl/`` from the 1 GHz grade on. The
 request, acknowledge and reset cross through ``lcrs_sync`` and
 ``lcrs_reset_sync``, and the data crossings are qualified by them.
 
@@ -948,22 +950,24 @@ The port budgets count from the mean arrival of ``clk`` or
 registers are those that a data input reaches or that reach an
 output. The clock, reset and test pins are left out. At every corner
 each port register must arrive within 5% of the period or 30 ps of
-the mean, whichever is larger, which is 58.8 ps at 1.176 ns. The
-clock tree stage reports every group against the mean in
-``build/flow/reports/cts.txt`` and warns when the port registers lie
-beyond the limit. The port skew that sign-off measured in run 006 is
+the mean, whichever is larger, which is 50 ps at 1.000 ns (58.8 ps at
+1.176 ns in releases 1.0 and 1.1). The clock tree stage reports every
+group against the mean in ``build/flow/reports/cts.txt`` and warns
+when the port registers lie beyond the limit. The port skew that
+sign-off measured in run 006 (release 1.0) and run 016 (the grade) is
 listed below, in ps from the mean.
 
-======= ====== ========= ====== ================
-Clock   Corner Port skew Limit  Registers over
-======= ====== ========= ====== ================
-clk     SS     20.9      58.8   0 of 261
-clk     TT     15.2      58.8   0 of 261
-clk     FF     12.2      58.8   0 of 261
-reg_clk SS     0.4       500    0 of 52
-reg_clk TT     0.4       500    0 of 52
-reg_clk FF     0.5       500    0 of 52
-======= ====== ========= ====== ================
+======= ====== ================ ================ ================
+Clock   Corner Run 006, limit   Run 016, limit   Registers over
+                58.8             50               (run 016)
+======= ====== ================ ================ ================
+clk     SS     20.9             31.7             0 of 260
+clk     TT     15.2             22.2             0 of 260
+clk     FF     12.2             16.8             0 of 260
+reg_clk SS     0.4              0.4 (limit 500)  0 of 52
+reg_clk TT     0.4              0.4 (limit 500)  0 of 52
+reg_clk FF     0.5              0.5 (limit 500)  0 of 52
+======= ====== ================ ================ ================
 
 In run 005 the ``clk`` port registers spread to 67.7 ps at SS (132 of
 259 over), which led to the root-size tap drivers of section 6.2.
@@ -1175,7 +1179,7 @@ margins cover what extraction adds to the estimate. Every cell that
 kept its master is locked while the new and resized cells are
 legalized. The nets on their pins lose their wires and are routed
 again, globally and in detail. The stage then places the fillers,
-writes the final DEF and netlist, extracts the parasitics, and keeps
+writes its DEF, extracts the parasitics, and keeps
 its database (``build/flow/repair.odb``) only when no slew,
 capacitance or fanout limit is broken and the M7 obstructions are
 all there. In run 006 the routed design broke no slew, capacitance
@@ -1184,6 +1188,22 @@ After extraction, setup at SS held +52.9 ps and hold at FF +16.6 ps.
 On trial settings with 20% margins the stage added two buffers and
 routed four nets again without a router violation, and with a slew
 limit of 150 ps it failed and kept no database.
+
+8.5 ECO stage
+-------------
+
+An ECO stage on the routed database (``flow/eco.tcl``) closes the
+flow. It extracts the routed layout and adds minimum port delays
+counted from the register nearest the mean arrival at FF, since
+sign-off times each corner in a session of its own and a session of
+both corners takes a register near the mean at both. It repairs setup
+below 0 ps and hold below 10 ps, places only the new and resized cells
+and routes only their nets again, as the repair stage does. It then
+swaps SLVT cells with setup slack to spare for their LVT twins
+(section 11.3) and writes the final DEF and netlist and its database
+(``build/flow/eco.odb``). It fails on a router violation or on setup
+or hold still negative. In run 016 it added 153 hold cells, routed 295
+nets again without a router violation, and swapped 2,800 SLVT cells.
 
 9 Kit update
 ============
@@ -1209,7 +1229,7 @@ Wire resistance                   unchanged
 9.2 Derivation
 --------------
 
-``eco/derive_kit.py`` derives the update from the installed kit, so
+``flow/derive_kit.py`` derives the update from the installed kit, so
 that it names only cells and layers that exist. It reads the kit's TT
 Liberty files. A cell with a flip-flop group whose name ends in
 ``_ASAP7_75t_SL`` is an SLVT flip-flop. The AOI and OAI cells are
@@ -1225,6 +1245,12 @@ lines.
 
 9.3 ECO stage
 -------------
+
+Sections 9.3 to 9.5 and 10 describe the ECOs of releases 1.0 and 1.1,
+whose scripts and targets are those of commits 7f306dd and 7ae8568.
+``make release-1.0`` and ``make release-1.1`` rebuild them in a
+checkout of their own. The 1 GHz grade uses the update from synthesis
+on (section 11).
 
 ``make eco`` runs ``eco/kit_update.tcl`` on the frozen database, the
 repair stage's ``build/flow/repair.odb``, and writes every result to
@@ -1451,14 +1477,27 @@ port keeps its rate of one word a cycle.
 
 Synthesis maps logic to RVT, LVT and SLVT and flip-flops to RVT and
 LVT, since the update bans every SLVT flip-flop. The clock tree uses
-LVT buffers. Repair may change the flavour of a cell. A step after
-the last repair gives each SLVT cell whose worst setup slack at SS is
-above 40 ps its LVT twin of the same footprint, which needs no new
-routing, and keeps the swap only while the worst slack stays above
-the figure before the step. The SLVT share is aimed at under 10% of
-the standard cells and measured on the routed DEF by
-``make check-layout`` against the limit of 32%. Leakage is reported
-from sign-off's power check beside release 1.1's 2.74 mW.
+LVT buffers. Repair may change the flavour of a cell. The ECO stage,
+after the last repair, gives each SLVT cell whose worst setup slack at
+SS is above 40 ps its LVT twin of the same footprint, which needs no
+new routing. The swaps go in batches of 200, worst slack last, and a
+batch that takes the worst setup slack below 25 ps, or below the
+figure before the step where that is lower, is undone. The SLVT share
+is measured on the routed DEF by ``make check-layout`` against the
+limit of 32%. Leakage comes from sign-off's power check. The figures
+of the grade are listed below.
+
+=================================== =================== ===================
+Figure                              Release 1.1 (011)   Grade (run 016)
+=================================== =================== ===================
+SLVT cells before the step          n/a                 3,712 (3.65%)
+SLVT cells after the step           1.3% (run 008)      912 (1.0% of 91,591)
+Leakage at TT                       2.74 mW             2.75 mW
+Total power, workload at TT         92.73 mW            109.53 mW
+=================================== =================== ===================
+
+The step swapped 2,800 cells and undid 912, and the grade's leakage
+stays at release 1.1's although it has 2,234 more placed cells.
 
 11.4 Clock tree
 ---------------
@@ -1537,6 +1576,28 @@ branch, and are not scan cells, so they lie on no chain. The groups
 are inserted after scan stitching, at the mean place of their unit's
 cells, legalized with the other cells, and marked so that no later
 repair removes or changes them. Their names start with ``spare_``
-and name the group (``spare_match_nand2x1_2``). They serve no function
-until an ECO wires them, which is the one exception to every cell
-serving the function.
+and name the group (``spare_match_nand2x1_2``). The groups stand as
+listed below, in run 016's layout (x and y of the cells' corners, in
+um).
+
+========= ========================== =============== ===============
+Group     Unit                       x               y
+========= ========================== =============== ===============
+ingress   ``u_ingress``              92.5 to 92.8    112.6 to 115.3
+west      banks 0 to 3               92.5 to 92.7    79.1 to 81.5
+east      banks 4 to 7               211.7 to 213.4  82.3 to 83.4
+roi       ``u_roi``                  23.9 to 24.8    159.0 to 161.5
+match     ``u_match``                153.3 to 154.3  169.3 to 169.8
+regs      ``u_regs``                 206.6 to 207.6  198.2 to 199.0
+engine0   engine 0                   164.1 to 168.4  52.1 to 52.4
+engine1   engine 1                   164.5 to 168.6  89.9 to 90.7
+engine2   engine 2                   164.1 to 167.7  91.5 to 92.1
+engine3   engine 3                   164.4 to 168.0  129.3 to 130.1
+recq      ``u_recq``                 287.6 to 288.4  86.7 to 88.3
+========= ========================== =============== ===============
+
+The mean place of a unit lies where its cells gather most, so the
+ingress group stands in the west bank block, near the writer copy of
+banks 0 to 3, and the ROI group near the ROI registers at the west end
+of the north band. The spares serve no function until an ECO wires
+them, which is the one exception to every cell serving the function.

@@ -28,6 +28,11 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 010   kit update, whole, PASS      d0345f4     +76.6     0.0        +18.2   0          0     12,428 um2
 011   crossing ECO, whole, PASS    7ae8568     +76.6     0.0        +18.2   0          0     12,428 um2
 012   function checks, bench       257588b     n/a       n/a        n/a     n/a        n/a   n/a
+013   1 GHz trial, placement       b9b0ef4     -75.5     -2.221     n/a     31 (place) n/a   12,126 um2
+014   1 GHz grade, routed          36b3d10     +28.2     0.0        +17.5   0          0     12,824 um2
+015   1 GHz grade, whole sign-off  36b3d10     +39.2     0.0        -10.7   0          0     12,824 um2
+016   1 GHz grade, PASS, recorded  ddd9e85     +48.2     0.0        +18.4   0          0     12,772 um2
+017   1 GHz grade, release run     5eee464     @@        @@         @@      0          0     @@
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
@@ -38,5 +43,9 @@ function checks with the extended ``reg_reset`` run, on the databases
 of run 011. Run 008 rebuilt both databases from a clean clone
 and judged them at the release bars, and runs 009 and 010 did the
 same with the extended bench.
+Runs 013 to 017 are the 1 GHz grade at a period of 1.000 ns, on the
+updated kit. Run 014's figures are the flow's own extraction, before
+sign-off; runs 015 to 017 are sign-off's. Run 016 wrote the figures
+that release runs compare with, and run 017 is release 2.0.
 Hold is not judged before the clock tree, and overflow and DRC only
 after routing.
