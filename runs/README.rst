@@ -32,7 +32,7 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 014   1 GHz grade, routed          36b3d10     +28.2     0.0        +17.5   0          0     12,824 um2
 015   1 GHz grade, whole sign-off  36b3d10     +39.2     0.0        -10.7   0          0     12,824 um2
 016   1 GHz grade, PASS, recorded  ddd9e85     +48.2     0.0        +18.4   0          0     12,772 um2
-017   1 GHz grade, release run     5eee464     @@        @@         @@      0          0     @@
+017   1 GHz grade, release, PASS   5eee464     +48.2     0.0        +18.4   0          0     12,772 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
