@@ -1447,8 +1447,7 @@ Matcher mask lookup             Engine, row and column are decoded     none
 Hit and ROI skid buffers        The data registers load on the         none
                                 registered ready and the entry flags,
                                 never on ``in_valid``
-Record queue count              none; the path is wire and is left to  none
-                                placement and repair
+Record queue count              none; left to placement and repair     none
 =============================== ====================================== ============================
 
 The moments stage moves the end of ``SUM``, the record and the next
@@ -1459,7 +1458,8 @@ cycles after the dispatch (limit 9). A seed that is dropped does not
 reach ``SUM`` and keeps its 6 cycles. Each cluster holds its engine
 one cycle longer. Where clusters run one after another, behind the
 hold rule, that is one cycle more a cluster. The workload run gives
-the figure. A record leaves one cycle later than in release 1.1, and
+8.16 cycles a cluster on the grade's RTL, against 7.98 on release
+1.1's (run 011). A record leaves one cycle later than in release 1.1, and
 the interface specification fixes no cycle count for it.
 
 The row totals stage lies inside the engine and runs while the engine
