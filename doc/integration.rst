@@ -381,8 +381,9 @@ frame stays free.
 11.2 Abstract and models
 ------------------------
 
-``make views-compare`` compares the grade's views with release 1.1's
-(run 011's view set) and writes ``reports/against_release_1_1.txt``.
+``make views-compare`` compares the grade's views with release 1.1's,
+rebuilt in a checkout of its own commit, and writes
+``reports/against_release_1_1.txt``.
 The differences of the abstract are listed below.
 
 =========================== ==========================================================

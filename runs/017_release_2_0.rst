@@ -60,8 +60,16 @@ signoff/lusaka_crs_crossing.toml --only lock,design,bench`` gave:
    PASS  bench        16 of 16 items passed, 48 s
    figures: bench_cycles_per_cluster=7.98
 
-The whole release 1.1 sign-off in that checkout was not run in this
-session; run 011 is its record.
+After the release run, ``make pins-release-1.1`` rebuilt release 1.1's
+routed layout in that checkout in 5.9 minutes at ``THREADS=8``. Its
+DEF was byte for byte run 011's (md5 f69d7248...), and the pin file it
+wrote equals the committed ``flow/pins_release_1_1.tcl``. ``make
+crossing-views`` in the same checkout then built release 1.1's views,
+whose checks and comparison with its kit update base passed as in run
+011 (only the ``reg_clk`` minimum period moved, by -4.38 and -1.94 ps).
+``make views-compare`` against that set gave the same differences as
+against run 011's set. The whole release 1.1 sign-off in that
+checkout was not run; run 011 is its record.
 
 .. image:: img/017_routed.png
    :width: 700
