@@ -55,7 +55,7 @@ signoff/lusaka_crs_crossing.toml --only lock,design,bench`` gave:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files beside the checkout)
    PASS  design       14 of 14 items passed, 5 s
    PASS  bench        16 of 16 items passed, 48 s
    figures: bench_cycles_per_cluster=7.98
