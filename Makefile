@@ -22,10 +22,11 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci ci-function ci-floorplan
+.PHONY: all ci ci-function ci-eco-function ci-floorplan
 
 # Every target at this commit builds the 1 GHz grade (release 2.0) from
 # rtl/ on the updated kit. Releases 1.0 and 1.1 are built by the
@@ -48,7 +49,13 @@ ci-function: $(UPDATE_KIT_FILES)
 ci-floorplan: flow-ci
 	$(MAKE) --no-print-directory flow-check CHECK_PLACED_DEF=$(FLOW_DIR)/scan_stitch.def
 
-ci: ci-function xcheck latency flow-ci ci-floorplan flow-early flow-equiv
+# The same function checks of release 2.1, on the patched copy
+ci-eco-function: $(UPDATE_KIT_FILES) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/eco_function -j $(SIGNOFF_JOBS)
+
+ci: ci-function xcheck latency ci-eco-function eco-xcheck eco-latency flow-ci ci-floorplan flow-early \
+    flow-equiv
 
 # -------------------------------------------------------------------
 # Sign-off
@@ -66,6 +73,12 @@ signoff:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory latency || status=1; \
 	$(MAKE) --no-print-directory check-layout DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-latency || status=1; \
+	$(MAKE) --no-print-directory check-layout DEF=$(ECO_DIR)/final.def || status=1; \
 	exit $$status
 
 # -------------------------------------------------------------------

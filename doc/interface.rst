@@ -408,22 +408,50 @@ values. A host that reads a counter across a core reset can therefore
 receive the count from before the reset, and it must read the counter
 again for the value after it.
 
-A register-port reset clears the request register and the held write
-flag, address and data at the first ``reg_clk`` edge after its
-internal reset is asserted. The access is then withdrawn and its
-acknowledge is dropped. An access that was performed before stays
-performed, and the core is otherwise untouched. If the core is in
-reset with the access waiting, the access is performed if the first
-``clk`` edge after the release of the core's internal reset comes
-before the request register is cleared, and it is not performed if
-that edge comes two ``clk`` cycles or more after it. In between,
-either outcome can occur, and a write can then reach a wrong address,
-because the core samples the held fields as they clear. The same rule applies when both resets are
-asserted together. The acknowledge of every access in flight is
-dropped, whether the core has performed it or not. If ``reg_req`` is
-still high in the first ``reg_clk`` cycle after the register-port
-internal reset is released, a new access starts, with the pins' values
-of that cycle.
+A register-port reset clears the request register at the first
+``reg_clk`` edge after its internal reset is asserted (the clearing
+edge). The access is then withdrawn and its acknowledge is dropped. An
+access that was performed before stays performed, and the core is
+otherwise untouched. The held write flag, address and data are not
+cleared. They load only at a ``reg_clk`` edge that registers a new
+request, with ``reg_req`` high, the request register low and the
+internal reset deasserted, so through a register-port reset they keep
+the values of the last access. At power-up they are unknown until the
+first request loads them, and the core reads them only while it sees
+a request.
+
+If the core is in reset with the access waiting, the outcome depends
+on where the core's first ``clk`` edge out of reset (the first edge
+after the one that releases its internal reset) falls. Counting
+``clk`` edges from the clearing edge, the access is performed at that
+edge if it is the first or the second edge after the clearing edge or
+earlier, and it is not performed if it is the third or later. Where
+the clearing edge lies within 0.2 of a ``clk`` period of a ``clk``
+edge, the request synchronizer can move this count by one edge in
+either direction, and the edge at the boundary can give either
+outcome. The same rule applies when both resets are asserted together
+and released in either order.
+
+The outcome is always one whole access or none. A write that is
+performed takes effect with its own address and data, and a write
+that is not performed changes no register. A read that is performed
+loads the core's read data, which is not captured, and changes no
+register. No outcome writes a cleared or mixed address or data word,
+because the held fields stay unchanged for at least one ``reg_clk``
+cycle after the clearing edge, which is longer than the two ``clk``
+cycles in which the core can still sample them. This holds while the
+``reg_clk`` period exceeds three ``clk`` periods, as it does at 10 ns
+against 1 ns. The acknowledge of every access in flight is dropped,
+whether the core has performed it or not. If ``reg_req`` is still
+high in the first ``reg_clk`` cycle after the register-port internal
+reset is released, a new access starts, with the pins' values of that
+cycle.
+
+Releases 1.0 to 2.0 cleared the held fields together with the request
+register. There, an access that waited in a core reset released
+within two ``clk`` cycles of the clearing edge could sample the fields
+as they cleared, and a write could reach a wrong register with wrong
+data. Release 2.1 removes that window.
 
 7.3 Register map
 ----------------
