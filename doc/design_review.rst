@@ -476,11 +476,13 @@ those of release 1.1's commit, which ``make release-1.1`` rebuilds. The
        waits, the core can sample the fields as they change and
        write a wrong address.
      - minor
-     - None in release 1.1, whose ECO is kept to the acknowledge. The
-       window needs both resets within two ``clk`` cycles while a
-       write waits, and the power-up order excludes it at power-up.
-       Section 7.2 states it. Release 1.0 has the same window.
-     - not covered
+     - None in releases 1.1 and 2.0, whose window section 7.2 stated.
+       Release 2.1 closes it by a metal-only ECO: the fields keep
+       their value through a register-port reset (design
+       specification, section 12, and section 8 below).
+     - ``reg_reset`` of release 2.1 with the window sweep (run 018),
+       which fails on release 2.0's RTL; fault
+       ``release_2_0_registers``
 
 7 Findings of the 1 GHz grade
 =============================
@@ -674,3 +676,219 @@ own plan.
        the lock check reads not applicable (README, section 1.2).
      - the README's commands, tried on release 1.1 (``N/A lock``,
        design and bench pass)
+
+8 Findings of the register-port reset ECO
+=========================================
+
+Release 2.1 closes row X5 by a metal-only functional ECO on release
+2.0's routed layout (design specification, section 12). Rows M1 to M6
+are the cases and the work that release 2.1 answers. Rows N1 to N5 are
+the faults of a review of the job's own plan. The new section 7.2 of
+the interface specification and section 12 of the design
+specification were then reviewed apart from their writing, with only
+the requirements, both specifications and the plan at hand. The review
+worked a write and a read waiting in a core reset across the clearing
+edge at each ``clk`` phase, both resets together released in either
+order, a new request in the first cycle after the reset, a core reset
+alone in mid-traffic, power-up in the shortest order, scan shift
+across the changed gate and hold on the new wires. Its findings are
+rows R1 to R6. The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Interface section 7.2 allowed a waiting write to reach a wrong
+       register with wrong data (row X5).
+     - serious
+     - Section 7.2 gives one whole access or none at every offset,
+       with the band where either can occur. Design specification
+       section 12 gives the fix, its gate-level form, layers, timing
+       and spares before the patch.
+     - rows R1 to R6 of the review
+   * - M2
+     - A test must show the window before the fix is trusted.
+     - serious
+     - The ``reg_reset`` run sweeps the window keyed to the clearing
+       edge (design specification, section 12.6), and the assertion
+       ``fields_held`` checks the fields while the core can sample
+       them.
+     - run 018: fails on release 2.0's RTL by outcome and by the
+       assertion, passes on the patched RTL and in gate simulation
+       of the ECO's netlist
+   * - M3
+     - The fix must be made on the routed database with only metal
+       and connections changing.
+     - serious
+     - ``make eco`` (design specification, section 12.4): two pins of
+       the hold select move to the load select's net, three nets are
+       routed on M2 and M3 with every other net held.
+     - run 018: ``frozen`` with ``base_layers`` and M4 to M9 held,
+       ``equiv``, ``rtl``, ``slack``; the stage's own compare
+   * - M4
+     - Release 2.1 must pass sign-off at the release bars, with
+       release 2.0 still passing.
+     - serious
+     - ``signoff/lusaka_crs_1g_reset.toml`` with release 2.0's limits
+       and a ``[frozen]`` table without ``except``.
+     - runs 018 and 019
+   * - M5
+     - The views of release 2.1 must be built, checked and compared
+       with release 2.0's.
+     - medium
+     - ``make eco-views`` and ``make eco-views-compare``; integration
+       notes section 12.
+     - run 018: abstract equal to release 2.0's, model arcs of
+       ``reg_req`` and ``reg_clk`` moved
+   * - M6.1
+     - The design specification put the spare groups of engines 1 and
+       2 about a micrometre apart, while the engine regions stack up
+       the centre column.
+     - minor
+     - No cell in release 2.0's layout enters an engine region that
+       is not its engine's, so each engine's spares were legalized on
+       the first rows outside its region, at the region's edge, and
+       those of engines 1 and 2 share the channel between regions 1
+       and 2 (design specification, section 11.6). A metal-only
+       release cannot move them. An all-layer release would add each
+       engine's spares to its region's group, so that they stand at
+       the engine's mean place inside it.
+     - measured on release 2.0's layout (run 018)
+   * - M6.2
+     - Design specification section 11.4 put the memories' clock pins
+       40 ps ahead of the registers' mean, while the five worst setup
+       paths of run 016 see 77.5 to 78.4 ps of clock skew.
+     - minor
+     - At SS, bank 7's memory clock pins arrive 28.1 and 29.0 ps
+       ahead of the mean and the arbiter register 5.0 ps after it.
+       The other 44.4 ps is the timing derate between the late launch
+       and early capture. Section 11.4 now gives these figures. An
+       all-layer release could recover the arbiter's 5 ps by
+       re-placing it nearer the tree's mean, and part of the tap lead
+       where the memories' hold at FF allows it. The derate follows
+       the insertion delay.
+     - ``eco/skew_split.tcl`` on release 2.0's layout with sign-off's
+       SS parasitics (run 018)
+   * - N1
+     - In zero-delay simulation the held fields clear in one step, so
+       release 2.0 shows only a dropped write, which the old section
+       7.2 allowed, and a run that checks only read-back outcomes
+       passes on release 2.0.
+     - serious
+     - The assertion on the held fields' stability, and the new
+       section 7.2, which requires the write performed at the first
+       and second edges after the clearing edge.
+     - run 018: the sweep fails on release 2.0's RTL; fault
+       ``release_2_0_registers``
+   * - N2
+     - A register-port reset alone never finds a write waiting in a
+       running core, and resets released 0 to 3 ``clk`` cycles apart
+       put the core's release about 17 ``clk`` cycles after the
+       clearing edge.
+     - serious
+     - The sweep is keyed to the clearing edge, with the core in
+       reset, in sub-cycle steps.
+     - ``reg_reset`` (run 018)
+   * - N3
+     - Release 1.1's two fault patches edit the held fields' reset
+       lines and name ``rtl/``.
+     - moderate
+     - Regenerated against the patched copy in ``eco/faults``.
+     - ``faults`` of ``lusaka_crs_1g_reset`` (run 018)
+   * - N4
+     - An ``except`` on spare cells in ``[frozen]`` could excuse a
+       spare moved, resized, swapped or removed.
+     - moderate
+     - No ``except``.
+     - ``frozen`` with ``base_layers`` (run 018)
+   * - N5
+     - ``[frozen]`` compares with the database that the same make run
+       rebuilt, so a rebuild that differs from run 017 would pass.
+     - moderate
+     - The ECO stage starts only from a database that writes run
+       017's DEF (``eco/base.md5``).
+     - the stage's guard, seen to fail on a changed base (run 018)
+   * - R1
+     - The plan did not say how the host ends a waiting access. With
+       ``reg_req`` held, a new access after the release repeats the
+       write, and release 2.0 and 2.1 then read back alike.
+     - serious
+     - The sweep lowers ``reg_req`` while the register-port reset is
+       asserted, writes a value that differs from the reset value in
+       every bit and alternates two registers (design specification,
+       section 12.6).
+     - ``reg_reset`` (run 018), failing on release 2.0's RTL by its
+       outcomes
+   * - R2
+     - With ``reg_req`` held through a register-port reset, an access
+       performed in the window is performed again by the new access
+       after the release, and a counter clear then loses the events
+       between the two clears. Section 7.1 said an access starts only
+       when ``reg_req`` rises.
+     - moderate
+     - Sections 7.1 and 7.2 state the exception and the repeat, and
+       that a host which must not repeat an access lowers
+       ``reg_req`` during the reset. A metal-only fix in RTL would
+       need a spare ``reg_clk`` flip-flop, and every spare flip-flop
+       is on ``clk``.
+     - ``reg_reset`` steps with ``reg_req`` held through the reset
+       (release 2.0's, row X3); the window with ``reg_req`` held is
+       not run
+   * - R3
+     - The band of section 7.2 was placed around ``clk`` edges at the
+       pins. ``clk`` reaches the registers about 0.27 ns after
+       ``reg_clk`` at SS, so a clearing edge 0.22 of a period after a
+       ``clk`` edge can already be seen at that edge, which the old
+       band did not allow for.
+     - moderate
+     - The band is now a clearing edge less than 0.3 of a period
+       after a ``clk`` edge, and the second edge after the clearing
+       edge is the one that can go either way.
+     - ``reg_reset`` judges by the new band; the bench's clearing
+       edge lies outside it at 1.000 ns (design specification,
+       section 12.6)
+   * - R4
+     - Section 7.2 derived the stability of the fields from one
+       ``reg_clk`` period against two ``clk`` cycles.
+     - minor
+     - The fields cannot load before the reset's release, four
+       ``reg_clk`` cycles after the clearing edge, and the core
+       samples until the third ``clk`` edge. Section 7.2 states that.
+     - ``fields_held`` in every run
+   * - R5
+     - Quarter-period steps of ``rst_n`` repeat each release edge four
+       times in zero-delay simulation, and the clearing edge's phase
+       never changes.
+     - minor
+     - Stated in design specification section 12.6. A sweep of
+       ``reg_clk``'s phase is not run.
+     - not covered
+   * - R6
+     - Section 12.4 named run 017 as the base, other sections run 016,
+       and no thread count was given.
+     - minor
+     - Section 12.4 states that both runs wrote the same DEF at
+       ``THREADS=8``, which ``eco/base.md5`` names.
+     - the stage's guard (run 018)
+
+The cases that held in the review are these. The fields hold the
+waiting access from its start until the reset's release, at least four
+``reg_clk`` cycles, so no case writes a wrong register. A read
+performed in the window is not captured, since the request register is
+low. After the release the fields and the request register load at the
+same edge, so the core never sees stale fields. With the register-port
+reset deasserted the hold select equals NOT(load select) as in release
+2.0, so the rows of a core reset alone stand. At power-up the fields
+are unknown until the first access, and the perform condition, which
+the register-port reset clears before the core leaves its reset, masks
+them, so no control output is unknown. Scan shift selects the scan
+input, and no chain changes. Every combination of ``reg_req``, the
+request register and the reset gives the function of the RTL, and the
+hold slack of 63.3 ps at FF covers the new connections.
+

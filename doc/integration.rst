@@ -450,3 +450,66 @@ top level's request. Their names start with ``spare_``. Their inputs
 are tied low by two ``TIELOx1`` cells a group, their outputs are open,
 and the spare flip-flops are clocked by ``clk``. They appear in the
 netlist, the GDS and the SPEF, and in no timing model arc.
+
+12 Release 2.1, the register-port reset ECO
+===========================================
+
+Release 2.1 is release 2.0 with a metal-only functional ECO that
+closes the register-port reset window (Lusaka-CRS design
+specification, section 12). Every cell, pin, macro, the clock tree and
+the power grid are release 2.0's. What changes for the top level is
+listed below.
+
+12.1 Register port
+------------------
+
+A register-port reset no longer clears the held write flag, address
+and data. An access that waits while the core is in reset is performed
+whole, with its own address and data, or not at all, as interface
+specification section 7.2 gives by the edge offsets. In release 2.0 a
+core reset released within two ``clk`` cycles of the clearing edge
+could make a waiting write reach a wrong register with wrong data.
+If ``reg_req`` stays high through a register-port reset, the access
+that the core performed in the window is performed again after the
+release, so a host that must not repeat an access (a counter clear)
+lowers ``reg_req`` while ``reg_rst_n`` is low. Every other port, cycle
+count and reset rule is release 2.0's.
+
+12.2 Views
+----------
+
+``make eco-views`` builds release 2.1's views in
+``build/views_reset``, and ``make eco-views-compare`` compares them
+with release 2.0's and writes ``reports/against_release_2_0.txt``.
+The abstract is identical: size, all signal pins, the supply straps
+and every obstruction. The netlist differs in the two moved pins of
+one gate and the GDS in the wires of three nets. The SPEF differs in
+12 nets, the three changed ones and nine neighbours whose coupling to
+the new wires changed. In the timing models two
+entries moved by more than 5 ps at each corner and mode, as listed
+below, in ps.
+
+============ ============================== ========== ==========
+Pin          Arc                            SS         FF
+============ ============================== ========== ==========
+``reg_req``  setup to ``reg_clk``, falling  +97.2      +50.5
+``reg_clk``  minimum period                 +22.6      +12.0
+============ ============================== ========== ==========
+
+``reg_req`` now reaches the hold select through the load select, one
+gate more than before, against a ``reg_clk`` period of 10 ns and a
+port budget of 5 ns. Every other arc moved by 5 ps or less.
+
+12.3 Masks
+----------
+
+A respin of release 2.0 into release 2.1 changes five masks: M1, V1,
+M2, V2 and M3. M1 changes only by the enclosures of the new V1 cuts.
+Every layer from V3 up, and the base layers, are release 2.0's
+(design specification, section 12.3).
+
+12.4 Spare cells
+----------------
+
+The ECO uses no spare cell, so all 110 remain as section 11.5 gives
+them.

@@ -355,7 +355,8 @@ holds all four stable until ``reg_ack`` is high, then lowers
 the host starts no new access until ``reg_ack`` is low. ``reg_rdata``
 is valid while ``reg_ack`` is high.
 
-An access starts only when ``reg_req`` rises. If the host keeps
+An access starts only when ``reg_req`` rises, or after a
+register-port reset (section 7.2). If the host keeps
 ``reg_req`` high after ``reg_ack``, no further access starts, whatever
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` then hold, and
 ``reg_ack`` stays high until ``reg_req`` falls. The host may raise
@@ -423,29 +424,39 @@ a request.
 If the core is in reset with the access waiting, the outcome depends
 on where the core's first ``clk`` edge out of reset (the first edge
 after the one that releases its internal reset) falls. Counting
-``clk`` edges from the clearing edge, the access is performed at that
-edge if it is the first or the second edge after the clearing edge or
-earlier, and it is not performed if it is the third or later. Where
-the clearing edge lies within 0.2 of a ``clk`` period of a ``clk``
-edge, the request synchronizer can move this count by one edge in
-either direction, and the edge at the boundary can give either
-outcome. The same rule applies when both resets are asserted together
-and released in either order.
+``clk`` edges at the pins from the clearing edge, the access is
+performed at that edge if it is the first or the second edge after the
+clearing edge or earlier, and it is not performed if it is the third
+or later. Inside the block ``clk`` reaches the registers about 0.27 ns
+later than ``reg_clk`` at SS, and less at FF. A clearing edge that
+comes less than 0.3 of a ``clk`` period after a ``clk`` edge can
+therefore already be seen at that edge, and the second edge after the
+clearing edge can then give either outcome. The same rule applies when
+both resets are asserted together and released in either order.
 
 The outcome is always one whole access or none. A write that is
 performed takes effect with its own address and data, and a write
 that is not performed changes no register. A read that is performed
 loads the core's read data, which is not captured, and changes no
-register. No outcome writes a cleared or mixed address or data word,
-because the held fields stay unchanged for at least one ``reg_clk``
-cycle after the clearing edge, which is longer than the two ``clk``
-cycles in which the core can still sample them. This holds while the
-``reg_clk`` period exceeds three ``clk`` periods, as it does at 10 ns
-against 1 ns. The acknowledge of every access in flight is dropped,
-whether the core has performed it or not. If ``reg_req`` is still
-high in the first ``reg_clk`` cycle after the register-port internal
-reset is released, a new access starts, with the pins' values of that
-cycle.
+register. No outcome writes a cleared or mixed address or data word.
+The internal reset lasts at least four ``reg_clk`` cycles and the
+fields load only outside it, so they stay unchanged for at least four
+``reg_clk`` cycles after the clearing edge. The core can sample them
+only until the third ``clk`` edge after it. This holds while four
+``reg_clk`` periods exceed three ``clk`` periods and the 0.3 period
+above, as they do at 10 ns against 1 ns. The acknowledge of every
+access in flight is dropped, whether the core has performed it or
+not.
+
+If ``reg_req`` is still high in the first ``reg_clk`` cycle after the
+register-port internal reset is released, a new access starts, with
+the pins' values of that cycle. This is the one exception to the rule
+of section 7.1 that an access starts only when ``reg_req`` rises. An
+access that the core performed before the clearing edge or in the two
+``clk`` edges after it is then performed a second time, so a counter
+can be cleared twice and lose the events between the two clears. A
+host that must not repeat an access lowers ``reg_req`` while
+``reg_rst_n`` is low.
 
 Releases 1.0 to 2.0 cleared the held fields together with the request
 register. There, an access that waited in a core reset released

@@ -807,8 +807,9 @@ the same way.
 ------------------
 
 Each engine has a placement region of its own in the centre column.
-The regions are inclusive, so the engine's cells stay inside and other
-cells may enter. A cell belongs to engine e when its name carries the
+The regions are inclusive, so the engine's cells stay inside. Other
+cells may enter in the database, but in release 2.0's layout none
+does (section 11.6). A cell belongs to engine e when its name carries the
 path ``g_engine[e].u_engine``. A gate that synthesis left at the top
 level, named by number only, joins an engine when every register and
 macro that it feeds belongs to that engine alone.
@@ -1511,8 +1512,15 @@ target skew of 20 ps around the mean, within sign-off's port skew
 limit, and the input paths are shortened in the RTL (section 11.2)
 rather than by skew. A register clocked later would gain setup time
 on its input but lose as much again to hold buffers at FF. Hold at FF
-has 8 ps of uncertainty, and the memories' clock pins stay 40 ps ahead
-of the registers' mean arrival for their 50 ps hold. Useful skew is
+has 8 ps of uncertainty, and the memories' clock pins are meant to stay
+40 ps ahead of the registers' mean arrival for their 50 ps hold. In
+release 2.0's layout at SS, bank 7's memory clock pins arrive 28.1 and
+29.0 ps before the registers' mean, and the bank 7 arbiter register
+that starts the five worst setup paths arrives 5.0 ps after it. The
+remaining 44.4 ps of those paths' 77.6 to 78.4 ps of clock skew is the
+timing derate between the late launch and the early capture over
+about 330 ps of insertion delay (``eco/skew_split.tcl``, run 018, and
+design review row M6.2). Useful skew is
 not used. The insertion delay follows from the tree and is carried
 into the timing models.
 
@@ -1599,5 +1607,198 @@ recq      ``u_recq``                 287.6 to 288.4  86.7 to 88.3
 The mean place of a unit lies where its cells gather most, so the
 ingress group stands in the west bank block, near the writer copy of
 banks 0 to 3, and the ROI group near the ROI registers at the west end
-of the north band. The spares serve no function until an ECO wires
+of the north band.
+
+The engine groups do not stand at their engine's mean place. The
+engine regions span y = 17.13 to 51.96, 54.93 to 89.76, 92.73 to
+127.56 and 130.53 to 165.36 um (section 5.4), and each engine's cells
+gather at the middle of its own region (mean y = 36.0, 72.8, 109.4 and
+146.2 um at detailed placement). The regions are inclusive in the
+database, but in release 2.0's layout no cell that belongs to no
+engine lies inside one, and the spare groups, which belong to none,
+were legalized on the first rows outside them. Each engine group
+therefore stands beside its own region, at its edge: engine 0's at
+the north edge of region 0, engine 1's at the north edge of region 1,
+engine 2's at the south edge of region 2 and engine 3's at the south
+edge of region 3. The groups of engines 1 and 2 share the 3 um channel
+between regions 1 and 2, about 1 um apart, and each group lies up to
+about 35 um from the far end of its own region (design review row
+M6.1). The spares serve no function until an ECO wires
 them, which is the one exception to every cell serving the function.
+
+12 Register-port reset ECO
+==========================
+
+Release 2.1 is release 2.0 with the register-port reset window of
+interface specification section 7.2 closed by a metal-only functional
+ECO on release 2.0's routed layout. Every cell stays where it is, with
+its size and threshold voltage. Only connections, wires and vias
+change.
+
+12.1 RTL fix
+------------
+
+The held write flag, address and data of the register port
+(``access_write``, ``access_addr``, ``access_low`` and
+``access_nbr_thr``, 17 flip-flops on ``reg_clk``) lose their reset.
+They load when a request is registered outside the register-port
+reset and hold otherwise:
+
+.. code-block:: text
+
+   load  = reg_req and not request and not reg_reset
+   field = load ? pin : field
+
+A register-port reset then clears the request register alone, and the
+core, which still sees the request for up to two ``clk`` cycles, reads
+fields that do not change. The patch ``eco/rtl.patch`` also adds the
+assertion ``fields_held``: the fields must be stable at every ``clk``
+edge at which the synchronized request is high and the core's
+acknowledge is low, which are the edges at which the core can sample
+them. In zero-delay simulation release 2.0's fields clear in one step,
+so its fault shows at the ports only as a lost write, and the
+assertion makes the cause visible in every run. ``eco/bench.patch``
+extends the ``reg_reset`` run with a sweep of the window (section
+12.6). ``rtl/`` and ``tb/`` stay release 2.0's, and make applies both
+patches to a copy in ``build/eco/src``, which ``eco/design.json``
+describes.
+
+12.2 Gate-level form
+--------------------
+
+Synthesis of release 2.0 built each field's next state from one
+``AO32x1`` select gate of two AND terms, the port pin with the load
+select and the field's own output with the hold select. The load
+select is ``_6951_`` (``AND3x2``) of the reset's inverse, the request
+register's inverse and ``reg_req``. The hold select is ``_6953_``
+(``AOI21x1``, LVT), which computed NOT((not request and reg_req) or
+reg_reset), so that the reset cleared both terms. The fix needs the
+hold select to be NOT(load select). Moving two inputs of ``_6953_``
+to the load select's net gives exactly that, since NOT((A1 and L) or
+L) = NOT L. The changes are listed below.
+
+============== ============================ ============================
+Pin            Before                       After
+============== ============================ ============================
+``_6953_/A2``  ``net10797`` (``reg_req``)   ``_4496_`` (load select)
+``_6953_/B``   ``_4497_`` (reset)           ``_4496_`` (load select)
+============== ============================ ============================
+
+``_6953_/A1`` stays on the request register's inverse, and the hold
+select's output net with its 17 loads is unchanged. The hold select
+and the load select stand in neighbouring rows about 0.3 um apart, so
+the load select's net gains 0.38 um of wire (29.76 to 30.14 um), and
+the two nets that lose a load lose their branches to it (``_4497_``
+3.02 to 2.59 um, ``net10797`` 5.37 to 5.24 um). No spare cell is used.
+The first plan wired a spare inverter of the ``regs`` group, which
+stands about 36 um from the select gates (section 11.6), to drive the
+17 select gates and left the hold select unloaded. The rewiring of the
+hold select needs no new cell, no long wire and no dead gate, and
+leaves all 110 spare cells for later ECOs. No tie connection moves.
+The ECO stage finds these gates by their connections, not by their
+generated names (section 12.4).
+
+12.3 Layers and masks
+---------------------
+
+The changed nets are routed on M2 and M3 with vias down to the M1
+pins, and every other net is held, so the ECO changes the M1, V1, M2,
+V2 and M3 masks and no other. In run 018 the elements added or
+removed were 4 on M1 (via enclosures), 13 on M2, 7 on M3, 4 via cuts
+on V1 and 3 on V2. A respin of release 2.0 needs these five masks.
+M1 changes only by the enclosures of the new V1 cuts, since the cell
+pins are on M1. The base layers, M4 to M9, V3 to V9 and the pad layer
+are unchanged, and sign-off's ``frozen`` check holds them.
+
+12.4 ECO stage
+--------------
+
+``make eco`` rebuilds release 2.0 if needed and runs the stage in four
+steps, each with its database or DEF in ``build/eco``.
+
+1. ``eco/connect.tcl`` opens release 2.0's routed database
+   (``build/flow/eco.odb``), writes its DEF and fails unless the DEF's
+   checksum is that of run 017 in ``eco/base.md5``. Release 2.0's
+   layout rebuilds byte for byte at ``THREADS=8`` (runs 016 and 017
+   wrote the same DEF), so the base must be built at that count. It finds the 17
+   field registers by their register names, follows each data pin
+   through buffers to its select gate, and takes the hold and load
+   selects as the two nets that all 17 select gates share, the hold
+   select being the one whose AND term holds the register's own
+   output. It fails unless the hold select is an ``AOI21`` that reads
+   the request register, ``reg_req`` and the register-port reset and
+   drives the 17 select gates alone, unless the load select is the
+   ``AND3`` of the reset's inverse, the request's inverse and
+   ``reg_req``, or if any spare cell is already in use. It then moves
+   the two pins.
+2. ``eco/route_def.py hold`` writes a DEF in which every net but the
+   three changed ones is a special net whose wires are fixed shapes,
+   and ``eco/route.tcl`` routes the three nets on M2 and M3 in it. The
+   router keeps the sound wires of a net, trims the branches that no
+   longer reach a pin and adds the new branch, and no other net can
+   move. The step fails on a router violation or an open.
+3. ``eco/route_def.py splice`` puts the three nets' new wiring into the
+   full DEF, and ``eco/finish.tcl`` checks the whole layout with the
+   router's rule check and its wiring check and writes the final
+   database, DEF and netlist.
+4. ``eco/route_def.py compare`` lists every connection, net and layer
+   that differs from release 2.0's DEF and fails on a changed cell, a
+   connection outside the plan, a rerouted net other than the three or
+   a change on a held layer. The GDS is merged as release 2.0's.
+
+``make eco-timing`` times the result in both modes with the updated
+kit's extraction rules, and ``eco/picture.tcl`` draws the layout with
+the three nets marked.
+
+12.5 Timing of the new connections
+----------------------------------
+
+The changed connections lie on ``reg_clk`` paths into the field
+registers, which have a 10 ns period. Through the hold select, the
+worst setup slack at SS is 4,576.9 ps (into ``access_addr[7]``) and
+the worst hold slack at FF is 63.3 ps (into ``access_nbr_thr[0]``), in
+``func`` and in ``shift`` alike (``make eco-timing``, run 018). The
+fields cross into the ``clk`` domain as before, held stable by the
+request's synchronizer, and their ``clk`` paths are unchanged.
+
+12.6 Verification
+-----------------
+
+The ``reg_reset`` run of the patched bench keeps its release 2.0
+steps and then sweeps the window. A write waits in a core reset while
+a register-port reset of the shortest legal length (four ``reg_clk``
+cycles) clears the request register. The host lowers ``reg_req`` half
+a ``reg_clk`` cycle after the clearing edge, while the register-port
+reset is still asserted, so no new access starts after the release
+and the register's value shows whether the waiting access was
+performed. The written value differs from the register's reset value
+in every bit, and the steps alternate between ``THRESH`` and
+``ENGINE_EN``. The core's internal release
+moves from three ``clk`` cycles before that clearing edge to three
+after it in quarter-period steps of ``rst_n``, 24 steps for a write
+and 12 for a read. Both resets asserted together are swept with the
+core released first (8 steps) and with the port released first (4
+steps). Each step's outcome is judged by section 7.2 of the interface
+specification: performed with the written value, withdrawn, or either
+in the stated band, never a third value. After each step all 20
+registers are read back and an access is made in the first
+``reg_clk`` cycle after the register-port reset. On the patched RTL
+the run passes, and on release 2.0's RTL it fails by its outcomes
+alone (a write lost where 7.2 requires it performed), and with the
+assertion added it also fails on ``fields_held``.
+
+In zero-delay simulation the internal reset moves in whole ``clk``
+cycles, so the quarter-period steps of ``rst_n`` give six release
+edges on each side of the window, and they differ only where a pin
+change comes close to a ``clk`` edge. The clearing edge stands at a
+fixed phase of the bench's clocks, 0.8 of a ``clk`` period after a
+``clk`` edge at 1.000 ns, outside the band of section 7.2, so the band
+itself is not entered by the clearing edge. A sweep of ``reg_clk``'s
+phase and a run with ``reg_req`` held through the window, where the
+access is performed twice (section 7.2), are not part of the run.
+
+12.7 Spare cells after the ECO
+------------------------------
+
+The ECO uses no spare cell, so all eleven groups of section 11.6 hold
+their ten cells each, inputs on their tie nets and outputs open.

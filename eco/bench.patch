@@ -1,6 +1,6 @@
 --- a/tb/lusaka_crs_tb.sv
 +++ b/tb/lusaka_crs_tb.sv
-@@ -1621,6 +1621,408 @@
+@@ -1621,6 +1621,432 @@
      end
  
    // =================================================================
@@ -37,9 +37,15 @@
 +  localparam int      WINDOW_LATE_STEPS   = 4;
 +  localparam realtime WINDOW_LATE_SPACING = 15.0;
 +
-+  // A pin or clearing edge exactly CLOSE_FRACTION from a clk edge is clear
-+  // of it, as in clear_of_clk. The picosecond keeps rounding of the times
-+  // from deciding that.
++  // clk reaches the registers later than reg_clk, so a clearing edge less
++  // than CLEAR_SEEN_FRACTION of a period after a clk edge can already be
++  // seen at that edge. A clearing edge just before a clk edge is certain.
++  localparam real CLEAR_SEEN_FRACTION = 0.3;
++
++  // A pin exactly CLOSE_FRACTION from a clk edge, or a clearing edge exactly
++  // CLEAR_SEEN_FRACTION after one, is clear of it, as in clear_of_clk. The
++  // picosecond keeps rounding of the times from deciding that, and puts a
++  // clearing edge on a clk edge after that edge.
 +  localparam realtime WINDOW_ROUNDING = 0.001;
 +
 +  localparam int WINDOW_ACK_LIMIT = 16;
@@ -96,6 +102,24 @@
 +      first--;
 +    else if (clk_period_seen - phase < margin)
 +      last++;
++  endfunction
++
++  // Last clk edge at or before a clearing edge
++  function automatic longint clearing_base(input realtime moment);
++    return clk_edge_at(moment + WINDOW_ROUNDING);
++  endfunction
++
++  // First clk edge that can see the cleared request
++  function automatic void clearing_edges(input realtime moment, output longint first,
++                                         output longint last);
++    longint  base;
++    realtime lag;
++    base = clearing_base(moment);
++    lag = moment - clk_edge_time(base);
++    first = base + 1;
++    last = first;
++    if (lag < CLEAR_SEEN_FRACTION * clk_period_seen - WINDOW_ROUNDING)
++      first--;
 +  endfunction
 +
 +  // Whole map, back to back
@@ -171,7 +195,7 @@
 +    clear_time = request_edge + REG_PERIOD * ($ceil((port_fall - request_edge) / REG_PERIOD) + 3.0);
 +    port_rise = port_fall + 4.0 * REG_PERIOD;
 +
-+    base = clk_edge_at(clear_time);
++    base = clearing_base(clear_time);
 +    if (order == WINDOW_PORT_FIRST) begin
 +      start = port_rise + real'(position) * WINDOW_LATE_SPACING;
 +      core_rise = clk_edge_time(clk_edge_at(start)) + 0.375 * clk_period_seen;
@@ -194,7 +218,7 @@
 +    // Expected outcome. The first edge out of reset comes three edges after
 +    // the one that sees the pin, and it performs the access if it comes at
 +    // most one edge after the one that sees the cleared request.
-+    seeing_edges(clear_time, clear_first, clear_last);
++    clearing_edges(clear_time, clear_first, clear_last);
 +    seeing_edges(core_rise, pin_first, pin_last);
 +    if (pin_last + 2 <= clear_first)
 +      expected = OUTCOME_PERFORMED;
@@ -309,7 +333,7 @@
 +
 +    closeness = "";
 +    if (clear_first != clear_last)
-+      closeness = ", clearing edge close to a clk edge";
++      closeness = ", clearing edge just after a clk edge";
 +    if (pin_first != pin_last)
 +      closeness = {closeness, ", pin close to a clk edge"};
 +    $display("%s, step %0d: %s%s; expected %s, seen %s", name, position, where, closeness,
@@ -409,7 +433,7 @@
    // Figure of the sustained run
    // =================================================================
  
-@@ -1946,6 +2348,10 @@
+@@ -1946,6 +2372,10 @@
              @(posedge clk);
            if (current_group != group_count)
              fail($sformatf("%0d of %0d frames complete", current_group, group_count));

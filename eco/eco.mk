@@ -137,6 +137,7 @@ $(ECO_DIR)/routed.png: $(ECO_DIR)/final.def eco/picture.tcl
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/against_base.txt $(ECO_DIR)/routed.png
 	@$(MAKE) --no-print-directory eco-synth
 	@$(MAKE) --no-print-directory route-check-eco
+	@$(MAKE) --no-print-directory eco-timing
 
 .PHONY: route-check-eco
 route-check-eco: $(ECO_DIR)/final.def

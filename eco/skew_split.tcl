@@ -42,6 +42,9 @@ dict for {pin time} $arrivals {
 set mean [::clock_arrival::mean $registers]
 puts [format "clk sinks %d, registers %d, mean register arrival %.1f ps" \
     [dict size $arrivals] [dict size $registers] $mean]
+set port_arrivals [lindex [dict values [::clock_arrival::sinks reg_clk]] 0]
+puts [format "reg_clk sinks %d, mean arrival %.1f ps" [dict size $port_arrivals] \
+    [::clock_arrival::mean $port_arrivals]]
 
 proc clock_pin_of {pin} {
     global arrivals
