@@ -85,3 +85,10 @@ fails = "bench"
 name  = "acknowledge_cleared_by_reset"
 patch = "eco/faults/acknowledge_cleared_by_reset.patch"
 fails = "bench"
+
+# The fields cleared by the register-port reset again, with the check
+# on the held fields in place, must fail on that check
+[[fault]]
+name  = "fields_cleared_by_reset"
+patch = "eco/faults/fields_cleared_by_reset.patch"
+fails = "bench"
