@@ -13,6 +13,34 @@ lusaka_crs,setup_slack_ns,0.060485
 lusaka_crs,synth_cells,75154
 lusaka_crs,timed_endpoints,54416
 lusaka_crs,wire_length_um,965696
+lusaka_crs_1g,bench_cycles_per_cluster,8.16
+lusaka_crs_1g,cell_area_um2,12772
+lusaka_crs_1g,core_area_um2,68528.3
+lusaka_crs_1g,die_area_um2,70870.5
+lusaka_crs_1g,excepted_endpoints,2368
+lusaka_crs_1g,exceptions,16
+lusaka_crs_1g,hold_slack_ns,0.018445
+lusaka_crs_1g,max_delays_ns,23
+lusaka_crs_1g,period_ns,1
+lusaka_crs_1g,power_mw,109.526
+lusaka_crs_1g,setup_slack_ns,0.048247
+lusaka_crs_1g,synth_cells,75846
+lusaka_crs_1g,timed_endpoints,56676
+lusaka_crs_1g,wire_length_um,943564
+lusaka_crs_1g_reset,bench_cycles_per_cluster,8.16
+lusaka_crs_1g_reset,cell_area_um2,12772
+lusaka_crs_1g_reset,core_area_um2,68528.3
+lusaka_crs_1g_reset,die_area_um2,70870.5
+lusaka_crs_1g_reset,excepted_endpoints,2368
+lusaka_crs_1g_reset,exceptions,16
+lusaka_crs_1g_reset,hold_slack_ns,0.018445
+lusaka_crs_1g_reset,max_delays_ns,23
+lusaka_crs_1g_reset,period_ns,1
+lusaka_crs_1g_reset,power_mw,109.526
+lusaka_crs_1g_reset,setup_slack_ns,0.048247
+lusaka_crs_1g_reset,synth_cells,75945
+lusaka_crs_1g_reset,timed_endpoints,56676
+lusaka_crs_1g_reset,wire_length_um,943563
 lusaka_crs_crossing,bench_cycles_per_cluster,7.98
 lusaka_crs_crossing,cell_area_um2,12427.6
 lusaka_crs_crossing,core_area_um2,68528.3
@@ -41,17 +69,3 @@ lusaka_crs_eco,setup_slack_ns,0.076627
 lusaka_crs_eco,synth_cells,75154
 lusaka_crs_eco,timed_endpoints,54416
 lusaka_crs_eco,wire_length_um,967360
-lusaka_crs_1g,bench_cycles_per_cluster,8.16
-lusaka_crs_1g,cell_area_um2,12772
-lusaka_crs_1g,core_area_um2,68528.3
-lusaka_crs_1g,die_area_um2,70870.5
-lusaka_crs_1g,excepted_endpoints,2368
-lusaka_crs_1g,exceptions,16
-lusaka_crs_1g,hold_slack_ns,0.018445
-lusaka_crs_1g,max_delays_ns,23
-lusaka_crs_1g,period_ns,1
-lusaka_crs_1g,power_mw,109.526
-lusaka_crs_1g,setup_slack_ns,0.048247
-lusaka_crs_1g,synth_cells,75846
-lusaka_crs_1g,timed_endpoints,56676
-lusaka_crs_1g,wire_length_um,943564
