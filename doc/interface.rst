@@ -419,7 +419,9 @@ request, with ``reg_req`` high, the request register low and the
 internal reset deasserted, so through a register-port reset they keep
 the values of the last access. At power-up they are unknown until the
 first request loads them, and the core reads them only while it sees
-a request.
+a request. A four-state simulation therefore finds them unknown after
+both resets, with every control output and every register of the
+register map known.
 
 If the core is in reset with the access waiting, the outcome depends
 on where the core's first ``clk`` edge out of reset (the first edge

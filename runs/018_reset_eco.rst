@@ -92,7 +92,9 @@ from ``make eco`` at commit 29fd036:
 The router kept the three nets' sound wires, trimmed the two branches
 that no longer reached a pin and added one branch of 0.38 um. No other
 net moved, and no spare cell or tie connection was used, so all 110
-spare cells remain in their eleven groups. The masks that change are
+spare cells remain: in each of the eleven groups two ``INVx2``, two
+``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one ``OAI22x1``, one
+``AO22x1`` and one ``DFFHQNx1``, inputs on the group's tie nets. The masks that change are
 M1, V1, M2, V2 and M3. The stage's own timing with the updated kit's
 extraction:
 
