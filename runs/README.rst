@@ -34,6 +34,7 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 016   1 GHz grade, PASS, recorded  ddd9e85     +48.2     0.0        +18.4   0          0     12,772 um2
 017   1 GHz grade, release, PASS   5eee464     +48.2     0.0        +18.4   0          0     12,772 um2
 018   reset ECO, whole, PASS       29fd036     +48.2     0.0        +18.4   0          0     12,772 um2
+019   release 2.0 and 2.1, PASS    1449e0a     +48.2     0.0        +18.4   0          0     12,772 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
@@ -50,6 +51,8 @@ sign-off; runs 015 to 017 are sign-off's. Run 016 wrote the figures
 that release runs compare with, and run 017 is release 2.0.
 Run 018 is release 2.1, the register-port reset ECO on run 017's
 layout, which changes three nets on M1 to M3 and no cell; it wrote the
-figures of ``lusaka_crs_1g_reset`` to the record.
+figures of ``lusaka_crs_1g_reset`` to the record. Run 019 rebuilt
+release 2.0 and release 2.1 from a clean clone and signed off both at
+the release bars.
 Hold is not judged before the clock tree, and overflow and DRC only
 after routing.
