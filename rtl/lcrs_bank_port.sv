@@ -7,6 +7,7 @@ module lcrs_bank_port #(
 ) (
     input  logic                           clk,
     input  logic                           reset,
+    input  logic                           test_enable,
     input  logic                           search_page,
 
     input  logic                           wr_en,
@@ -39,6 +40,7 @@ module lcrs_bank_port #(
     logic                   grant_clear;
 
     // Registered at the grant
+    logic                   held_clk;
     logic [1:0]             read_page;
     logic [NUM_ENGINES-1:0] read_engine;
     logic                   write_back;
@@ -70,6 +72,7 @@ module lcrs_bank_port #(
     logic [31:0]            clear_pixels;
 
     // Extraction
+    logic                   window_clk;
     logic [42:0][3:0]       placed;
     logic [26:0][3:0]       step16;
     logic [18:0][3:0]       step8;
@@ -137,13 +140,18 @@ module lcrs_bank_port #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (granted) begin
-            clear_page <= search_page;
-            held_addr <= grant_addr;
-            held_base <= grant_base;
-            held_mask <= grant_mask;
-        end
+    lcrs_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (granted),
+        .test_enable (test_enable),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        clear_page <= search_page;
+        held_addr <= grant_addr;
+        held_base <= grant_base;
+        held_mask <= grant_mask;
     end
 
     // Window position
@@ -252,10 +260,15 @@ module lcrs_bank_port #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (|read_engine) begin
-            rd_pixels <= step1;
-        end
+    lcrs_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (|read_engine),
+        .test_enable (test_enable),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+        rd_pixels <= step1;
     end
 
 endmodule

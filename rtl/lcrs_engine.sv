@@ -137,22 +137,30 @@ module lcrs_engine (
         end
     end
 
-    // The context follows the dispatch inputs while idle, which keeps
-    // disp_valid off these enables.
-    always_ff @(posedge clk) begin
-        if (state == IDLE) begin
-            seed_row <= disp_row;
-            seed_col <= disp_col;
-            seed_roi <= disp_roi;
-            frame <= search_frame;
-            seed_thr <= search_seed_thr;
-            nbr_thr <= search_nbr_thr;
-            word0 <= plan_word0;
-            word1 <= plan_word1;
-            lane_shift <= 8'd1 << plan_low;
-            word0_columns <= plan_word0_columns;
-            row_ok <= plan_row_ok;
-        end
+    // The context loads at the dispatch. While the engine is idle it is
+    // read by nothing that reaches a port.
+    logic dispatch;
+    logic context_clk;
+
+    lcrs_clock_gate u_context_gate (
+        .clk         (clk),
+        .enable      (dispatch),
+        .test_enable (test_enable),
+        .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+        seed_row <= disp_row;
+        seed_col <= disp_col;
+        seed_roi <= disp_roi;
+        frame <= search_frame;
+        seed_thr <= search_seed_thr;
+        nbr_thr <= search_nbr_thr;
+        word0 <= plan_word0;
+        word1 <= plan_word1;
+        lane_shift <= 8'd1 << plan_low;
+        word0_columns <= plan_word0_columns;
+        row_ok <= plan_row_ok;
     end
 
     assign two_words = word0 != word1;
@@ -162,7 +170,6 @@ module lcrs_engine (
     // Control
     // ---------------------------------------------------------------
 
-    logic        dispatch;
     logic        fresh;
     logic        busy;
     logic        seed_ready;
@@ -263,7 +270,7 @@ module lcrs_engine (
     // Region load
     // ---------------------------------------------------------------
 
-    logic              region_clk;
+    logic [11:0]       row_clk;
     logic              mask_clk;
     logic [11:0][47:0] region;
     logic [143:0]      above;
@@ -278,13 +285,6 @@ module lcrs_engine (
     logic [11:0][47:0] row_pixels;
     logic [11:0]       row_hit;
     logic [11:0][1:0]  row_pending;
-
-    lcrs_clock_gate u_region_gate (
-        .clk         (clk),
-        .enable      (busy),
-        .test_enable (test_enable),
-        .gated_clk   (region_clk)
-    );
 
     lcrs_clock_gate u_mask_gate (
         .clk         (clk),
@@ -327,12 +327,22 @@ module lcrs_engine (
         end
     end
 
-    always_ff @(posedge region_clk) begin
-        for (int i = 0; i < 12; i++) begin
+    // Each region row is clocked only when it clears or a window for it
+    // arrives. A read left in flight by a dropped seed can still return
+    // after the engine is idle, and busy keeps it out as before.
+    for (genvar i = 0; i < 12; i++) begin : g_row
+        lcrs_clock_gate u_row_gate (
+            .clk         (clk),
+            .enable      (fresh || (busy && row_hit[i])),
+            .test_enable (test_enable),
+            .gated_clk   (row_clk[i])
+        );
+
+        always_ff @(posedge row_clk[i]) begin
             if (fresh) begin
                 region[i] <= '0;
             end else begin
-                region[i] <= region[i] | (row_pixels[i] & {48{row_hit[i]}});
+                region[i] <= region[i] | row_pixels[i];
             end
         end
     end
@@ -432,25 +442,32 @@ module lcrs_engine (
     logic [14:0] myy;
     logic [14:0] mxy;
 
+    logic        summing;
+
+    // Cycles in which the sums can start or run, from registers only
+    assign summing = seed_ready || state == GROW || state == FINAL || state == SUM;
+
     // The last growth step left the mask as it was, so the sums start in
     // the same cycle from the mask register.
     lcrs_engine_moments u_moments (
-        .clk        (clk),
-        .reset      (reset),
-        .region     (region),
-        .mask       (mask),
-        .extent     (extent),
-        .clear      (fresh),
-        .start      (final_now),
-        .selecting  (selecting),
-        .finishing  (finishing),
-        .count      (count),
-        .total      (total),
-        .mx         (mx),
-        .my         (my),
-        .mxx        (mxx),
-        .myy        (myy),
-        .mxy        (mxy)
+        .clk         (clk),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .summing     (summing),
+        .region      (region),
+        .mask        (mask),
+        .extent      (extent),
+        .clear       (fresh),
+        .start       (final_now),
+        .selecting   (selecting),
+        .finishing   (finishing),
+        .count       (count),
+        .total       (total),
+        .mx          (mx),
+        .my          (my),
+        .mxx         (mxx),
+        .myy         (myy),
+        .mxy         (mxy)
     );
 
     // Region border
@@ -523,7 +540,7 @@ module lcrs_engine (
         lcrs_engine_port u_port (
             .clk              (clk),
             .reset            (reset),
-            .idle             (state == IDLE),
+            .test_enable      (test_enable),
             .start            (dispatch),
             .start_first_ok   (plan_first_ok[b]),
             .start_second_ok  (plan_second_ok[b]),

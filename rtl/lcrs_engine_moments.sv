@@ -5,6 +5,8 @@
 module lcrs_engine_moments (
     input  logic              clk,
     input  logic              reset,
+    input  logic              test_enable,
+    input  logic              summing,
     input  logic [11:0][47:0] region,
     input  logic [143:0]      mask,
     input  logic [6:0]        extent,
@@ -67,6 +69,43 @@ module lcrs_engine_moments (
     assign selecting = start || (rows_valid && !rows_last);
     assign finishing = totals_valid && totals_last;
 
+    // Stage clocks. A stage's registers matter only in the cycle after
+    // the stage before it was valid. The select stage's own start comes
+    // late from the growth logic, so its gate opens on every cycle in
+    // which a start is possible.
+    logic select_clk;
+    logic sums_clk;
+    logic totals_clk;
+    logic accumulate_clk;
+
+    lcrs_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (summing),
+        .test_enable (test_enable),
+        .gated_clk   (select_clk)
+    );
+
+    lcrs_clock_gate u_sums_gate (
+        .clk         (clk),
+        .enable      (rows_valid),
+        .test_enable (test_enable),
+        .gated_clk   (sums_clk)
+    );
+
+    lcrs_clock_gate u_totals_gate (
+        .clk         (clk),
+        .enable      (sums_valid),
+        .test_enable (test_enable),
+        .gated_clk   (totals_clk)
+    );
+
+    lcrs_clock_gate u_accumulate_gate (
+        .clk         (clk),
+        .enable      (clear || totals_valid),
+        .test_enable (test_enable),
+        .gated_clk   (accumulate_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (reset) begin
             rows_valid <= 1'b0;
@@ -113,7 +152,7 @@ module lcrs_engine_moments (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
         pair_sum <= pair_sum_next;
         pair_difference <= pair_difference_next;
         pixels_staged <= pixels_next;
@@ -142,7 +181,7 @@ module lcrs_engine_moments (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sums_clk) begin
         pixels_summed <= pixels_staged;
         charge_summed <= charge_next;
         first_inner <= first_inner_next;
@@ -152,7 +191,7 @@ module lcrs_engine_moments (
     end
 
     // Row totals
-    always_ff @(posedge clk) begin
+    always_ff @(posedge totals_clk) begin
         pixels <= pixels_summed;
         charge <= charge_summed;
         for (int k = 0; k < 2; k++) begin
@@ -162,7 +201,7 @@ module lcrs_engine_moments (
     end
 
     // Sums
-    always_ff @(posedge clk) begin
+    always_ff @(posedge accumulate_clk) begin
         if (clear) begin
             count <= '0;
             total <= '0;
@@ -174,7 +213,7 @@ module lcrs_engine_moments (
             offset_sum <= '0;
             row_difference <= '0;
             column_difference <= '0;
-        end else if (totals_valid) begin
+        end else begin
             count <= count + {4'b0000, pixels[0]} + {4'b0000, pixels[1]};
             mxx <= mxx + {3'd0, square[0]} + {3'd0, square[1]};
             mx <= mx + {{3{first[0][9]}}, first[0]} + {{3{first[1][9]}}, first[1]};

@@ -5,9 +5,9 @@
 module lcrs_engine_port (
     input  logic        clk,
     input  logic        reset,
+    input  logic        test_enable,
 
-    // Read plan, followed while idle and taken at dispatch
-    input  logic        idle,
+    // Read plan, taken at dispatch
     input  logic        start,
     input  logic        start_first_ok,
     input  logic        start_second_ok,
@@ -102,8 +102,20 @@ module lcrs_engine_port (
     end
 
     // Request word
-    always_ff @(posedge clk) begin
-        if (idle) begin
+    // The mask also loads at the dispatch. It is read only with a clear,
+    // and every clear loads it again first.
+    logic word_clk;
+
+    lcrs_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (start || clear_start || advance),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        req_mask <= next_slot[1] ? second_mask : first_mask;
+        if (start) begin
             first_group <= start_first_group;
             second_below <= start_second_below;
             current_second <= !start_first_ok;
@@ -112,10 +124,9 @@ module lcrs_engine_port (
             end else begin
                 req_addr <= {{5{start_second_below}}, start_word0};
             end
-        end else if (clear_start || advance) begin
+        end else begin
             current_second <= next_slot[1];
             req_addr <= {next_slot[1] ? second_group : first_group, next_slot[0] ? word1 : word0};
-            req_mask <= next_slot[1] ? second_mask : first_mask;
         end
     end
 

@@ -5,6 +5,7 @@
 module lcrs_ingress (
     input  logic         clk,
     input  logic         reset,
+    input  logic         test_enable,
 
     input  logic         hit_valid,
     output logic         hit_ready,
@@ -262,11 +263,19 @@ module lcrs_ingress (
     // Packer
     // ---------------------------------------------------------------
 
+    logic pack_data_clk;
+
+    lcrs_clock_gate u_pack_data_gate (
+        .clk         (clk),
+        .enable      (take_page || store_hit || write_word),
+        .test_enable (test_enable),
+        .gated_clk   (pack_data_clk)
+    );
+
     always_ff @(posedge clk) begin
         if (take_page) begin
             pack_index <= '0;
             pack_next <= 12'd1;
-            pack_data <= '0;
             has_hit <= 1'b0;
         end else begin
             if (write_word) begin
@@ -275,15 +284,18 @@ module lcrs_ingress (
             end
 
             if (store_hit) begin
-                pack_data <= (write_word ? '0 : pack_data) | pixel_bits;
-            end else if (write_word) begin
-                pack_data <= '0;
-            end
-
-            if (store_hit) begin
                 has_hit <= 1'b1;
                 last_pixel <= head_pixel;
             end
+        end
+    end
+
+    // Packed word
+    always_ff @(posedge pack_data_clk) begin
+        if (take_page) begin
+            pack_data <= '0;
+        end else begin
+            pack_data <= (write_word ? '0 : pack_data) | (store_hit ? pixel_bits : '0);
         end
     end
 
@@ -300,11 +312,33 @@ module lcrs_ingress (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The copies load only when a word is written out. The bank ports
+    // use them only while wr_en is high, which is set by the same edge.
+    logic west_write_clk;
+    logic east_write_clk;
+
+    lcrs_clock_gate u_west_write_gate (
+        .clk         (clk),
+        .enable      (write_word),
+        .test_enable (test_enable),
+        .gated_clk   (west_write_clk)
+    );
+
+    lcrs_clock_gate u_east_write_gate (
+        .clk         (clk),
+        .enable      (write_word),
+        .test_enable (test_enable),
+        .gated_clk   (east_write_clk)
+    );
+
+    always_ff @(posedge west_write_clk) begin
         wr_page <= fill_page;
         wr_bank <= pack_index[5:3];
         wr_addr <= {pack_index[10:6], pack_index[2:0]};
         wr_data <= pack_data;
+    end
+
+    always_ff @(posedge east_write_clk) begin
         east_wr_page <= fill_page;
         east_wr_bank <= pack_index[5:3];
         east_wr_addr <= {pack_index[10:6], pack_index[2:0]};
@@ -325,6 +359,10 @@ module lcrs_ingress (
     logic [7:0]  list_addr;
     logic [31:0] list_data;
 
+    logic        candidate_first_clk;
+    logic        list_load;
+    logic        list_clk;
+
     assign log_candidate = store_hit && candidate && !fill_count[10];
     assign overflow_candidate = store_hit && candidate && fill_count[10];
 
@@ -336,22 +374,41 @@ module lcrs_ingress (
                 page_count[p] <= page_count[p] + 11'd1;
             end
         end
+    end
 
-        if (log_candidate && !fill_count[0]) begin
-            candidate_first <= head_position;
-        end
+    // First half of a pair
+    lcrs_clock_gate u_candidate_first_gate (
+        .clk         (clk),
+        .enable      (log_candidate && !fill_count[0]),
+        .test_enable (test_enable),
+        .gated_clk   (candidate_first_clk)
+    );
+
+    always_ff @(posedge candidate_first_clk) begin
+        candidate_first <= head_position;
     end
 
     // Pairs go out when the second half arrives, a lone last one at end of frame
+    assign list_load = (log_candidate || end_frame) && fill_count[0];
+
     always_ff @(posedge clk) begin
         if (reset) begin
             list_write <= 1'b0;
         end else begin
-            list_write <= (log_candidate || end_frame) && fill_count[0];
+            list_write <= list_load;
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The list word loads only for a list write. It is used only while
+    // list_write is high, which is set by the same edge.
+    lcrs_clock_gate u_list_gate (
+        .clk         (clk),
+        .enable      (list_load),
+        .test_enable (test_enable),
+        .gated_clk   (list_clk)
+    );
+
+    always_ff @(posedge list_clk) begin
         list_page <= fill_page;
         list_odd <= fill_count[1];
         list_addr <= fill_count[9:2];

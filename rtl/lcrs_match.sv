@@ -7,6 +7,7 @@ module lcrs_match #(
 ) (
     input  logic                          clk,
     input  logic                          reset,
+    input  logic                          test_enable,
 
     input  logic                          full_valid,
     input  logic                          full_page,
@@ -141,15 +142,22 @@ module lcrs_match #(
     end
 
     // Search parameters, held through the search
-    always_ff @(posedge clk) begin
-        if (pair_found) begin
-            search_page <= full_page;
-            search_frame <= full_frame;
-            search_seed_thr <= full_seed_thr;
-            search_nbr_thr <= full_nbr_thr;
-            search_count <= full_count;
-            word_total <= full_count[10:1] + {9'd0, full_count[0]};
-        end
+    logic search_clk;
+
+    lcrs_clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (pair_found),
+        .test_enable (test_enable),
+        .gated_clk   (search_clk)
+    );
+
+    always_ff @(posedge search_clk) begin
+        search_page <= full_page;
+        search_frame <= full_frame;
+        search_seed_thr <= full_seed_thr;
+        search_nbr_thr <= full_nbr_thr;
+        search_count <= full_count;
+        word_total <= full_count[10:1] + {9'd0, full_count[0]};
     end
 
     assign page_start = (state == STATE_START) || (state == STATE_UNPAIRED_START);
@@ -222,8 +230,32 @@ module lcrs_match #(
     always_ff @(posedge clk) begin
         data_pair <= read_pair;
         test_pair <= data_pair;
-        test_word <= cand_rd_data;
         result_pair <= test_pair;
+    end
+
+    // Each word is read only in the cycle after its stage was valid
+    logic test_clk;
+    logic result_clk;
+
+    lcrs_clock_gate u_test_gate (
+        .clk         (clk),
+        .enable      (data_valid),
+        .test_enable (test_enable),
+        .gated_clk   (test_clk)
+    );
+
+    lcrs_clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (test_valid),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge test_clk) begin
+        test_word <= cand_rd_data;
+    end
+
+    always_ff @(posedge result_clk) begin
         result_word <= test_word;
     end
 
@@ -248,12 +280,25 @@ module lcrs_match #(
     assign seed_entry_second = {result_word[31:16], test_index[1]};
     assign queue_push = {1'b0, seed_first} + {1'b0, seed_second};
 
-    always_ff @(posedge clk) begin
-        if (seed_first || seed_second) begin
-            queue_entry[queue_write] <= seed_first ? seed_entry_first : seed_entry_second;
-        end
-        if (seed_first && seed_second) begin
-            queue_entry[queue_write + 3'd1] <= seed_entry_second;
+    // Entry i takes the first new seed at the write pointer, and the
+    // second one behind it
+    logic [QUEUE_DEPTH-1:0] queue_clk;
+    logic [QUEUE_DEPTH-1:0] queue_at_write;
+    logic [QUEUE_DEPTH-1:0] queue_after_write;
+
+    for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+        assign queue_at_write[i] = (seed_first || seed_second) && (queue_write == 3'(i));
+        assign queue_after_write[i] = seed_first && seed_second && (queue_write + 3'd1 == 3'(i));
+
+        lcrs_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (queue_at_write[i] || queue_after_write[i]),
+            .test_enable (test_enable),
+            .gated_clk   (queue_clk[i])
+        );
+
+        always_ff @(posedge queue_clk[i]) begin
+            queue_entry[i] <= (queue_at_write[i] && seed_first) ? seed_entry_first : seed_entry_second;
         end
     end
 
@@ -437,7 +482,18 @@ module lcrs_match #(
     assign head_row = queue_entry[queue_read][19:12];
     assign head_col = queue_entry[queue_read][11:4];
 
-    always_ff @(posedge clk) begin
+    // The pop comes late from the hold decision, so the gate opens on any
+    // seed in the queue and the pop still selects inside it
+    logic check_clk;
+
+    lcrs_clock_gate u_check_gate (
+        .clk         (clk),
+        .enable      (queue_count != 4'd0),
+        .test_enable (test_enable),
+        .gated_clk   (check_clk)
+    );
+
+    always_ff @(posedge check_clk) begin
         if (queue_pop) begin
             {check_row, check_col, check_roi} <= queue_entry[queue_read];
             near_row_low <= bound_below(head_row, 8'd12);
@@ -487,17 +543,33 @@ module lcrs_match #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int e = 0; e < NE; e++) begin
-            if (engine_pick[e]) begin
-                engine_row[e] <= go_row;
-                engine_col[e] <= go_col;
-            end
-            if (capture[e]) begin
-                retire_row[e] <= engine_row[e];
-                retire_col[e] <= engine_col[e];
-                retire_mask[e] <= eng_mask[e];
-            end
+    logic [NE-1:0] engine_clk;
+    logic [NE-1:0] retire_clk;
+
+    for (genvar e = 0; e < NE; e++) begin : g_engine
+        lcrs_clock_gate u_engine_gate (
+            .clk         (clk),
+            .enable      (engine_pick[e]),
+            .test_enable (test_enable),
+            .gated_clk   (engine_clk[e])
+        );
+
+        lcrs_clock_gate u_retire_gate (
+            .clk         (clk),
+            .enable      (capture[e]),
+            .test_enable (test_enable),
+            .gated_clk   (retire_clk[e])
+        );
+
+        always_ff @(posedge engine_clk[e]) begin
+            engine_row[e] <= go_row;
+            engine_col[e] <= go_col;
+        end
+
+        always_ff @(posedge retire_clk[e]) begin
+            retire_row[e] <= engine_row[e];
+            retire_col[e] <= engine_col[e];
+            retire_mask[e] <= eng_mask[e];
         end
     end
 
@@ -613,9 +685,31 @@ module lcrs_match #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // A stage's registers are read only while its valid flag is set, so
+    // each loads only when the stage before it holds a check
+    logic offset_clk;
+    logic lookup_clk;
+
+    lcrs_clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (select_valid),
+        .test_enable (test_enable),
+        .gated_clk   (offset_clk)
+    );
+
+    lcrs_clock_gate u_lookup_gate (
+        .clk         (clk),
+        .enable      (offset_valid),
+        .test_enable (test_enable),
+        .gated_clk   (lookup_clk)
+    );
+
+    always_ff @(posedge offset_clk) begin
         offset_entry <= select_entry;
         offset_engine <= select_engine;
+    end
+
+    always_ff @(posedge lookup_clk) begin
         lookup_entry <= offset_entry;
         lookup_engine <= offset_engine;
         lookup_region <= in_region(offset_row_difference) && in_region(offset_col_difference);
@@ -651,13 +745,39 @@ module lcrs_match #(
         end
     end
 
-    // Rows of live entries follow the events, the free slot takes the seed at the check
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < HOLD; k++) begin
+    // Rows of live entries follow the events, the free slot takes the seed at the check.
+    // An entry's waits and check flag change only while one of them is set, so their gate
+    // stays shut for an entry with nothing to wait for.
+    logic [HOLD-1:0] seed_clk;
+    logic [HOLD-1:0] wait_clk;
+    logic [HOLD-1:0] waiting;
+
+    for (genvar k = 0; k < HOLD; k++) begin : g_hold
+        assign waiting[k] = checking[k] || (wait_entry[k] != '0) || (wait_engine[k] != '0)
+            || (wait_retire[k] != '0);
+
+        lcrs_clock_gate u_seed_gate (
+            .clk         (clk),
+            .enable      (free_slot[k]),
+            .test_enable (test_enable),
+            .gated_clk   (seed_clk[k])
+        );
+
+        lcrs_clock_gate u_wait_gate (
+            .clk         (clk),
+            .enable      (free_slot[k] || waiting[k]),
+            .test_enable (test_enable),
+            .gated_clk   (wait_clk[k])
+        );
+
+        always_ff @(posedge seed_clk[k]) begin
+            hold_row[k] <= check_row;
+            hold_col[k] <= check_col;
+            hold_roi[k] <= check_roi;
+        end
+
+        always_ff @(posedge wait_clk[k]) begin
             if (free_slot[k]) begin
-                hold_row[k] <= check_row;
-                hold_col[k] <= check_col;
-                hold_roi[k] <= check_roi;
                 checking[k] <= 1'b0;
                 wait_entry[k] <= near_entry & ~freed;
                 wait_engine[k] <= (near_engine & ~engine_end)
@@ -674,8 +794,29 @@ module lcrs_match #(
         end
     end
 
-    // The free slot is marked newer than every other entry
+    // The free slot is marked newer than every other entry. The marks
+    // change only when the free slot moves, which needs a change of
+    // hold_valid at the edge before, so the gate opens in the cycle after
+    // an insert or a release, and throughout the reset.
+    logic age_clk;
+    logic age_update;
+
     always_ff @(posedge clk) begin
+        if (reset) begin
+            age_update <= 1'b1;
+        end else begin
+            age_update <= insert || (freed != '0);
+        end
+    end
+
+    lcrs_clock_gate u_age_gate (
+        .clk         (clk),
+        .enable      (age_update || reset),
+        .test_enable (test_enable),
+        .gated_clk   (age_clk)
+    );
+
+    always_ff @(posedge age_clk) begin
         for (int k = 1; k < HOLD; k++) begin
             for (int j = 0; j < k; j++) begin
                 if (free_slot[k]) begin

@@ -7,6 +7,7 @@ module lcrs_recq #(
 ) (
     input  logic                          clk,
     input  logic                          reset,
+    input  logic                          test_enable,
 
     input  logic [NUM_ENGINES-1:0]        eng_rec_valid,
     input  logic [NUM_ENGINES-1:0][127:0] eng_rec_data,
@@ -31,6 +32,7 @@ module lcrs_recq #(
     logic [127:0]           accepted_data;
 
     // Write buffer
+    logic                   buffer_clk;
     logic [127:0]           buffer_data;
     logic                   buffer_valid;
     logic                   buffer_room;
@@ -47,6 +49,7 @@ module lcrs_recq #(
     logic                   bypass;
 
     // Prefetch
+    logic [1:0]             prefetch_clk;
     logic [1:0][127:0]      prefetch_data;
     logic                   prefetch_head;
     logic                   prefetch_tail;
@@ -123,10 +126,15 @@ module lcrs_recq #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            buffer_data <= accepted_data;
-        end
+    lcrs_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+        buffer_data <= accepted_data;
     end
 
     // ---------------------------------------------------------------
@@ -203,9 +211,16 @@ module lcrs_recq #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (prefetch_push) begin
-            prefetch_data[prefetch_tail] <= read_pending ? store_read_data : buffer_data;
+    for (genvar i = 0; i < 2; i++) begin : g_prefetch
+        lcrs_clock_gate u_prefetch_gate (
+            .clk         (clk),
+            .enable      (prefetch_push && (prefetch_tail == 1'(i))),
+            .test_enable (test_enable),
+            .gated_clk   (prefetch_clk[i])
+        );
+
+        always_ff @(posedge prefetch_clk[i]) begin
+            prefetch_data[i] <= read_pending ? store_read_data : buffer_data;
         end
     end
 

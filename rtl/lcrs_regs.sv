@@ -7,6 +7,7 @@ module lcrs_regs #(
 ) (
     input  logic                   clk,
     input  logic                   reset,
+    input  logic                   test_enable,
 
     input  logic                   reg_clk,
     input  logic                   reg_reset,
@@ -71,13 +72,13 @@ module lcrs_regs #(
     // The fields load only as a request starts, so that they stay
     // steady for the core whatever the host drives after reg_ack. Only
     // the write data bits that a register holds are kept.
+    //
+    // They have no reset. The core can still sample them for two clk
+    // cycles after a register-port reset clears the request, and
+    // clearing them then could turn a waiting write into one to a wrong
+    // register.
     always_ff @(posedge reg_clk) begin
-        if (reg_reset) begin
-            access_write   <= 1'b0;
-            access_addr    <= '0;
-            access_low     <= '0;
-            access_nbr_thr <= '0;
-        end else if (reg_req && !request) begin
+        if (reg_req && !request && !reg_reset) begin
             access_write   <= reg_write;
             access_addr    <= reg_addr;
             access_low     <= reg_wdata[LOW_WIDTH-1:0];
@@ -124,6 +125,7 @@ module lcrs_regs #(
     logic        write_access;
     logic        counter_write;
     logic [31:0] read_word;
+    logic        core_rdata_clk;
 
     // The request synchronizer and the acknowledge are kept through a
     // core reset. Cleared by it, they would let the core perform an
@@ -154,10 +156,15 @@ module lcrs_regs #(
     // Read data, held from the acknowledge until the request falls. An
     // access that waits in the core reset reloads it every cycle, with
     // no acknowledge, and once more after the reset.
-    always_ff @(posedge clk) begin
-        if (access && !access_write) begin
-            core_rdata <= read_word;
-        end
+    lcrs_clock_gate u_core_rdata_gate (
+        .clk         (clk),
+        .enable      (access && !access_write),
+        .test_enable (test_enable),
+        .gated_clk   (core_rdata_clk)
+    );
+
+    always_ff @(posedge core_rdata_clk) begin
+        core_rdata <= read_word;
     end
 
     // Crossing checks. The read data must hold from the rise of core_ack
@@ -169,6 +176,12 @@ module lcrs_regs #(
 
     ack_held: assert property (@(posedge clk) $fell(core_ack) |-> reg_ack || !request)
         else $error("core_ack fell before reg_ack rose, with the request still high");
+
+    // The held fields must not change at a clk edge at which the core
+    // can sample them
+    fields_held: assert property (@(posedge clk) request_sync && !core_ack
+                                  |-> $stable({access_write, access_addr, access_low, access_nbr_thr}))
+        else $error("held access fields changed while the core could sample them");
 
     // ---------------------------------------------------------------
     // Control registers
@@ -206,6 +219,8 @@ module lcrs_regs #(
     logic [15:0][15:0]           count_high;
     logic [15:0][16:0]           low_sum;
     logic [15:0][15:0]           high_next;
+    logic [15:0]                 count_low_clk;
+    logic [15:0]                 count_high_clk;
 
     // Engine event sums
     always_comb begin
@@ -259,7 +274,7 @@ module lcrs_regs #(
     end
 
     // Each counter is split into halves to keep the carry chain at 16
-    // bits. The upper half selects its increment by the lower carry.
+    // bits. The upper half counts on the carry out of the lower half.
     always_comb begin
         for (int i = 0; i < 16; i++) begin
             clear[i]     = counter_write && (access_addr[3:0] == 4'(i));
@@ -268,16 +283,36 @@ module lcrs_regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int i = 0; i < 16; i++) begin
+    // The lower half's gate opens on a nonzero step, the only case other
+    // than a reset or clear in which its sum differs from the count.
+    for (genvar i = 0; i < 16; i++) begin : g_counter
+        lcrs_clock_gate u_count_low_gate (
+            .clk         (clk),
+            .enable      (reset || clear[i] || (step[i] != '0)),
+            .test_enable (test_enable),
+            .gated_clk   (count_low_clk[i])
+        );
+
+        lcrs_clock_gate u_count_high_gate (
+            .clk         (clk),
+            .enable      (reset || clear[i] || low_sum[i][16]),
+            .test_enable (test_enable),
+            .gated_clk   (count_high_clk[i])
+        );
+
+        always_ff @(posedge count_low_clk[i]) begin
             if (reset || clear[i]) begin
-                count_low[i]  <= '0;
-                count_high[i] <= '0;
+                count_low[i] <= '0;
             end else begin
                 count_low[i] <= low_sum[i][15:0];
-                if (low_sum[i][16]) begin
-                    count_high[i] <= high_next[i];
-                end
+            end
+        end
+
+        always_ff @(posedge count_high_clk[i]) begin
+            if (reset || clear[i]) begin
+                count_high[i] <= '0;
+            end else begin
+                count_high[i] <= high_next[i];
             end
         end
     end

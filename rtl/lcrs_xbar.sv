@@ -7,6 +7,7 @@ module lcrs_xbar #(
 ) (
     input  logic                                clk,
     input  logic                                reset,
+    input  logic                                test_enable,
     input  logic                                search_page,
 
     input  logic                                wr_en,
@@ -92,6 +93,7 @@ module lcrs_xbar #(
         ) u_port (
             .clk         (clk),
             .reset       (reset),
+            .test_enable (test_enable),
             .search_page (search_page),
             .wr_en       (bank_wr_en[b]),
             .wr_page     (bank_wr_page[b]),

@@ -176,6 +176,7 @@ module lusaka_crs #(
     lcrs_ingress u_ingress (
         .clk           (clk),
         .reset         (reset),
+        .test_enable   (test_enable),
         .hit_valid     (hit_valid),
         .hit_ready     (ingress_ready),
         .hit_data      (hit_data),
@@ -234,6 +235,7 @@ module lusaka_crs #(
     ) u_match (
         .clk             (clk),
         .reset           (reset),
+        .test_enable     (test_enable),
         .full_valid      (full_valid),
         .full_page       (full_page),
         .full_frame      (full_frame),
@@ -279,6 +281,7 @@ module lusaka_crs #(
     ) u_xbar (
         .clk         (clk),
         .reset       (reset),
+        .test_enable (test_enable),
         .search_page (search_page),
         .wr_en       (wr_en),
         .wr_page     (wr_page),
@@ -336,6 +339,7 @@ module lusaka_crs #(
     ) u_recq (
         .clk           (clk),
         .reset         (reset),
+        .test_enable   (test_enable),
         .eng_rec_valid (eng_rec_valid),
         .eng_rec_data  (eng_rec_data),
         .eng_rec_ready (eng_rec_ready),
@@ -352,6 +356,7 @@ module lusaka_crs #(
     ) u_regs (
         .clk                (clk),
         .reset              (reset),
+        .test_enable        (test_enable),
         .reg_clk            (reg_clk),
         .reg_reset          (reg_reset),
         .reg_req            (reg_req),
