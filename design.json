@@ -68,7 +68,9 @@
       "+test=cluster_six",
       "+test=equal_peaks",
       "+test=one_engine",
-      "+test=crowded"
+      "+test=crowded",
+      "+test=long_growth",
+      "+test=word_clears"
     ]
   },
   "spec": "doc/spec.rst",

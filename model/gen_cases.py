@@ -15,8 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lcrs_model import (  # noqa: E402
     ADDR_ENGINE_EN, ADDR_ID, ADDR_STATUS, ADDR_THRESH, COUNTER_ADDR, COUNTERS,
-    ID_VALUE, SEED_CONSUMED, SIZE, Model, closing_word, end_of_frame_word, pixel_word,
-    rectangle_word,
+    GROWTH_STEPS, ID_VALUE, REGION_HIGH, REGION_LOW, SEED_CONSUMED, SIZE, Model, closing_word,
+    end_of_frame_word, pixel_word, rectangle_word,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -88,6 +88,10 @@ LONE_PIXEL_CYCLES = 10
 # Record of a five-step cluster over two words a row to that of a lone
 # pixel that waits for the same engine
 SNAKE_TO_PIXEL_CYCLES = 10
+
+# Record of a two-step cluster with two clears in the bank of region rows
+# 3 and 11 to that of a lone pixel that waits for the same engine
+TWO_WORD_TO_PIXEL_CYCLES = 10
 
 # Candidates outside every ROI between two seeds, and the dispatch
 # spacing that they give
@@ -1555,6 +1559,211 @@ def run_crowded():
 
 
 # ------------------------------------------------------------------
+# Long growth, wide rows and clears in two words
+# ------------------------------------------------------------------
+
+def growth_steps(pixels, seed, neighbour_threshold=1):
+    """Growth step at which each pixel joins the mask of `seed`, for a
+    seed that starts a cluster. The seed joins at step 0."""
+    joined = {seed: 0}
+    latest = [seed]
+    for step in range(1, GROWTH_STEPS + 1):
+        added = []
+        for row, column in latest:
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    position = (row + dy, column + dx)
+                    if position in joined or pixels.get(position, 0) <= neighbour_threshold:
+                        continue
+                    if not (REGION_LOW <= position[0] - seed[0] <= REGION_HIGH
+                            and REGION_LOW <= position[1] - seed[1] <= REGION_HIGH):
+                        continue
+                    joined[position] = step
+                    added.append(position)
+        if not added:
+            break
+        latest = added
+    return joined
+
+
+def winding_snake(rng, seed, length=15):
+    """A path one pixel wide from the seed, so that its pixel k joins the
+    mask at growth step k. Pixel 11 lies in the region's bottom row, six
+    rows below the seed, and the path runs on past it."""
+    for _ in range(20000):
+        path = [(0, 0)]
+        while len(path) < length:
+            last = path[-1]
+            options = []
+            for dy in (-1, 0, 1):
+                for dx in (-1, 0, 1):
+                    offset = (last[0] + dy, last[1] + dx)
+                    if not (dy or dx) or not inside(seed[0] + offset[0], seed[1] + offset[1]):
+                        continue
+                    if not (REGION_LOW <= offset[0] <= REGION_HIGH
+                            and REGION_LOW <= offset[1] <= REGION_HIGH):
+                        continue
+                    if all(chebyshev(offset, earlier) > 1 for earlier in path[:-1]):
+                        options.append(offset)
+            if not options:
+                break
+            path.append(rng.choice(options))
+        if len(path) == length and path[GROWTH_STEPS][0] == REGION_HIGH:
+            pixels = {(seed[0] + dy, seed[1] + dx): rng.randint(2, 3) for dy, dx in path[1:]}
+            pixels[seed] = rng.randint(10, 15)
+            return pixels
+    return None
+
+
+def wide_rows(rng, seed):
+    """A run of 8 to 12 pixels in every region row. Any two such runs
+    overlap in region columns -1 to 2, so all of them join the mask.
+    Some runs go on past the region's side, and a few pixels two or more
+    rows below the seed are candidates that the cluster consumes."""
+    pixels = {}
+    for dy in range(REGION_LOW, REGION_HIGH + 1):
+        length = rng.randint(8, 12)
+        start = rng.randint(REGION_LOW, REGION_HIGH + 1 - length)
+        end = start + length
+        if rng.random() < 0.3:
+            if rng.random() < 0.5:
+                start -= rng.randint(1, 3)
+            else:
+                end += rng.randint(1, 3)
+        for dx in range(start, end):
+            if inside(seed[0] + dy, seed[1] + dx):
+                charge = rng.randint(2, 3)
+                if dy >= 2 and rng.random() < 0.05:
+                    charge = rng.randint(4, 9)
+                pixels[(seed[0] + dy, seed[1] + dx)] = charge
+    pixels[seed] = rng.randint(12, 15)
+    return pixels
+
+
+def widest_rows(pixels, seed):
+    """Most masked pixels in one region row above the seed and in one at
+    or below it."""
+    counts = {}
+    for row, column in growth_steps(pixels, seed):
+        counts[row - seed[0]] = counts.get(row - seed[0], 0) + 1
+    above = max([count for dy, count in counts.items() if dy < 0], default=0)
+    below = max([count for dy, count in counts.items() if dy >= 0], default=0)
+    return above, below
+
+
+def growth_frame(rng, snakes_first):
+    """Snakes and wide clusters on a grid of 12 rows and 8 columns. Each
+    seed column lies near a 32-pixel word border, most of them close
+    enough that the region spans two words."""
+    frame = Frame()
+    snakes = []
+    wide = []
+    for band in range(12):
+        row = 7 + 20 * band + rng.randint(0, 2)
+        for word in range(8):
+            column = 32 * word + rng.randint(-6, 5)
+            if not inside(row, column):
+                continue
+            seed = (row, column)
+            if (band + word) % 2 == int(snakes_first):
+                pixels = winding_snake(rng, seed)
+                if pixels and frame.add(pixels):
+                    snakes.append(seed)
+            else:
+                pixels = wide_rows(rng, seed)
+                if frame.add(pixels):
+                    wide.append(seed)
+    return frame, snakes, wide
+
+
+def run_long_growth():
+    run = Run("long_growth", 13, 60000)
+    rng = run.rng
+
+    # Every snake reaches the bottom region row at its last growth step
+    first, snakes, wide = growth_frame(rng, True)
+    for seed in snakes:
+        steps = growth_steps(first.pixels, seed)
+        last = [row - seed[0] for (row, _), step in steps.items() if step == GROWTH_STEPS]
+        assert REGION_HIGH in last
+    full = [seed for seed in wide if min(widest_rows(first.pixels, seed)) >= 8]
+    end_first = run.add_frame(first, 0xD0)[1]
+    run.add_list([(0, 255, 0, 255)], 0xD0)
+
+    # Rectangles and other clusters between, with backpressure
+    second = growth_frame(rng, False)[0]
+    random_clusters(rng, second, 60, fill=0.3)
+    run.add_frame(second, 0xD1, gap_rate=0.05, gap_max=3)
+    run.add_list(random_rectangles(rng, 5, 0.7), 0xD1)
+
+    run.release_rois()
+    run.release_hits(end_first)
+    run.wait_idle()
+    run.check_counters()
+    run.ready(READY_RANDOM, 100, 0x6C67)
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+    run.end()
+
+    records = {(r.row, r.column): r for r in run.model.searches[0].records}
+    assert all(records[seed].limit for seed in snakes)
+    assert not any(records[seed].limit for seed in wide)
+    assert len(snakes) >= 40 and len(full) >= 40, (len(snakes), len(full))
+    assert run.model.counters["CONSUMED"] > 0
+    return run
+
+
+def two_word_cluster(rng, seed, border):
+    """A two-step cluster whose region spans the word border at column
+    `border`. Its step-2 pixels lie two rows above the seed on either side
+    of the border, so region row 3 needs a clear in each word."""
+    row, column = seed
+    step_one = border - 1 if abs(border - 1 - column) <= 1 else border
+    pixels = {seed: rng.randint(7, 12),
+              (row - 1, step_one): rng.randint(2, 3),
+              (row - 2, border - 1): rng.randint(2, 3),
+              (row - 2, border): rng.randint(2, 3)}
+    return pixels
+
+
+def run_word_clears():
+    run = Run("word_clears", 14, 60000)
+    rng = run.rng
+    pairs = []
+
+    # One engine at a time. Region row 3 shares its bank with region row
+    # 11, and the two clears of row 3 end as the sums of the two-step
+    # cluster do, so any further clear in that bank delays the engine.
+    for engine in range(4):
+        frame = Frame()
+        number = 0xE0 + engine
+        for index, row in enumerate((20 + engine, 83 + 2 * engine, 146 + 3 * engine)):
+            border = 32 * rng.randint(1, 7)
+            seed = (row, border + rng.randint(-2, 1))
+            pixels = two_word_cluster(rng, seed, border)
+            steps = growth_steps(pixels, seed)
+            assert max(steps.values()) == 2
+            assert frame.add(pixels)
+            lone = (row + 3 + index, 40 if border > 128 else 200)
+            assert frame.add({lone: rng.randint(5, 9)})
+            pairs.append((seed, lone))
+        run.add_frame(frame, number)
+        run.add_list([(0, 255, 0, 255)], number)
+        run.write(ADDR_ENGINE_EN, 1 << engine)
+        run.release_rois()
+        run.release_hits()
+        run.wait_idle()
+        for seed, lone in pairs[-3:]:
+            run.record_spacing(seed, lone, TWO_WORD_TO_PIXEL_CYCLES)
+
+    run.check_counters()
+    run.end()
+    assert run.model.counters["RECORDS"] == 2 * len(pairs) == 24
+    return run
+
+
+# ------------------------------------------------------------------
 # Latency case: isolated worst-case clusters, one frame each
 # ------------------------------------------------------------------
 
@@ -1699,6 +1908,8 @@ RUNS = {
     "equal_peaks": run_equal_peaks,
     "one_engine": run_one_engine,
     "crowded": run_crowded,
+    "long_growth": run_long_growth,
+    "word_clears": run_word_clears,
 }
 
 
