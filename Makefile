@@ -3,12 +3,15 @@
 # ===================================================================
 
 BUILD          ?= build
-SIGNOFF_CONFIG := signoff/lusaka_crs_1g.toml
+SIGNOFF_CONFIG := signoff/lusaka_crs_1g_lp.toml
 SIGNOFF_JOBS   ?= 8
 # --release judges make signoff at the release bars
 SIGNOFF_FLAGS  ?=
 # The bench runs at the period of the 1 GHz grade
 BENCH_PERIOD   := 1.000
+# Runs of the project's own cases, which design.json lists with the
+# bench's twelve
+OWN_RUNS       := long_growth word_clears
 
 # Updated kit: banned cells, extraction rules and layer RC, from
 # synthesis on
@@ -22,14 +25,14 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
-include eco/eco.mk
+include lockstep/lockstep.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all ci ci-function ci-eco-function ci-floorplan
+.PHONY: all ci ci-function ci-floorplan
 
-# Every target at this commit builds the 1 GHz grade (release 2.0) from
-# rtl/ on the updated kit. Releases 1.0 and 1.1 are built by the
+# Every target at this commit builds the low-power 1 GHz grade (release
+# 2.2) from rtl/ on the updated kit. Releases 1.0 to 2.1 are built by the
 # release-* targets below, each in a checkout of its own commit.
 all: backend views
 
@@ -49,13 +52,13 @@ ci-function: $(UPDATE_KIT_FILES)
 ci-floorplan: flow-ci
 	$(MAKE) --no-print-directory flow-check CHECK_PLACED_DEF=$(FLOW_DIR)/scan_stitch.def
 
-# The same function checks of release 2.1, on the patched copy
-ci-eco-function: $(UPDATE_KIT_FILES) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff/eco_function -j $(SIGNOFF_JOBS)
+# The project's own cases on the bench
+.PHONY: bench-own
+bench-own: $(BENCH_BINARY)
+	tb/run_bench.sh $(BENCH_BINARY) $(BENCH_DIR) $(BENCH_PERIOD) $(OWN_RUNS)
 
-ci: ci-function xcheck latency ci-eco-function eco-xcheck eco-latency flow-ci ci-floorplan flow-early \
-    flow-equiv
+ci: ci-function bench-own xcheck latency reset-window reset-window-fault lockstep lockstep-planted flow-ci \
+    ci-floorplan flow-early flow-equiv
 
 # -------------------------------------------------------------------
 # Sign-off
@@ -73,34 +76,40 @@ signoff:
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory latency || status=1; \
 	$(MAKE) --no-print-directory check-layout DEF=$(FLOW_DIR)/final.def || status=1; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_DIR)/final.v || status=1; \
-	$(MAKE) --no-print-directory eco-xcheck || status=1; \
-	$(MAKE) --no-print-directory eco-latency || status=1; \
-	$(MAKE) --no-print-directory check-layout DEF=$(ECO_DIR)/final.def || status=1; \
+	$(MAKE) --no-print-directory reset-window || status=1; \
+	$(MAKE) --no-print-directory reset-window-fault || status=1; \
+	$(MAKE) --no-print-directory lockstep || status=1; \
+	$(MAKE) --no-print-directory lockstep-planted || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory release-2.1 RELEASE_TARGET=eco-views || status=1; \
+	$(MAKE) --no-print-directory views-compare || status=1; \
 	exit $$status
 
 # -------------------------------------------------------------------
 # Earlier releases, each from a checkout of its own commit
 # -------------------------------------------------------------------
 
-# Release 1.0 (850 MHz, frozen and kit update databases) and release
-# 1.1 (850 MHz, crossing ECO on the kit update database). A checkout
-# in the build folder has no locked files beside it, so sign-off judges
-# it against the limits committed with it.
+# Release 1.0 (850 MHz, frozen and kit update databases), release 1.1
+# (850 MHz, crossing ECO on the kit update database), release 2.0 (the
+# 1 GHz grade) and release 2.1 (register-port reset ECO on release
+# 2.0). A checkout in the build folder has no locked files beside it,
+# so sign-off judges it against the limits committed with it. Releases
+# 2.0 and 2.1 rebuild their layouts byte for byte at THREADS=8 only.
 RELEASE_1_0    := 7f306ddb35df768218162993ccf7b2167c912d54
 RELEASE_1_1    := 7ae8568
+RELEASE_2_0    := 5eee464dabad01aaabc156c3e8c125a2e7c052ff
+RELEASE_2_1    := 1449e0a7f202dc75e00d388ec042d895c769e228
 RELEASE_TARGET ?= signoff
+RELEASES       := 1.0 1.1 2.0 2.1
 
-.PHONY: release-1.0 release-1.1 release-checkout-1.0 release-checkout-1.1
+.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix release-checkout-,$(RELEASES))
 
-release-checkout-1.0 release-checkout-1.1: release-checkout-%:
+$(addprefix release-checkout-,$(RELEASES)): release-checkout-%:
 	rm -rf $(BUILD)/release-$*
 	mkdir -p $(BUILD)/release-$*
 	git archive $(RELEASE_$(subst .,_,$*)) | tar -x -C $(BUILD)/release-$*
 	mkdir -p $(BUILD)/release-$*/build
 
-release-1.0 release-1.1: release-%: release-checkout-%
+$(addprefix release-,$(RELEASES)): release-%: release-checkout-%
 	$(MAKE) -C $(BUILD)/release-$* $(RELEASE_TARGET) THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
 	    SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'

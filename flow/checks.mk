@@ -91,3 +91,42 @@ check-layout:
 	@$(PYTHON) flow/check_layout.py $(LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
 	    --cells-plan $(LAYOUT_CELLS_PLAN) --cells-max $(LAYOUT_CELLS_MAX) --slvt-max-pct $(LAYOUT_SLVT_MAX_PCT) \
 	    --utilization-pct $(LAYOUT_UTILIZATION) --aspect $(LAYOUT_ASPECT)
+
+# -------------------------------------------------------------------
+# Register-port reset window: make reset-window
+# -------------------------------------------------------------------
+
+# The reg_reset run of a copy of the bench with the window sweep of
+# release 2.1 added. The fault run puts release 2.0's register file back
+# and must fail on the sweep's outcomes.
+RESET_WINDOW_DIR   ?= $(BUILD)/reset_window
+RESET_WINDOW_BENCH := tests/cases/reset_window/bench.patch
+RESET_WINDOW_FAULT := tests/cases/faults/release_2_0_registers.patch
+
+# $(1) folder, $(2) patch of the RTL copy or nothing
+define reset_window_build
+	rm -rf $(1)
+	mkdir -p $(1)/src/rtl $(1)/src/tb
+	cp $(BENCH_RTL) $(1)/src/rtl/
+	cp tb/lusaka_crs_tb.sv $(1)/src/tb/
+	patch -p1 -s -d $(1)/src --no-backup-if-mismatch < $(RESET_WINDOW_BENCH)
+	$(if $(2),patch -p1 -s -d $(1)/src --no-backup-if-mismatch < $(2))
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lusaka_crs_tb --Mdir $(1)/obj -o Vlusaka_crs_tb \
+	  $(addprefix $(1)/src/rtl/,$(notdir $(BENCH_RTL))) $(BENCH_MODELS) $(BENCH_CELLS) \
+	  $(1)/src/tb/lusaka_crs_tb.sv > $(1)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+.PHONY: reset-window reset-window-fault
+reset-window:
+	$(call reset_window_build,$(RESET_WINDOW_DIR)/rtl,)
+	tb/run_bench.sh $(RESET_WINDOW_DIR)/rtl/obj/Vlusaka_crs_tb $(RESET_WINDOW_DIR)/rtl $(BENCH_PERIOD) reg_reset
+
+reset-window-fault:
+	$(call reset_window_build,$(RESET_WINDOW_DIR)/fault,$(RESET_WINDOW_FAULT))
+	@if tb/run_bench.sh $(RESET_WINDOW_DIR)/fault/obj/Vlusaka_crs_tb $(RESET_WINDOW_DIR)/fault $(BENCH_PERIOD) reg_reset; then \
+	  echo "RESET WINDOW FAIL: release 2.0's register file passed the sweep"; exit 1; fi
+	@test $$(grep -c 'BENCH FAIL' $(RESET_WINDOW_DIR)/fault/reg_reset.log) -gt 0 \
+	  || { echo "RESET WINDOW FAIL: the fault run failed without a bench failure"; exit 1; }
+	@echo "reset window fault caught: $$(grep -c 'BENCH FAIL' $(RESET_WINDOW_DIR)/fault/reg_reset.log) bench failures"

@@ -98,7 +98,7 @@ flow-check:
 CI_DEF         := $(FLOW_DIR)/scan_stitch.def
 CI_NETLIST     := $(FLOW_DIR)/scan_stitch.v
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/lusaka_crs_1g.toml
+SIGNOFF_CONFIG ?= signoff/lusaka_crs_1g_lp.toml
 EARLY_DIR      ?= $(BUILD)/signoff/early
 
 .PHONY: flow-ci flow-early flow-equiv

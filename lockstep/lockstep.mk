@@ -2,8 +2,8 @@
 # lockstep.mk - release 2.1 and the working tree run side by side
 # ===================================================================
 
-# Release 2.1 is release 2.0's rtl/ with eco/rtl.patch applied, both
-# taken from this commit
+# Release 2.1 is release 2.0's rtl/ with that release's eco/rtl.patch
+# applied, both taken from its commit
 RELEASE_2_1      ?= 1449e0a7f202dc75e00d388ec042d895c769e228
 
 LOCKSTEP_DIR     ?= $(BUILD)/lockstep
@@ -14,6 +14,9 @@ LOCKSTEP_SOURCE  ?= .
 # Patch applied to the new copy before its modules are renamed
 LOCKSTEP_PATCH   ?=
 LOCKSTEP_PLANTED := tests/cases/lockstep/enable_delayed.patch
+# The bench's twelve runs and the project's own cases that design.json
+# adds
+LOCKSTEP_RUNS    ?= $(BENCH_RUNS) $(OWN_RUNS)
 
 LOCKSTEP_RELEASE  = $(LOCKSTEP_WORK)/release_2_1
 LOCKSTEP_BINARY   = $(LOCKSTEP_WORK)/obj/Vlusaka_crs_tb
@@ -57,7 +60,7 @@ lockstep-build:
 # Every bench run on both copies. A run fails on the bench's own checks
 # or on the first port that differs.
 lockstep: lockstep-build
-	lockstep/run_lockstep.sh $(LOCKSTEP_BINARY) $(LOCKSTEP_LOGS) $(BENCH_PERIOD) $(LOCKSTEP_JOBS) $(BENCH_RUNS)
+	lockstep/run_lockstep.sh $(LOCKSTEP_BINARY) $(LOCKSTEP_LOGS) $(BENCH_PERIOD) $(LOCKSTEP_JOBS) $(LOCKSTEP_RUNS)
 
 # New copy taken from release 2.1 itself, which must pass
 lockstep-same:
@@ -70,10 +73,10 @@ lockstep-planted:
 	@$(MAKE) --no-print-directory lockstep-build LOCKSTEP_WORK=$(LOCKSTEP_DIR)/planted \
 	  LOCKSTEP_PATCH=$(LOCKSTEP_PLANTED)
 	@lockstep/run_lockstep.sh $(LOCKSTEP_DIR)/planted/obj/Vlusaka_crs_tb $(LOCKSTEP_DIR)/planted/logs \
-	  $(BENCH_PERIOD) $(LOCKSTEP_JOBS) $(BENCH_RUNS) || true
+	  $(BENCH_PERIOD) $(LOCKSTEP_JOBS) $(LOCKSTEP_RUNS) || true
 	@found=$$(grep -l '^LOCKSTEP FAIL' $(LOCKSTEP_DIR)/planted/logs/*.log | wc -l); \
 	if [ "$$found" -gt 0 ]; then \
-	  echo "lockstep-planted: planted fault found in $$found of $(words $(BENCH_RUNS)) runs"; \
+	  echo "lockstep-planted: planted fault found in $$found of $(words $(LOCKSTEP_RUNS)) runs"; \
 	else \
 	  echo "lockstep-planted: planted fault NOT found"; exit 1; \
 	fi

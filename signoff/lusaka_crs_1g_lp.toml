@@ -1,16 +1,22 @@
 # ===================================================================
-# lusaka_crs_1g.toml - sign-off of the 1 GHz grade, release 2.0
+# lusaka_crs_1g_lp.toml - sign-off of the low-power grade, release 2.2
 # ===================================================================
 
-include = ["signoff/lusaka_crs_1g.limits.toml", "signoff/lusaka_crs_power.toml",
+include = ["signoff/lusaka_crs_1g_lp.limits.toml", "signoff/lusaka_crs_power.toml",
            "signoff/lusaka_crs_common.toml"]
 design  = "design.json"
-name    = "lusaka_crs_1g"
+name    = "lusaka_crs_1g_lp"
+
+# The power of release 2.0's layout is measured with -D synth=... and
+# -D layout=... naming its folders
+[vars]
+synth  = "build/synth"
+layout = "build/flow"
 
 [files]
-synth = "build/synth/lusaka_crs.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$synth/lusaka_crs.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ===================================================================
 # Updated kit
@@ -46,4 +52,11 @@ fails = "bench"
 [[fault]]
 name  = "acknowledge_cleared_by_reset"
 patch = "tests/cases/faults/acknowledge_cleared_by_reset.patch"
+fails = "bench"
+
+# The fields cleared by the register-port reset again, with the check
+# on the held fields in place, must fail on that check
+[[fault]]
+name  = "fields_cleared_by_reset"
+patch = "tests/cases/faults/fields_cleared_by_reset.patch"
 fails = "bench"
