@@ -4,7 +4,7 @@
 
 PYTHON_EXE     ?= python3
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/lusaka_crs_1g.toml
+SIGNOFF_CONFIG ?= signoff/lusaka_crs_1g_lp.toml
 
 BACKEND_COMMON := flow/backend_settings.tcl flow/corners.tcl
 BACKEND_STAGES := cts route repair eco
@@ -41,6 +41,11 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/final.def flow/picture_routed.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) \
 	    $(FLOW_ENV) $(OPENROAD) -no_splash -gui flow/picture_routed.tcl > $(FLOW_DIR)/picture_routed.log 2>&1
 	@test -s $@ || { tail -5 $(FLOW_DIR)/picture_routed.log; exit 1; }
+
+$(FLOW_DIR)/gates.png: $(FLOW_DIR)/final.def flow/picture_gates.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $@) \
+	    $(FLOW_ENV) $(OPENROAD) -no_splash -gui flow/picture_gates.tcl > $(FLOW_DIR)/picture_gates.log 2>&1
+	@test -s $@ || { tail -5 $(FLOW_DIR)/picture_gates.log; exit 1; }
 
 .PHONY: route-check
 route-check: $(FLOW_DIR)/final.def
@@ -80,7 +85,7 @@ backend-route: $(FLOW_DIR)/route.odb
 backend-repair: $(FLOW_DIR)/repair.odb
 backend-eco: $(FLOW_DIR)/eco.odb
 backend-gds: $(FLOW_DIR)/final.gds
-backend-picture: $(FLOW_DIR)/routed.png
+backend-picture: $(FLOW_DIR)/routed.png $(FLOW_DIR)/gates.png
 
 backend-times:
 	@grep -h 'done in' $(foreach stage,$(BACKEND_STAGES),$(FLOW_DIR)/$(stage).log) 2>/dev/null

@@ -26,6 +26,8 @@ set extraction_rules   $kit_dir/rcx_patterns.rules
 set clock_wire_layer   M5
 set tree_buffers       {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tree_root_buffer   BUFx16f_ASAP7_75t_L
+# Root of each branch behind a clock gate
+set gated_root_buffer  BUFx8_ASAP7_75t_L
 set tree_max_skew      20
 # At SS. The limit of 60 ps at clock pins holds at TT
 set tree_max_slew      65
@@ -42,6 +44,11 @@ set small_tree_buffer  BUFx12f_ASAP7_75t_L
 # Port registers at sign-off: within 5% of the period or 30 ps of the
 # mean arrival, at every corner
 set port_skew_limit    {0.05 30}
+# A leaf buffer of port registers is tapped again, within the reach,
+# when their mean lies further than this from the registers' mean, in
+# up to three passes
+set port_tap_tolerance 8
+set port_tap_reach     60.0
 
 # -------------------------------------------------------------------
 # Timing repair
@@ -80,7 +87,9 @@ set repair_drc_report  repair_drc.rpt
 # -------------------------------------------------------------------
 # ECO on the routed design
 # -------------------------------------------------------------------
-set eco_setup_margin   5
+# Setup is repaired below this margin. Sign-off read the ROI input paths
+# 11.4 ps worse than this stage in the first layout with clock gates.
+set eco_setup_margin   25
 set eco_hold_margin    10
 
 # Ports whose hold the ECO stage times against the register nearest
@@ -102,6 +111,10 @@ set hold_ports         {
 set threshold_margin   40
 set threshold_floor    25
 set threshold_batch    200
+# Downsizing keeps this much setup slack at SS on every path it touches,
+# the run record's tolerance of 2% of the period
+set downsize_margin    20
+set downsize_batch     500
 
 # -------------------------------------------------------------------
 # Finishing

@@ -80,3 +80,26 @@ proc note_slack {label file} {
     puts $file $line
     return [list $setup $hold]
 }
+
+# -------------------------------------------------------------------
+# Electrical limits
+# -------------------------------------------------------------------
+
+# Slew, load and fanout violators, counted and written to the report
+proc limit_violators {label} {
+    global report
+    set counts {}
+    foreach check {max_slew max_capacitance max_fanout} {
+        with_output_to_variable text [list report_check_types -$check -violators]
+        set count [regexp -all -line {\(VIOLATED\)} $text]
+        lappend counts $check $count
+        if {$count > 0} {
+            puts $report $text
+        }
+    }
+    set line [format "%-22s slew %d, capacitance %d, fanout %d violators" $label \
+        [dict get $counts max_slew] [dict get $counts max_capacitance] [dict get $counts max_fanout]]
+    puts $line
+    puts $report $line
+    return [tcl::mathop::+ {*}[dict values $counts]]
+}

@@ -52,6 +52,44 @@ foreach inst [$block getInsts] {
 puts "memory clock pins taken off: [expr {[llength $macro_pins] / 2}]"
 
 # -------------------------------------------------------------------
+# Clock gates at their registers
+# -------------------------------------------------------------------
+
+# The placer leaves a clock gate between its registers and the clock
+# net, up to 69 um from their middle for the engines' wide sum groups.
+# Each gate is moved to the middle of the registers that it clocks, so
+# that its branch of the tree starts among them.
+set gate_distances {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        fail "clock gate [$inst getName] clocks nothing"
+    }
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    lassign [$inst getLocation] old_x old_y
+    lappend gate_distances [um [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+    $inst setLocation $x $y
+}
+detailed_placement
+puts $report [format "%-22s %d moved to their registers, up to %.1f um" "clock gates" \
+    [llength $gate_distances] [tcl::mathfunc::max 0 {*}$gate_distances]]
+
+# -------------------------------------------------------------------
 # Trees
 # -------------------------------------------------------------------
 clock_tree_synthesis \
@@ -59,6 +97,27 @@ clock_tree_synthesis \
     -root_buf $tree_root_buffer \
     -max_skew $tree_max_skew \
     -max_slew $tree_max_slew
+
+# The builder puts the root buffer at the top of every gated branch as
+# well. Behind a clock gate it drives a few leaf buffers, so a smaller
+# one serves, which takes less power and room among the registers. In
+# the first layout a crowded row of them beside the matcher's hold
+# buffer left one edge of global routing over its tracks.
+set branch_master [[ord::get_db] findMaster $gated_root_buffer]
+set branch_roots 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst && [[$load getMaster] getName] eq $tree_root_buffer} {
+            $load swapMaster $branch_master
+            incr branch_roots
+        }
+    }
+}
+puts $report [format "%-22s %d roots of gated branches take %s" "gated branches" $branch_roots $gated_root_buffer]
 
 # A clock with a handful of registers may be left without a tree
 foreach clock_name [list $core_clock $port_clock] {
@@ -203,9 +262,11 @@ detailed_placement
 estimate_parasitics -placement
 set arrivals [dict create]
 
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 5} {incr pass} {
     set moved 0
     set next {}
+    # Tree arrivals change with every tap and stronger driver
+    set arrivals [dict create]
     foreach entry $memory_buffers {
         lassign $entry buffer macro_name tap_arrival
         set error [expr {[rise_arrival [get_pins $macro_name/$macro_clock_pin] slow] - $aim}]
@@ -234,6 +295,140 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 lassign [arrival_summary $register_pins slow] count mean low high
 puts $report [format "%-22s registers at SS %.1f to %.1f ps, mean %.1f ps" "memory taps" $low $high $mean]
+foreach entry $memory_buffers {
+    set macro_name [lindex $entry 1]
+    puts $report [format "    %-40s %6.1f ps from the aim" $macro_name \
+        [expr {[rise_arrival [get_pins $macro_name/$macro_clock_pin] slow] - $aim}]]
+}
+
+# -------------------------------------------------------------------
+# Port register taps
+# -------------------------------------------------------------------
+
+# Registers on port paths: those that a data port reaches or that reach
+# one. The clocks, resets and test controls are left out.
+proc port_register_names {} {
+    set skipped [get_ports {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact $skipped $port] < 0} {
+            lappend data_inputs $port
+        }
+    }
+    set names {}
+    foreach inst [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        if {[get_full_name $inst] ne ""} {
+            lappend names [get_full_name $inst]
+        }
+    }
+    return [lsort -unique $names]
+}
+set port_registers [port_register_names]
+
+# With the clock gates' branches in the tree, the builder balances the
+# free branches coarsely, and in the first build the hit and ROI port
+# registers hung 45 ps after the registers' mean. Each leaf buffer that
+# clocks port registers is therefore moved, like a memory tap, to a tree
+# net whose arrival brings those registers to the mean. A net below the
+# buffer itself is never taken.
+proc below_buffer {net inst} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[$driver getInst] eq $inst} {
+            return 1
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Port sinks of each leaf buffer, and their mean distance from the
+# registers' mean
+proc port_leaves {} {
+    global register_pins port_registers block tree_buffers
+    set leaves [dict create]
+    foreach pin $register_pins {
+        set name [get_full_name [$pin instance]]
+        if {$name ni $port_registers} {
+            continue
+        }
+        set net [[[$block findInst $name] findITerm [get_property $pin lib_pin_name]] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} {
+            continue
+        }
+        dict lappend leaves [[$driver getInst] getName] $pin
+    }
+    return $leaves
+}
+
+proc leaf_error {pins mean} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin slow]}]
+    }
+    return [expr {$sum / [llength $pins] - $mean}]
+}
+
+# A move is kept only if it brings the leaf's port sinks closer to the
+# mean, since a long new input wire can cost more than the tap gains
+set saved_reach $reach
+set reach [dbu $port_tap_reach]
+for {set pass 0} {$pass < 3} {incr pass} {
+    lassign [arrival_summary $register_pins slow] count mean low high
+    set leaves [port_leaves]
+    set moved 0
+    dict for {leaf pins} $leaves {
+        set error [leaf_error $pins $mean]
+        if {abs($error) <= $port_tap_tolerance} {
+            continue
+        }
+        set inst [$block findInst $leaf]
+        set input [$inst findITerm A]
+        set old_net [$input getNet]
+        set input_arrival [rise_arrival [get_pins $leaf/A] slow]
+        lassign [$inst getLocation] x y
+        set all_taps $taps
+        set taps {}
+        foreach tap $all_taps {
+            set net [lindex $tap 0]
+            if {$net ne $old_net && ![below_buffer $net $inst]} {
+                lappend taps $tap
+            }
+        }
+        set arrivals [dict create]
+        set tap [nearest_tap $x $y [expr {$input_arrival - $error}]]
+        set taps $all_taps
+        if {$tap eq ""} {
+            continue
+        }
+        $input disconnect
+        $input connect [lindex $tap 0]
+        estimate_parasitics -placement
+        if {abs([leaf_error $pins $mean]) < abs($error)} {
+            incr moved
+        } else {
+            $input disconnect
+            $input connect $old_net
+            estimate_parasitics -placement
+        }
+    }
+    puts "port register tap pass $pass: $moved of [dict size $leaves] leaf buffers moved"
+    if {$moved == 0} {
+        break
+    }
+}
+set reach $saved_reach
+lassign [arrival_summary $register_pins slow] count mean low high
+puts $report [format "%-22s registers at SS %.1f to %.1f ps, mean %.1f ps" "port taps" $low $high $mean]
 
 # -------------------------------------------------------------------
 # Constraints against the tree
@@ -267,23 +462,7 @@ note_slack "after repair" $report
 # Insertion delay and skew
 # -------------------------------------------------------------------
 
-# Registers on port paths: those that a data port reaches or that reach
-# one. The clocks, resets and test controls are left out.
-set skipped [get_ports {clk reg_clk rst_n reg_rst_n scan_en test_mode}]
-set data_inputs {}
-foreach port [all_inputs] {
-    if {[lsearch -exact $skipped $port] < 0} {
-        lappend data_inputs $port
-    }
-}
-set port_registers {}
-foreach inst [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
-                  [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-    if {[get_full_name $inst] ne ""} {
-        lappend port_registers [get_full_name $inst]
-    }
-}
-set port_registers [lsort -unique $port_registers]
+set port_registers [port_register_names]
 
 set period [expr {[get_property [get_clocks $core_clock] period]}]
 set limit [expr {max([lindex $port_skew_limit 0] * $period, [lindex $port_skew_limit 1])}]

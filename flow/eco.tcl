@@ -1,5 +1,5 @@
 # ===================================================================
-# eco.tcl - last violations and threshold recovery, routed design
+# eco.tcl - last violations, threshold recovery and downsizing
 # ===================================================================
 
 set flow_dir [file dirname [info script]]
@@ -46,11 +46,10 @@ lassign [note_slack "routed, extracted" $report] setup_before hold_before
 # Last violations
 # -------------------------------------------------------------------
 
-# Timing repair on the extracted wires, with only the new and resized
-# cells placed and their nets routed again. Hold is repaired below its
-# margin, since sign-off read it up to 4 ps worse than this stage. A
-# layout that meets both passes through unchanged.
-if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
+# Changed cells are placed with every other cell locked, and only
+# their nets are routed again
+proc start_change {} {
+    global block
     remove_fillers
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -58,13 +57,11 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
     }
     apply_route_adjustments
     global_route -start_incremental
-    if {$setup_before < 0} {
-        repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
-    }
-    if {$hold_before < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
-    }
+    return $masters
+}
 
+proc finish_change {masters label} {
+    global block build route_iterations filler_cells extraction_rules report faults
     set changed {}
     set locked {}
     foreach inst [$block getInsts] {
@@ -83,7 +80,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
         $inst setPlacementStatus PLACED
     }
     if {[catch {check_placement -verbose} message]} {
-        fail "placement is not legal after the ECO: $message"
+        fail "placement is not legal after the $label: $message"
     }
 
     set touched [dict create]
@@ -108,14 +105,28 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin} {
     if {[file exists $drc_report]} {
         set violations [regexp -all -line {^\s*violation type} [exec cat $drc_report]]
     }
-    puts $report "cells added or resized: [llength $changed], nets routed again: [dict size $touched]"
+    puts $report "$label: cells added or resized: [llength $changed], nets routed again: [dict size $touched]"
     puts $report "router violations: $violations"
     if {$violations > 0} {
-        lappend faults "$violations router violations, see $drc_report"
+        lappend faults "$violations router violations after the $label, see $drc_report"
     }
     filler_placement $filler_cells
     connect_supplies
     extract_parasitics -ext_model_file $extraction_rules -for_timing
+}
+
+# Timing repair on the extracted wires, for setup and hold below their
+# margins, since sign-off read both worse than this stage. A layout that
+# meets both passes through unchanged.
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+    set masters [start_change]
+    if {$setup_before < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
+    }
+    if {$hold_before < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+    }
+    finish_change $masters repair
     note_slack "after the ECO" $report
 } else {
     puts $report "setup met and hold above its margin: nothing to repair"
@@ -143,6 +154,20 @@ proc cell_slack {cell} {
         }
     }
     return $worst
+}
+
+proc count_cells {} {
+    set cells 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return [list $cells $area]
 }
 
 proc count_slvt {} {
@@ -207,6 +232,111 @@ puts $report [format "SLVT share: %.2f%% before, %.2f%% after, of %d standard ce
 lassign [note_slack "after recovery" $report] setup_after hold_after
 if {$setup_after < 0 || $hold_after < 0} {
     lappend faults [format "setup %.1f ps or hold %.1f ps still negative after the ECO" $setup_after $hold_after]
+}
+set setup_before_downsizing $setup_after
+set hold_before_downsizing $hold_after
+
+# -------------------------------------------------------------------
+# Downsizing
+# -------------------------------------------------------------------
+
+# A logic cell whose worst setup slack at SS is above twice the margin
+# takes the next smaller drive of its function and threshold voltage.
+# Swaps go in batches, and a batch that takes the worst setup slack
+# below the margin, or hold below the ECO's hold margin (either figure
+# before the step where that is lower), or that breaks a slew or load
+# limit, is undone. The resized cells are then
+# placed and their nets routed again. Clock tree cells, clock gates,
+# flip-flops and spare cells keep their size.
+proc smaller_master {master} {
+    global db
+    if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(R|L|SL)$} $master -> function whole part fast vt]} {
+        return ""
+    }
+    set drive [expr {$whole + ($part eq "" ? 0.0 : "0.[string range $part 1 end]")}]
+    set best ""
+    set best_drive 0.0
+    foreach lib_cell [get_lib_cells -quiet "*/${function}x*_ASAP7_75t_$vt"] {
+        set name [get_name $lib_cell]
+        if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(R|L|SL)$} $name -> other_function other_whole other_part other_fast]} {
+            continue
+        }
+        if {$other_function ne $function || [get_property $lib_cell dont_use]} {
+            continue
+        }
+        set other_drive [expr {$other_whole + ($other_part eq "" ? 0.0 : "0.[string range $other_part 1 end]")}]
+        if {$other_drive < $drive && $other_drive > $best_drive && [$db findMaster $name] ne "NULL"} {
+            set best $name
+            set best_drive $other_drive
+        }
+    }
+    return $best
+}
+
+proc limit_count {} {
+    set count 0
+    foreach check {max_slew max_capacitance} {
+        with_output_to_variable text [list report_check_types -$check -violators]
+        incr count [regexp -all -line {\(VIOLATED\)} $text]
+    }
+    return $count
+}
+
+lassign [count_cells] cells_before area_before
+set downsize_floor [expr {min($setup_before_downsizing, $downsize_margin)}]
+set downsize_hold_floor [expr {min($hold_before_downsizing, $eco_hold_margin)}]
+set masters [start_change]
+set candidates {}
+set smaller_masters [dict create]
+foreach cell [get_cells -quiet *] {
+    set master [get_property $cell ref_name]
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+        || [regexp {^(DFF|SDF|DHL|DLL|ICG|FILLER|TAP|TIE)} $master]
+        || [regexp {^(clkbuf_|memory_clock_buffer|\w+_root_buffer)} [$inst getName]]} {
+        continue
+    }
+    if {![dict exists $smaller_masters $master]} {
+        dict set smaller_masters $master [smaller_master $master]
+    }
+    set smaller [dict get $smaller_masters $master]
+    if {$smaller eq ""} {
+        continue
+    }
+    set slack [cell_slack $cell]
+    if {$slack > 2 * $downsize_margin} {
+        lappend candidates [list $slack $cell $smaller $master]
+    }
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+set resized 0
+set undone 0
+for {set first 0} {$first < [llength $candidates]} {incr first $downsize_batch} {
+    set batch [lrange $candidates $first [expr {$first + $downsize_batch - 1}]]
+    foreach candidate $batch {
+        lassign $candidate slack cell smaller master
+        replace_cell $cell $smaller
+    }
+    if {[worst_slack -max -scene slow] < $downsize_floor || [worst_slack -min -scene fast] < $downsize_hold_floor
+        || [limit_count] > 0} {
+        foreach candidate $batch {
+            lassign $candidate slack cell smaller master
+            replace_cell $cell $master
+        }
+        incr undone [llength $batch]
+    } else {
+        incr resized [llength $batch]
+    }
+}
+finish_change $masters downsizing
+lassign [count_cells] cells_after area_after
+puts $report [format "downsizing: %d cells above %.0f ps of slack, %d resized, %d undone, cell area %.1f to %.1f um2" \
+    [llength $candidates] [expr {2 * $downsize_margin}] $resized $undone $area_before $area_after]
+lassign [note_slack "after downsizing" $report] setup_after hold_after
+set limit_violations [limit_violators "after downsizing"]
+if {$setup_after < $downsize_floor || $hold_after < $downsize_hold_floor || $limit_violations > 0} {
+    lappend faults [format "downsizing left setup %.1f ps, hold %.1f ps and %d limit violators" \
+        $setup_after $hold_after $limit_violations]
 }
 
 # -------------------------------------------------------------------

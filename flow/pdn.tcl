@@ -74,16 +74,19 @@ pdngen
 # Every third M7 track stays free for the top level's routes across the
 # block. The obstructions come after the grid, since the grid generator
 # drops any via stack whose outline comes near one, and the one-cut stacks
-# fit between them.
+# fit between them. They run from die edge to die edge, since the top
+# level's routes cross the block's edges, and a pin's wire once took a
+# reserved track in the 2.16 um between the core and the die.
 set core_x1 [$core xMin]
 set core_x2 [$core xMax]
+set die [$block getDieArea]
 set half_width [expr {[$m7 getWidth] / 2}]
 set reserved {}
 foreach x $m7_tracks {
     set index [expr {($x - [lindex $m7_tracks 0]) / $m7_pitch}]
     if {$index % $reserve_every == $reserve_phase && $x - $half_width >= $core_x1 && $x + $half_width <= $core_x2} {
         odb::dbObstruction_create $block $m7 \
-            [expr {$x - $half_width}] [$core yMin] [expr {$x + $half_width}] [$core yMax]
+            [expr {$x - $half_width}] [$die yMin] [expr {$x + $half_width}] [$die yMax]
         lappend reserved [expr {$x - $half_width}] [expr {$x + $half_width}]
     }
 }

@@ -22,7 +22,9 @@ repair_design
 # flip-flop takes clk, since a metal-only ECO cannot add a clock branch.
 # The spares come after scan stitching, so they lie on no chain, and
 # they are kept from repair, which would otherwise remove them or give
-# each tied pin a tie cell of its own.
+# each tied pin a tie cell of its own. An engine's group joins its
+# engine's region, without which legalization pushed it out of the
+# region to the first free rows beside it.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set clock_net [[$block findBTerm $core_clock] getNet]
@@ -45,6 +47,13 @@ foreach {group pattern} $spare_groups {
     }
     set x [expr {round($sum_x / $members)}]
     set y [expr {round($sum_y / $members)}]
+    set region_group NULL
+    if {[regexp {^engine([0-9]+)$} $group -> engine]} {
+        set region_group [$block findGroup engine_$engine]
+        if {$region_group eq "NULL"} {
+            fail "no region for spare group $group"
+        }
+    }
 
     foreach tie {a b} {
         set tie_inst [odb::dbInst_create $block [$db findMaster $spare_tie_cell] spare_${group}_tie_$tie]
@@ -53,6 +62,9 @@ foreach {group pattern} $spare_groups {
         set tie_net($tie) [odb::dbNet_create $block spare_${group}_low_$tie]
         [$tie_inst findITerm L] connect $tie_net($tie)
         $tie_inst setDoNotTouch 1
+        if {$region_group ne "NULL"} {
+            $region_group addInst $tie_inst
+        }
     }
     set index 0
     foreach {master tie} $spare_cells {
@@ -71,6 +83,9 @@ foreach {group pattern} $spare_groups {
             }
         }
         $inst setDoNotTouch 1
+        if {$region_group ne "NULL"} {
+            $region_group addInst $inst
+        }
         incr index
         incr spare_count
     }
@@ -83,6 +98,33 @@ puts "spare cells: $spare_count in [expr {[llength $spare_groups] / 2}] groups"
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal: $message"
+}
+
+# Where each group landed. An engine's group must lie inside its region,
+# and no two groups may share a place.
+set places {}
+foreach {group pattern} $spare_groups {
+    set box [[$block findInst spare_${group}_tie_a] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[regexp {^engine([0-9]+)$} $group -> engine]} {
+        set inside 0
+        foreach region_box [[$block findRegion engine_$engine] getBoundaries] {
+            if {$x >= [$region_box xMin] && $x <= [$region_box xMax] && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            fail "spare group $group lies outside the region of engine $engine"
+        }
+    }
+    foreach {other other_x other_y} $places {
+        if {abs($x - $other_x) < [dbu 5.0] && abs($y - $other_y) < [dbu 5.0]} {
+            fail "spare groups $group and $other share a place"
+        }
+    }
+    lappend places $group $x $y
+    puts [format "spare group %-8s at %.1f, %.1f um" $group [um $x] [um $y]]
 }
 
 connect_supplies

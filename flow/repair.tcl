@@ -18,24 +18,6 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 set report [open $build/reports/repair.txt w]
 
-proc limit_violators {label} {
-    global report
-    set counts {}
-    foreach check {max_slew max_capacitance max_fanout} {
-        with_output_to_variable text [list report_check_types -$check -violators]
-        set count [regexp -all -line {\(VIOLATED\)} $text]
-        lappend counts $check $count
-        if {$count > 0} {
-            puts $report $text
-        }
-    }
-    set line [format "%-22s slew %d, capacitance %d, fanout %d violators" $label \
-        [dict get $counts max_slew] [dict get $counts max_capacitance] [dict get $counts max_fanout]]
-    puts $line
-    puts $report $line
-    return [tcl::mathop::+ {*}[dict values $counts]]
-}
-
 proc reserved_obstructions {} {
     global block reserve_layer
     set count 0
