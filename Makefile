@@ -9,9 +9,6 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?=
 # The bench runs at the period of the 1 GHz grade
 BENCH_PERIOD   := 1.000
-# Runs of the project's own cases, which design.json lists with the
-# bench's twelve
-OWN_RUNS       := long_growth word_clears
 
 # Updated kit: banned cells, extraction rules and layer RC, from
 # synthesis on
@@ -52,12 +49,7 @@ ci-function: $(UPDATE_KIT_FILES)
 ci-floorplan: flow-ci
 	$(MAKE) --no-print-directory flow-check CHECK_PLACED_DEF=$(FLOW_DIR)/scan_stitch.def
 
-# The project's own cases on the bench
-.PHONY: bench-own
-bench-own: $(BENCH_BINARY)
-	tb/run_bench.sh $(BENCH_BINARY) $(BENCH_DIR) $(BENCH_PERIOD) $(OWN_RUNS)
-
-ci: ci-function bench-own xcheck latency reset-window reset-window-fault lockstep lockstep-planted flow-ci \
+ci: ci-function xcheck latency reset-window reset-window-fault lockstep lockstep-planted flow-ci \
     ci-floorplan flow-early flow-equiv
 
 # -------------------------------------------------------------------

@@ -68,9 +68,7 @@
       "+test=cluster_six",
       "+test=equal_peaks",
       "+test=one_engine",
-      "+test=crowded",
-      "+test=long_growth",
-      "+test=word_clears"
+      "+test=crowded"
     ]
   },
   "spec": "doc/spec.rst",

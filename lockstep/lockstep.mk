@@ -14,9 +14,7 @@ LOCKSTEP_SOURCE  ?= .
 # Patch applied to the new copy before its modules are renamed
 LOCKSTEP_PATCH   ?=
 LOCKSTEP_PLANTED := tests/cases/lockstep/enable_delayed.patch
-# The bench's twelve runs and the project's own cases that design.json
-# adds
-LOCKSTEP_RUNS    ?= $(BENCH_RUNS) $(OWN_RUNS)
+LOCKSTEP_RUNS    ?= $(BENCH_RUNS)
 
 LOCKSTEP_RELEASE  = $(LOCKSTEP_WORK)/release_2_1
 LOCKSTEP_BINARY   = $(LOCKSTEP_WORK)/obj/Vlusaka_crs_tb

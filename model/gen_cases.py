@@ -1159,7 +1159,7 @@ def run_registers():
 
 
 def run_cluster_six():
-    run = Run("cluster_six", 9, 60000)
+    run = Run("cluster_six", 9, 120000)
     rng = run.rng
 
     single = Frame()
@@ -1184,6 +1184,8 @@ def run_cluster_six():
         run.release_hits(end)
         run.wait_idle()
         run.check_counters()
+
+    add_long_growth(run)
     run.end()
     return run
 
@@ -1247,7 +1249,7 @@ def run_equal_peaks():
 
 
 def run_one_engine():
-    run = Run("one_engine", 11, 60000)
+    run = Run("one_engine", 11, 90000)
     rng = run.rng
     for number in (0xB0, 0xB1, 0xB2):
         frame = Frame()
@@ -1382,6 +1384,8 @@ def run_one_engine():
     counters = run.model.counters
     assert (counters["RECORDS"], counters["NONMAX"], counters["CONSUMED"]) == (6, 0, 4), counters
     run.read_timed("DISPATCHED", counters["RECORDS"] + counters["NONMAX"])
+
+    add_word_clears(run)
     run.end()
     return run
 
@@ -1676,9 +1680,12 @@ def growth_frame(rng, snakes_first):
     return frame, snakes, wide
 
 
-def run_long_growth():
-    run = Run("long_growth", 13, 60000)
-    rng = run.rng
+def add_long_growth(run):
+    """Frames of the cluster_six run with clusters that grow for all
+    eleven steps and rows of 8 to 12 masked pixels. They draw from their
+    own seed, so the frames do not depend on what precedes them."""
+    rng = random.Random(13)
+    search = len(run.model.searches)
 
     # Every snake reaches the bottom region row at its last growth step
     first, snakes, wide = growth_frame(rng, True)
@@ -1704,14 +1711,12 @@ def run_long_growth():
     run.release_hits()
     run.wait_idle()
     run.check_counters()
-    run.end()
 
-    records = {(r.row, r.column): r for r in run.model.searches[0].records}
+    records = {(r.row, r.column): r for r in run.model.searches[search].records}
     assert all(records[seed].limit for seed in snakes)
     assert not any(records[seed].limit for seed in wide)
     assert len(snakes) >= 40 and len(full) >= 40, (len(snakes), len(full))
     assert run.model.counters["CONSUMED"] > 0
-    return run
 
 
 def two_word_cluster(rng, seed, border):
@@ -1727,10 +1732,12 @@ def two_word_cluster(rng, seed, border):
     return pixels
 
 
-def run_word_clears():
-    run = Run("word_clears", 14, 60000)
-    rng = run.rng
+def add_word_clears(run):
+    """Frames of the one_engine run, one engine at a time, with regions
+    over two words. They draw from their own seed."""
+    rng = random.Random(14)
     pairs = []
+    records_before = run.model.counters["RECORDS"]
 
     # One engine at a time. Region row 3 shares its bank with region row
     # 11, and the two clears of row 3 end as the sums of the two-step
@@ -1758,9 +1765,7 @@ def run_word_clears():
             run.record_spacing(seed, lone, TWO_WORD_TO_PIXEL_CYCLES)
 
     run.check_counters()
-    run.end()
-    assert run.model.counters["RECORDS"] == 2 * len(pairs) == 24
-    return run
+    assert run.model.counters["RECORDS"] - records_before == 2 * len(pairs) == 24
 
 
 # ------------------------------------------------------------------
@@ -1908,8 +1913,6 @@ RUNS = {
     "equal_peaks": run_equal_peaks,
     "one_engine": run_one_engine,
     "crowded": run_crowded,
-    "long_growth": run_long_growth,
-    "word_clears": run_word_clears,
 }
 
 
