@@ -155,6 +155,7 @@ def compare_models(base_folder, new_folder, threshold, failures):
             continue
         moved = []
         changed_arcs = []
+        resized = []
         for pin in sorted(new_pins):
             base_arcs = arcs(base_pins[pin])
             new_arcs = arcs(new_pins[pin])
@@ -165,8 +166,9 @@ def compare_models(base_folder, new_folder, threshold, failures):
             for key in set(base_arcs) & set(new_arcs):
                 values = new_arcs[key]
                 tables += 1
+                # A table of another size cannot be compared entry by entry
                 if len(values) != len(base_arcs[key]):
-                    changed_arcs.append(pin)
+                    resized.append(pin)
                     continue
                 for left, right in zip(base_arcs[key], values):
                     if abs(right - left) > abs(worst):
@@ -175,11 +177,14 @@ def compare_models(base_folder, new_folder, threshold, failures):
             if abs(worst) > threshold:
                 moved.append((pin, worst, worst_key))
         print(f"{model}: {len(new_pins)} pins, {len(moved)} with an entry moved by more than "
-              f"{threshold} ps or fF, {len(set(changed_arcs))} with arcs added or removed")
+              f"{threshold} ps or fF, {len(set(changed_arcs))} with arcs added or removed, "
+              f"{len(set(resized))} with a table of another size")
         for pin, worst, key in moved:
             print(f"  {pin:16s} {worst:+8.2f}  {' '.join(part for part in key if part)}")
         for pin in sorted(set(changed_arcs)):
             print(f"  {pin:16s} arcs added or removed")
+        for pin in sorted(set(resized)):
+            print(f"  {pin:16s} a table of another size")
     if tables == 0:
         failures.append("no timing table read")
 

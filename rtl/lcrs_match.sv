@@ -268,7 +268,7 @@ module lcrs_match #(
     // Seed queue
     // ---------------------------------------------------------------
 
-    logic [19:0] queue_entry [QUEUE_DEPTH];
+    logic [QUEUE_DEPTH-1:0][19:0] queue_entry;
     logic [2:0]  queue_write;
     logic [2:0]  queue_read;
     logic        queue_pop;
@@ -318,39 +318,39 @@ module lcrs_match #(
     // Hold check
     // ---------------------------------------------------------------
 
-    logic             check_valid;
-    logic [7:0]       check_row;
-    logic [7:0]       check_col;
-    logic [3:0]       check_roi;
-    logic [7:0]       near_row_low;
-    logic [7:0]       near_row_high;
-    logic [7:0]       near_col_low;
-    logic [7:0]       near_col_high;
-    logic [7:0]       region_row_low;
-    logic [7:0]       region_row_high;
-    logic [7:0]       region_col_low;
-    logic [7:0]       region_col_high;
-    logic             check_leave;
+    logic                       check_valid;
+    logic [7:0]                 check_row;
+    logic [7:0]                 check_col;
+    logic [3:0]                 check_roi;
+    logic [7:0]                 near_row_low;
+    logic [7:0]                 near_row_high;
+    logic [7:0]                 near_col_low;
+    logic [7:0]                 near_col_high;
+    logic [7:0]                 region_row_low;
+    logic [7:0]                 region_row_high;
+    logic [7:0]                 region_col_low;
+    logic [7:0]                 region_col_high;
+    logic                       check_leave;
 
-    logic [NE-1:0]    busy;
-    logic [7:0]       engine_row [NE];
-    logic [7:0]       engine_col [NE];
-    logic [NE-1:0]    retire_active;
-    logic [7:0]       retire_row [NE];
-    logic [7:0]       retire_col [NE];
-    logic [143:0]     retire_mask [NE];
+    logic [NE-1:0]              busy;
+    logic [NE-1:0][7:0]         engine_row;
+    logic [NE-1:0][7:0]         engine_col;
+    logic [NE-1:0]              retire_active;
+    logic [NE-1:0][7:0]         retire_row;
+    logic [NE-1:0][7:0]         retire_col;
+    logic [NE-1:0][143:0]       retire_mask;
 
-    logic [HOLD-1:0]  hold_valid;
-    logic [7:0]       hold_row [HOLD];
-    logic [7:0]       hold_col [HOLD];
-    logic [3:0]       hold_roi [HOLD];
+    logic [HOLD-1:0]            hold_valid;
+    logic [HOLD-1:0][7:0]       hold_row;
+    logic [HOLD-1:0][7:0]       hold_col;
+    logic [HOLD-1:0][3:0]       hold_roi;
 
-    logic [NE-1:0]    engine_end;
-    logic [NE-1:0]    capture;
-    logic [NE-1:0]    near_engine;
-    logic [NE-1:0]    near_retire;
-    logic [HOLD-1:0]  near_entry;
-    logic             held;
+    logic [NE-1:0]              engine_end;
+    logic [NE-1:0]              capture;
+    logic [NE-1:0]              near_engine;
+    logic [NE-1:0]              near_retire;
+    logic [HOLD-1:0]            near_entry;
+    logic                       held;
 
     always_comb begin
         for (int e = 0; e < NE; e++) begin
@@ -377,11 +377,11 @@ module lcrs_match #(
     // Dispatch decision
     // ---------------------------------------------------------------
 
-    logic [HOLD-1:0]  checking;
-    logic [HOLD-1:0]  wait_entry [HOLD];
-    logic [NE-1:0]    wait_engine [HOLD];
-    logic [NE-1:0]    wait_retire [HOLD];
-    logic [AGE_BITS-1:0] age;
+    logic [HOLD-1:0]                 checking;
+    logic [HOLD-1:0][HOLD-1:0]       wait_entry;
+    logic [HOLD-1:0][NE-1:0]         wait_engine;
+    logic [HOLD-1:0][NE-1:0]         wait_retire;
+    logic [AGE_BITS-1:0]             age;
 
     logic [HOLD-1:0]  eligible;
     logic [HOLD-1:0]  oldest;
