@@ -93,6 +93,10 @@ SNAKE_TO_PIXEL_CYCLES = 10
 # 3 and 11 to that of a lone pixel that waits for the same engine
 TWO_WORD_TO_PIXEL_CYCLES = 10
 
+# Record of such a cluster to that of a seed held until its engine ends,
+# with clears of other engines in the same bank
+TWO_WORD_TO_HELD_CYCLES = 15
+
 # Candidates outside every ROI between two seeds, and the dispatch
 # spacing that they give
 FILLER_CANDIDATES = 7
@@ -1733,8 +1737,9 @@ def two_word_cluster(rng, seed, border):
 
 
 def add_word_clears(run):
-    """Frames of the one_engine run, one engine at a time, with regions
-    over two words. They draw from their own seed."""
+    """Frames of the one_engine run with regions over two words, one
+    engine at a time and then with clears of other engines in the same
+    bank. They draw from their own seed."""
     rng = random.Random(14)
     pairs = []
     records_before = run.model.counters["RECORDS"]
@@ -1766,6 +1771,77 @@ def add_word_clears(run):
 
     run.check_counters()
     assert run.model.counters["RECORDS"] - records_before == 2 * len(pairs) == 24
+
+    # One engine alone cannot show an extra clear of region row 2. Its bank
+    # also holds region row 10, which takes five growth steps to reach, and
+    # the sums of five steps last as long as four clears. Here engines 1 to
+    # 3 take lone pixels one row below a two-step cluster of engine 0, so
+    # their region row 2 is the frame row of the cluster's region row 3. A
+    # clear of it falls between the cluster's two clears there, and the seed
+    # held until engine 0 ends is dispatched later.
+    records_before = run.model.counters["RECORDS"]
+    frame = Frame()
+    border = 32 * rng.randint(2, 3)
+    row = rng.randint(20, 200)
+    cluster_seed = (row, border + rng.randint(-2, 1))
+    pixels = two_word_cluster(rng, cluster_seed, border)
+    assert max(growth_steps(pixels, cluster_seed).values()) == 2
+    assert frame.add(pixels)
+
+    # Five candidates outside the ROI put engine 1's seed three cycles
+    # after the cluster's, and each further seed a cycle later
+    for index in range(5):
+        assert frame.add({(row, 170 + 10 * index): 5})
+
+    # Lone pixels of engines 1 to 3
+    for column in (20, 120, 140):
+        assert frame.add({(row + 1, column): rng.randint(5, 9)})
+
+    # Held seed
+    waiting = (row + 10, cluster_seed[1])
+    assert frame.add({waiting: rng.randint(5, 9)})
+    run.add_frame(frame, 0xE4)
+    run.add_list([(0, 255, 0, 159)], 0xE4)
+    run.write(ADDR_ENGINE_EN, 0xF)
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.record_spacing(cluster_seed, waiting, TWO_WORD_TO_HELD_CYCLES)
+
+    # Engine 0 takes a seed seven rows above a cluster that engine 1 takes
+    # a cycle later. Six growth steps make its mask final a cycle after the
+    # cluster's, so its clears again start between those of the cluster.
+    frame = Frame()
+    border = 32 * rng.randint(2, 3)
+    row = rng.randint(20, 200)
+    seed = (row, 140)
+    pixels = {seed: rng.randint(7, 12)}
+    for step in range(1, 5):
+        pixels[(row + step, 140)] = rng.randint(2, 3)
+    for step in range(1, 4):
+        pixels[(row + 4, 140 + step)] = rng.randint(2, 3)
+    assert max(growth_steps(pixels, seed).values()) == 6
+    assert frame.add(pixels)
+
+    # Cluster of engine 1
+    cluster_seed = (row + 7, border + rng.randint(-2, 1))
+    pixels = two_word_cluster(rng, cluster_seed, border)
+    assert max(growth_steps(pixels, cluster_seed).values()) == 2
+    assert frame.add(pixels)
+
+    # Held seed
+    waiting = (row + 17, cluster_seed[1])
+    assert frame.add({waiting: rng.randint(5, 9)})
+    run.add_frame(frame, 0xE5)
+    run.add_list([(0, 255, 0, 159)], 0xE5)
+    run.write(ADDR_ENGINE_EN, 0x3)
+    run.release_rois()
+    run.release_hits()
+    run.wait_idle()
+    run.record_spacing(cluster_seed, waiting, TWO_WORD_TO_HELD_CYCLES)
+
+    run.check_counters()
+    assert run.model.counters["RECORDS"] - records_before == 8
 
 
 # ------------------------------------------------------------------
