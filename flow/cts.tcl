@@ -52,6 +52,44 @@ foreach inst [$block getInsts] {
 puts "memory clock pins taken off: [expr {[llength $macro_pins] / 2}]"
 
 # -------------------------------------------------------------------
+# Clock sources of the registers
+# -------------------------------------------------------------------
+
+# The first cell above a clock pin that is not a buffer: a clock gate, or
+# none for the clock port. The tree and the taps below move buffers
+# only, so every register must keep its source, which is checked at the
+# end of the stage.
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc clock_sources {} {
+    global block
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set sources [$inst getName] [clock_source $clock]
+    }
+    return $sources
+}
+set sources_before [clock_sources]
+
+# -------------------------------------------------------------------
 # Clock gates at their registers
 # -------------------------------------------------------------------
 
@@ -353,7 +391,7 @@ proc below_buffer {net inst} {
 # Port sinks of each leaf buffer, and their mean distance from the
 # registers' mean
 proc port_leaves {} {
-    global register_pins port_registers block tree_buffers
+    global register_pins port_registers block tree_buffers core_clock
     set leaves [dict create]
     foreach pin $register_pins {
         set name [get_full_name [$pin instance]]
@@ -363,6 +401,11 @@ proc port_leaves {} {
         set net [[[$block findInst $name] findITerm [get_property $pin lib_pin_name]] getNet]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} {
+            continue
+        }
+        # A leaf behind a clock gate stays there
+        set input_net [[[$driver getInst] findITerm A] getNet]
+        if {![free_running $input_net $core_clock]} {
             continue
         }
         dict lappend leaves [[$driver getInst] getName] $pin
@@ -519,6 +562,21 @@ foreach pin [concat [register_clock_pins $core_clock] $memory_pins] {
     }
 }
 puts $report [format "largest clock-pin slew at SS: %.1f ps" $clock_slew]
+set moved_sources 0
+dict for {name source} [clock_sources] {
+    if {![dict exists $sources_before $name] || [dict get $sources_before $name] ne $source} {
+        if {$moved_sources < 10} {
+            puts "register $name is clocked from $source, not from [dict get $sources_before $name]"
+        }
+        incr moved_sources
+    }
+}
+puts $report [format "%-22s %d registers keep their clock sources, %d do not" "clock sources" \
+    [dict size $sources_before] $moved_sources]
+if {$moved_sources > 0} {
+    fail "$moved_sources registers changed their clock source in the tree stage"
+}
+
 close $report
 exec cat $build/reports/cts.txt >@ stdout
 if {$faults > 0} {

@@ -74,10 +74,11 @@ proc route_globally {label} {
 # views, so that the sign-off checks can show them
 set faults {}
 
+# The first routes time the repair. Detailed routing follows the second,
+# after the repair has moved cells, so only the second must end with no
+# overflow, and the first is reported.
 set overflow [route_globally "first"]
-if {$overflow > 0} {
-    lappend faults "$overflow overflow after the first global route"
-}
+puts $report "overflow after the first global route: $overflow"
 estimate_parasitics -global_routing
 note_slack "global route" $report
 
