@@ -892,3 +892,187 @@ input, and no chain changes. Every combination of ``reg_req``, the
 request register and the reset gives the function of the RTL, and the
 hold slack of 63.3 ps at FF covers the new connections.
 
+
+9 Findings of the low-power grade
+=================================
+
+Release 2.2 re-implements the 1 GHz grade with clock gates for lower
+logic power, as a drop-in replacement for release 2.1 (design
+specification, section 13). Rows L1 to L6 are the cases that the job
+must answer. Rows Q1 to Q5 are the faults that a review of the job's
+plan found before any design work, and rows P1 to P8 are faults that
+the work itself showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan must rest on a measured breakdown, not on the 17.4 mW
+       estimate.
+     - serious
+     - Sign-off's power check on release 2.0's routed database at TT
+       in ``func``, by class and by unit, and the change fraction of
+       every register group on the workload (design specification,
+       sections 13.1 and 13.2). Release 2.0 draws 17.873 mW of logic
+       power, 0.47 mW above the estimate.
+     - run 020
+   * - L2
+     - The gated RTL must be cycle-exact with release 2.1, including
+       reset, and hold its gates open in test.
+     - serious
+     - 234 gates whose enables are the load conditions, the valid
+       flags' next values or early conditions that cover them (section
+       13.3); the reset is part of every resetting group's enable and
+       the test enable holds every gate open.
+     - ``make lockstep`` and ``lockstep-planted``; the bench runs,
+       coverage, mutants and faults of sign-off; ``make
+       reset-window``; the scan shift and four-state checks
+   * - L3
+     - The layout must keep the slot of release 2.1 and every limit of
+       the grade, with the gates among their registers and the port
+       registers within 50 ps.
+     - serious
+     - Same die, pins, macros and grid; gates moved to their
+       registers; port and memory taps; spare groups inside their
+       engines' regions; downsizing in the ECO stage (sections 13.6
+       to 13.8).
+     - run 021: sign-off's checks, ``make flow-check`` and
+       ``make check-layout``
+   * - L4
+     - Release 2.2 must pass sign-off at the release bars with logic
+       power at most 14.8 mW and 8.16 cycles a cluster.
+     - serious
+     - ``signoff/lusaka_crs_1g_lp.toml`` with the locked limits.
+     - runs 021 and 022
+   * - L5
+     - The views must be built, checked and compared with release
+       2.1's, and releases 2.0 and 2.1 must still be buildable.
+     - medium
+     - ``make views``, ``make views-compare`` against release 2.1's
+       views built by ``make release-2.1 RELEASE_TARGET=eco-views``;
+       ``make release-2.0`` and ``make release-2.1``.
+     - runs 021 and 022; integration notes section 13
+   * - L6
+     - The power goal could be missed after three attempts.
+     - medium
+     - Not needed: the first layout with gates measured 7.324 mW.
+     - the ``goals`` check of runs 021 and 022
+   * - Q1
+     - A goal on total power (98.5 mW) could not be met without
+       gating the memories' clocks, a saving of the kit's model
+       rather than of a real memory.
+     - serious
+     - The goal is on clock, sequential and combinational power at
+       14.8 mW, and no memory tap is gated.
+     - the ``goals`` check; section 13.1
+   * - Q2
+     - With the power run's mode, corner and window in the project's
+       files, a slower mode, another corner or an idle window would
+       pass any goal.
+     - serious
+     - ``mode`` and ``corner`` stand in the locked limits, with
+       ``bench_cycles_per_cluster`` at most 8.16; the whole workload
+       run is measured.
+     - the ``goals`` and ``power`` checks; the configuration
+   * - Q3
+     - ``rec_data`` behind a gate would end the ``rec_ready`` budget at
+       the gate's enable, about 80 ps early.
+     - serious
+     - A group loaded from an input pin in the same cycle keeps its
+       multiplexer.
+     - ``slack``; the port skew of ``clocks``
+   * - Q4
+     - A registered enable would move a group's update by a cycle, and
+       a gated wait row could dispatch a held seed early.
+     - serious
+     - No enable is registered with its data. The only registered
+       term, the age marks' ``age_update``, opens the gate in the
+       cycle after a change of ``hold_valid``, when the free slot can
+       have moved, and the marks then written are those of the
+       current free slot (section 13.3).
+     - ``make lockstep``; the bench runs
+   * - Q5
+     - Sign-off's gate simulation holds ``scan_en`` at 0, so a gate
+       whose test enable is miswired shows only in the scan shift
+       check, and an unknown behind a gate only in the four-state
+       check.
+     - medium
+     - ``make signoff`` runs every own check in the same run.
+     - run 022
+   * - P1
+     - The draw of 30 mutants left 25 caught (bar 26): the final step
+       lost from the sum gate's enable, the pixel count's top bit and
+       an extra clear in region row 11 were not seen by any run, and
+       two more change no output.
+     - serious
+     - ``cluster_six`` gains frames of clusters that grow for all
+       eleven steps (77 records with the limit flag) and rows of 8 to
+       12 pixels, and ``one_engine`` frames with regions over two
+       words and an exact record spacing, both generated by the model.
+       Separate runs were tried first, but the bench takes twelve
+       runs at most.
+     - the ``mutants`` check of runs 021 and 022
+   * - P2
+     - Gates on the old load conditions of the engine's context and
+       request words (``state == IDLE``) would stay open 83% of the
+       time, since the engines are mostly idle.
+     - minor
+     - Those groups load at the dispatch, since nothing reads them
+       while the engine is idle.
+     - ``make lockstep``; section 13.3
+   * - P3
+     - With the gated branches in the tree, the hit and ROI port
+       registers arrived up to 52 ps after the registers' mean, over
+       the 50 ps limit.
+     - serious
+     - Gates moved to their registers and port leaf buffers re-tapped
+       (section 13.6): 16.3 ps at SS in the clock stage.
+     - ``clocks``; the clock stage's report
+   * - P4
+     - A pin wire of ``roi_data[31]`` took a reserved M7 track in the
+       2.16 um between the core and the die's north edge.
+     - serious
+     - The M7 obstructions run from die edge to die edge.
+     - ``make backend``'s reservation check
+   * - P5
+     - Sign-off read the ROI input paths 11.4 ps worse than the flow
+       and failed them by 0.4 ps on an early layout.
+     - serious
+     - The ECO stage repairs setup below 25 ps.
+     - ``slack`` of run 021
+   * - P6
+     - One edge of global routing stayed over its tracks beside the
+       matcher's hold buffer, under a row of the tree's root buffers
+       at the tops of gated branches.
+     - minor
+     - The roots of gated branches take a ``BUFx8``. A later build
+       left one edge over its tracks in the first global route, which
+       only times the repair, and none in the second, whose guides
+       detailed routing follows. The route stage now reports the
+       first and fails on the second.
+     - the route stage's overflow check
+   * - P7
+     - The repair tool's power recovery resized no cell on the routed
+       layout, so the required downsizing did nothing.
+     - minor
+     - The ECO stage downsizes by its own batches with undo (section
+       13.8).
+     - the ECO stage's report (run 021)
+   * - P8
+     - The port taps counted the last flip-flop of a scan chain as a
+       port register, and moved two leaf buffers of the matcher's gated
+       branches onto the free-running tree: 47 registers lost their
+       clock gate, which sign-off's ``equiv`` check found against the
+       synthesized netlist.
+     - serious
+     - Only leaf buffers on the free-running tree are tapped again, and
+       the clock stage now fails if any register's clock source, its
+       gate or the clock port, differs from before the tree. On the
+       faulty layout it finds the same 47 registers.
+     - ``equiv``; the clock stage's source check (run 021)

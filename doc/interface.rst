@@ -11,7 +11,10 @@ sensor sector and a list of regions of interest (ROIs) for each frame.
 It finds the charge clusters of the frame and sends one 128-bit record
 for each cluster whose seed lies inside an ROI. This document gives
 everything that is seen at the ports and registers. All figures and
-rules needed to verify the block are stated here once.
+rules needed to verify the block are stated here once. Release 2.2
+adds clock gates inside the block and changes nothing stated here:
+every output has the same value at every clock edge as in release 2.1
+on the same inputs.
 
 1 Ports
 =======

@@ -14,9 +14,14 @@ The data concentrator carries four copies. The block is one flat
 level, ``lusaka_crs``, on ASAP7 at 1 GHz (1.000 ns) at the SS corner
 (0.63 V, 100 C), on the updated kit of section 9. Releases 1.0 and 1.1
 ran at 850 MHz (1.176 ns), and section 11 gives what the 1 GHz grade,
-release 2.0, changed. Ports, word formats and registers are given in the
-Lusaka-CRS interface specification. This document gives the
+release 2.0, changed. Release 2.1 closed a register-port reset window
+by an ECO (section 12), and release 2.2, the low-power grade, adds the
+clock gates of section 13. Ports, word formats and registers are given
+in the Lusaka-CRS interface specification. This document gives the
 organisation, the memories, the units, the floorplan and the clocking.
+Sections 9, 10 and 12 name the ECO scripts and patches of their own
+releases, which stand in those releases' commits and are rebuilt by
+``make release-1.0``, ``release-1.1`` and ``release-2.1``.
 
 1 Data flow
 ===========
@@ -248,8 +253,8 @@ weakest AOI and OAI drives met no instance (section 9).
 
 Every core unit takes ``clk`` and ``reset``, the active-high output of
 ``u_core_reset``, as a synchronous reset. Units with clock gates also
-take ``test_enable`` (the ``scan_en`` pin), which holds their gates
-open in shift mode. Packed arrays are indexed [engine][bank] where
+take ``test_enable`` (``scan_en`` or ``test_mode``), which holds
+their gates open in shift mode and throughout test mode. Packed arrays are indexed [engine][bank] where
 both occur. ``NE`` is ``NUM_ENGINES``.
 
 4.3 Ingress
@@ -910,7 +915,8 @@ tree buffers between it and ``clk`` and never a clock gate. Among the
 candidates, the one is chosen whose arrival lies closest to the aim
 less 25 ps for the tap buffer and wire, with 0.1 ps added for each um
 of distance to keep the tap wire short. A memory that arrives more
-than 8 ps from the aim is tapped again, in up to three passes.
+than 8 ps from the aim is tapped again, in up to five passes (three
+before release 2.2), with the tree's arrivals read afresh in each.
 
 A tree buffer that takes a tap drives the tap buffer and its wire on
 top of its own branch. Every tree buffer that takes a tap is
@@ -977,7 +983,8 @@ In run 005 the ``clk`` port registers spread to 67.7 ps at SS (132 of
 -------------------------------
 
 The clock gates are the ``ICGx1_ASAP7_75t_R`` cells of
-``lcrs_clock_gate``, instantiated in the RTL. ``scan_en`` or
+``lcrs_clock_gate``, instantiated in the RTL, 10 up to release 2.1 and
+234 from release 2.2 on (section 13.3). ``scan_en`` or
 ``test_mode`` at 1 drives their test enable (SE) and holds them open.
 The layout adds no clock gate, since ``ICG*`` is barred from its
 repair. The clock gates' own pins are left out of the registers'
@@ -1165,8 +1172,10 @@ globally again before detailed routing. The hold margin is wide
 because sign-off reads hold at the scan inputs a few picoseconds
 worse than the flow's extraction at FF. The fillers come in each
 threshold flavour, to continue its implant. The kit states no antenna rules. A
-route with overflow, router violations or a lost obstruction is
-saved under another name and the stage fails. In run 006 there was
+route with overflow after the second global route, whose guides
+detailed routing follows, router violations or a lost obstruction is
+saved under another name and the stage fails. The first global
+route's overflow is reported, since it only times the repair. In run 006 there was
 no overflow after the second global route (M7 at 5.95% of its
 resources) and no router violation.
 
@@ -1519,7 +1528,8 @@ release 2.0's layout at SS, bank 7's memory clock pins arrive 28.1 and
 that starts the five worst setup paths arrives 5.0 ps after it. The
 remaining 44.4 ps of those paths' 77.6 to 78.4 ps of clock skew is the
 timing derate between the late launch and the early capture over
-about 330 ps of insertion delay (``eco/skew_split.tcl``, run 018, and
+about 330 ps of insertion delay (``eco/skew_split.tcl`` of release
+2.1, run 018, and
 design review row M6.2). Useful skew is
 not used. The insertion delay follows from the tree and is carried
 into the timing models.
@@ -1633,7 +1643,11 @@ Release 2.1 is release 2.0 with the register-port reset window of
 interface specification section 7.2 closed by a metal-only functional
 ECO on release 2.0's routed layout. Every cell stays where it is, with
 its size and threshold voltage. Only connections, wires and vias
-change.
+change. From release 2.2 on the fix and the assertion are part of
+``rtl/lcrs_regs.sv``, and the window sweep of section 12.6 is the
+project's own check ``make reset-window``, with the sweep kept as
+``tests/cases/reset_window/bench.patch``. The ECO stage below is that
+of release 2.1's commit.
 
 12.1 RTL fix
 ------------
@@ -1802,3 +1816,305 @@ access is performed twice (section 7.2), are not part of the run.
 
 The ECO uses no spare cell, so all eleven groups of section 11.6 hold
 their ten cells each, inputs on their tie nets and outputs open.
+
+13 Low-power grade
+==================
+
+Release 2.2 is the 1 GHz grade re-implemented for lower logic power as
+a drop-in replacement for release 2.1. It has the same function cycle
+for cycle, the same die, pins, macro places and power grid, and every
+limit of the grade. Its own limits add a goal on the power of the
+standard cells and the clock tree on the ``test=workload`` run at TT
+in ``func``, at most 14.8 mW, and hold the workload at 8.16 cycles a
+cluster. The saving comes from clock gates. The kit's flip-flops have
+no load enable, so a register that holds its value is a flip-flop
+with a feedback multiplexer, clocked in every cycle.
+
+13.1 Power of release 2.0
+-------------------------
+
+The power check of sign-off was run on release 2.0's routed database
+with ``mode = "func"``, ``corner = "TT"`` and the whole workload run
+(15,732.5 ns, 1,723.1 nJ). The figures by class are listed below, in
+mW.
+
+======================= ======== ===========================================
+Class                   mW       Content
+======================= ======== ===========================================
+Clock                   5.209    clock tree buffers and the 10 clock gates
+Sequential              11.165   12,832 scan flip-flops
+Combinational           1.499    logic, repair and port buffers
+Logic power             17.873   the sum of the three
+Memories                91.653   kit model and the 32.4 mW of section 7.3
+Total                   109.526  internal 69.303, switching 5.119,
+                                 leakage 2.747
+======================= ======== ===========================================
+
+The logic power lies 0.47 mW above the estimate of 17.4 mW that
+preceded the measurement. The flip-flops take 62% of it, and most of
+their power is the internal power of the clock pin, about 1.19 uW a
+flip-flop at 1 GHz (the matcher's 2,803 flip-flops, none gated, take
+3.326 mW). The sum of ``power/instances.tsv`` by unit
+(``flow/power_units.py``) is listed below. Logic cells carry their
+unit's name from synthesis, repair and port buffers do not.
+
+=================== =============== ================ ===============
+Unit                Flip-flops      Flip-flops mW    Logic mW
+=================== =============== ================ ===============
+Engines 0 to 3      1,580 each      1.163 to 1.170   0.053 to 0.057
+Matcher             2,803           3.326            0.064
+ROI lists           1,148           0.146            0.028
+Crossbar            744             0.919            0.414
+Ingress             612             0.753            0.074
+Registers           633             0.702            0.000
+Record queue        551             0.636            0.016
+Reset synchronizers 10              0.008            0.000
+Top level           11              0.013            0.029
+Repair buffers      0               0.000            0.657
+Clock tree          0               0.000            5.202
+=================== =============== ================ ===============
+
+The ROI rectangles and the engines' regions, already behind gates,
+take 0.13 uW a flip-flop. The memories' clock taps are not gated. The
+kit's memory model charges 1.345 pJ on each edge of a macro's ``clk``
+pin whatever ``ce_in`` is, so a saving there would be a saving of the
+model, not of a real memory.
+
+13.2 Register activity
+----------------------
+
+``make activity`` runs the workload on release 2.1's RTL and counts,
+for each register group, the ``clk`` cycles after the core reset in
+which any bit of the group changes (15,653 cycles). A group can load
+more often than it changes, so the fraction is the least share of
+cycles for which its gate must open. The engines are idle in 83.5% of
+the cycles (load 9.1%, growth 1.6%, sums 3.3%, record 0.7%), and the
+hold buffer holds a seed in 19.5% of them, 1.34 entries on average.
+
+=================================================== ====== ======= ========
+Group                                               Bits   Changes Fraction
+=================================================== ====== ======= ========
+Matcher hold rows, columns, ROIs (24 entries)       20     1,900   0.0051
+Matcher waits and check flag (24 entries)           33     5,646   0.0150
+Matcher age marks                                   276    1,451   0.0927
+Matcher retired seeds and masks (4 engines)         160    402     0.0064
+Matcher seed queue (8 entries)                      20     1,675   0.0134
+Matcher engine seeds (4 engines)                    16     1,460   0.0233
+Matcher candidate words (two stages)                32     15,653  1.0000
+Matcher search parameters                           38     4       0.0003
+Matcher check register and windows                  84     1,675   0.1070
+Matcher mask check stages                           117    1,094   0.0699
+Engine region rows (48)                             48     8,517   0.0113
+Engine seed context (4)                             74     1,850   0.0295
+Engine sum stage 1 (4)                              124    4,913   0.0785
+Engine sum stages 2 and 3 (4)                       172    4,913   0.0785
+Engine sums (4)                                     129    1,523   0.0243
+Engine request words (32)                           27     29,075  0.0580
+Bank port windows (8)                               48     7,358   0.0588
+Bank port grant registers (8)                       30     18,006  0.1438
+Counter lower halves (16)                           16     12,668  0.0506
+Counter upper halves (16)                           16     0       0.0000
+Record queue buffer                                 128    402     0.0257
+Record queue prefetch words (2)                     128    201     0.0128
+Ingress packed word                                 128    6,206   0.3965
+Ingress write copies (2)                            140    11,073  0.7074
+Ingress list word                                   42     5,088   0.3250
+=================================================== ====== ======= ========
+
+Changes are summed over the instances of a group, and the fraction is
+their mean. The candidate words change in every cycle because the
+bench's memory model returns random data in cycles without an access.
+
+13.3 Gated groups
+-----------------
+
+Each group of at least about eight bits that holds its value for a
+useful share of cycles is clocked by an ``lcrs_clock_gate`` of its
+own, 234 gates in all, and its feedback multiplexer goes. A gate's
+enable is one of three kinds. Most are the group's load condition, as
+the multiplexer used it. Where a group is read only while a valid
+flag is set, the enable is the value that the flag takes at the same
+edge, computed from the same signals. Where the load condition comes
+late, the enable is an earlier condition that covers it, and the
+multiplexer stays inside the gate. No enable is registered with its
+data (design review row Q4). The groups are listed below.
+
+============================ ===== ===== =============================== ====
+Group                        Gates Bits  Enable                          Kind
+============================ ===== ===== =============================== ====
+Hold rows, columns, ROIs     24    20    ``free_slot[k]``                load
+Waits and check flag         24    33    ``free_slot[k]`` or any wait or covers
+                                         check bit set
+Age marks                    1     276   a change of ``hold_valid`` at   covers
+                                         the edge before, or reset
+Retired seeds and masks      4     160   ``capture[e]``                  load
+Seed queue entries           8     20    a push at this entry            load
+Engine seeds                 4     16    ``engine_pick[e]``              load
+Candidate words              2     32    ``data_valid``, ``test_valid``  valid
+Search parameters            1     38    ``pair_found``                  load
+Check register and windows   1     84    seeds in the queue              covers
+Mask check stages            2     28,   ``select_valid``,               valid
+                                   89    ``offset_valid``
+Engine region rows           48    48    ``fresh`` or a window for the   load
+                                         row while busy
+Engine seed context          4     74    the dispatch                    valid
+Engine sum stage 1           4     124   growth, final step, sums or a   covers
+                                         seed ready
+Engine sum stages 2 and 3    8     104,  the stage before valid          valid
+                                   68
+Engine sums                  4     129   ``clear`` or ``totals_valid``   load
+Engine request words         32    27    the dispatch, clear start or    valid
+                                         a grant
+Bank port windows            8     48    a read granted                  load
+Bank port grant registers    8     30    ``granted``                     load
+Counter lower halves         16    16    reset, clear or a nonzero step  load
+Counter upper halves         16    16    reset, clear or the lower carry load
+Core read data               1     32    a read access                   load
+Record queue buffer          1     128   ``accept``                      load
+Record queue prefetch words  2     128   a push at this word             load
+Ingress packed word          1     128   new page, stored hit or write   load
+Ingress write copies         2     140   ``write_word``                  valid
+Ingress list word            1     42    the next list write             valid
+Ingress first candidate      1     16    a first half logged             load
+============================ ===== ===== =============================== ====
+
+The engine's region was clocked while the engine was busy in release
+2.0, and its mask on ``fresh`` or a growth step, which stays. The
+region now has a gate a row, since a row loads only when it clears or
+when its window arrives. A read left in flight by a dropped seed can
+return after the engine is idle, and ``busy`` keeps it out of the
+region as before. The engine's seed context followed ``disp_row`` and
+the other dispatch inputs in every idle cycle and now loads at the
+dispatch alone. Nothing reads it while the engine is idle. The request
+words of the engine's bank ports followed the read plan while idle and
+now load it at the dispatch. The request mask also loads then, and it
+is read only with a clear, which loads it again first.
+
+The age marks of the hold buffer are rewritten in every cycle for the
+free slot, with the values that they already hold unless the free slot
+moved. The free slot moves only when ``hold_valid`` changed at the
+edge before, by an insert or a release, so the gate opens in the cycle
+after such an edge (``age_update``) and throughout the core reset.
+This is not a registered load condition: the marks written in the
+open cycle are those of the current free slot, exactly as before.
+
+13.4 Groups that keep their multiplexers
+----------------------------------------
+
+The record output register ``rec_data`` loads on the ``rec_ready``
+pin in the same cycle. Behind a gate, the pin's 470 ps budget would
+end at the gate's enable, which is clocked one tree stage early, so it
+keeps its multiplexer (design review row Q3). The check register of
+the matcher loads on ``queue_pop``, which comes from the hold decision
+late in the cycle, so its gate opens whenever a seed waits in the
+queue and the pop still selects inside it. The engine's step counters
+and extent (24 bits) load on ``step``, also late, and the row counts
+(24 bits) on each window, and both keep their multiplexers. The skid
+buffers at the hit and ROI pins load from the pins and mostly in every
+cycle. The register port's fields, read data and control registers,
+the counters' event registers and the small state registers of every
+unit are under eight bits a load condition or change in most cycles.
+
+13.5 Cycle exactness
+--------------------
+
+A gate changes when a register loads, never what it loads, and every
+enable above either equals the old load condition or covers every
+cycle in which the register is read afterwards. ``make lockstep``
+checks this by simulation. It builds release 2.1's RTL (release 2.0's
+``rtl/`` with its patch, from its commit) and the working tree's under
+one shim, runs the twelve bench runs on both with the same stimulus
+and compares every output port at every ``clk`` and ``reg_clk`` edge.
+Both copies start from zeros, since unknowns after reset are the
+four-state check's subject. ``make lockstep-planted`` delays the
+enable of the sums' gate by a cycle and must fail, and it fails in all
+twelve runs. With ``scan_en`` or ``test_mode`` high every gate is open,
+and a register that resets loads its reset value through an open
+gate, since the reset is part of its enable.
+
+13.6 Clock tree
+---------------
+
+The tree builder takes every clock gate as an inner node and builds a
+branch below it. The placer leaves a gate between its registers and
+the clock net, up to 69 um from their middle for the engines' wide
+sum groups, so the clock stage first moves every gate to the middle
+of the registers that it clocks. The builder balances the gated
+branches against the free ones only coarsely, and in the first build
+the hit and ROI port registers arrived up to 52 ps after the mean. The
+clock stage therefore taps the port registers' leaf buffers again, as
+it taps the memories (section 6.2). A leaf buffer of port registers
+whose sinks lie more than 8 ps from the registers' mean is moved to a
+free-running tree net within 60 um whose arrival brings them to the
+mean. A move is kept only if it does, since a long new input wire can
+cost more than the tap gains, and a net below the buffer itself is
+never taken. Only leaf buffers on the free-running tree move: the last
+flip-flop of a scan chain counts as a port register and may sit behind
+a gate. The stage records each register's clock source, its gate or
+the clock port, before the tree and fails if any differs at its end.
+
+Every root of a gated branch is then given a ``BUFx8_ASAP7_75t_L``
+in place of the tree's root buffer, since it drives only a few leaf
+buffers. In the first layout with gates a row of the larger root
+buffers beside the matcher's hold buffer left one edge of global
+routing over its tracks. The memory taps of section 6.2 are chosen
+again in up to five passes, with the tree's arrivals read afresh in
+each pass, since every tap and stronger driver moves them. The
+figures of the clock stage are listed below, at SS in ps, for release
+2.0 (run 017's layout) and release 2.2 (run 021).
+
+================================= =============== ===============
+Figure                            Release 2.0     Release 2.2
+================================= =============== ===============
+Clock gates                       10              234
+Tree buffers (``clkbuf_*``)       481             1,487
+Registers' mean arrival           334.9           419.3
+Registers' spread from the mean   36.3            36.7
+Port registers from the mean      21.5            16.7
+Memories' mean lead on registers  32.7            21.9
+Memories' farthest from the mean  64.5            46.8
+Hold buffers                      6,230           11,809
+================================= =============== ===============
+
+The gated branches add a gate and a root buffer ahead of their leaf
+buffers, and the builder balances the free branches against them by
+building those deeper, so the tree is deeper than release 2.0's, not
+shallower. Its depth also varies from build to build: the same RTL
+with unpacked arrays, which synthesis names and orders differently,
+gave a mean arrival of 344.8 ps in a trial layout. The deeper tree
+costs setup slack through the timing derate, and the skew between free
+and gated branches, which differ in depth and in how their delays
+scale from SS to FF, takes the larger number of hold buffers. The
+memories lead the registers by 21.9 ps on average at SS, against 28.1
+to 29.0 ps at bank 7 and 32.7 ps on average in release 2.0 and the
+aim of 40 ps (design review row M6.2).
+
+13.7 Spare cells
+----------------
+
+The spare groups are release 2.0's, 110 cells in 11 groups of the
+same types (section 11.6). Each engine's group now joins its engine's
+region and is legalized inside it, at the mean place of the engine's
+cells, and the placement stage fails if an engine's group lies outside
+its region or two groups lie within 5 um of each other. In run 021 the
+engine groups stand at y = 36.9, 74.1, 109.8 and 146.7 um, inside the
+regions of section 11.6 (design review row M6.1).
+
+13.8 Operand isolation and downsizing
+-------------------------------------
+
+The gates of the sum stages hold the first stage's registers while the
+engine neither grows nor sums, so the adders and constant multipliers
+behind them see no new operands, and the check register and the
+matcher's windows change only on a pop, so the nearness comparators
+see new operands only then. Release 2.0's combinational power was
+1.499 mW in all, so no further isolation gates were added. After the
+threshold recovery of section 11.3, the ECO stage gives every logic
+cell whose worst setup slack at SS exceeds 40 ps the next smaller
+drive of its function and threshold voltage, in batches of 500. A
+batch is undone if it takes setup below 20 ps (2% of the period) or
+hold below the ECO's 10 ps margin, or the figures before the step
+where they are lower, or if it breaks a slew or load limit. The
+resized cells are placed with every other cell locked and their nets
+routed again. Clock tree cells, clock gates, flip-flops and spare
+cells keep their size.
