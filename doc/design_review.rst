@@ -900,7 +900,7 @@ Release 2.2 re-implements the 1 GHz grade with clock gates for lower
 logic power, as a drop-in replacement for release 2.1 (design
 specification, section 13). Rows L1 to L6 are the cases that the job
 must answer. Rows Q1 to Q5 are the faults that a review of the job's
-plan found before any design work, and rows P1 to P8 are faults that
+plan found before any design work, and rows P1 to P9 are faults that
 the work itself showed.
 
 .. list-table::
@@ -1076,3 +1076,13 @@ the work itself showed.
        gate or the clock port, differs from before the tree. On the
        faulty layout it finds the same 47 registers.
      - ``equiv``; the clock stage's source check (run 021)
+   * - P9
+     - The downsizing shrank buffers of the scan-enable tree, whose
+       nets are constant under the functional constraints, so the
+       flow saw no slew there, and sign-off found 1,367 scan-enable
+       pins over the 320 ps limit at SS (486 ps at worst).
+     - serious
+     - Every cell that the test controls reach keeps its size in the
+       downsizing, and the stage fails if it finds fewer than 1,000
+       such cells.
+     - ``electrical`` (run 021)

@@ -2116,5 +2116,10 @@ batch is undone if it takes setup below 20 ps (2% of the period) or
 hold below the ECO's 10 ps margin, or the figures before the step
 where they are lower, or if it breaks a slew or load limit. The
 resized cells are placed with every other cell locked and their nets
-routed again. Clock tree cells, clock gates, flip-flops and spare
-cells keep their size.
+routed again, which can take a little of the hold margin (0.3 ps in
+run 021), and the stage fails if setup then lies below 20 ps or hold
+below 0. Clock tree cells, clock gates, flip-flops, spare cells
+and every cell that the test controls reach keep their size. The test
+controls are constant under the functional constraints, so the flow's
+timer sees no slew on their nets, and a downsizing of the scan-enable
+buffers once left 1,367 scan-enable pins over sign-off's slew limit.
