@@ -1084,5 +1084,8 @@ the work itself showed.
      - serious
      - Every cell that the test controls reach keeps its size in the
        downsizing, and the stage fails if it finds fewer than 1,000
-       such cells.
-     - ``electrical`` (run 021)
+       such cells. The test enable of the 234 clock gates still
+       reached 470 ps after routing, so the ECO stage first checks and
+       repairs the test nets with the case analysis lifted, as the
+       clock stage does (52 pins repaired in run 021).
+     - ``electrical`` (run 021); the ECO stage's test-net count

@@ -2123,3 +2123,6 @@ and every cell that the test controls reach keep their size. The test
 controls are constant under the functional constraints, so the flow's
 timer sees no slew on their nets, and a downsizing of the scan-enable
 buffers once left 1,367 scan-enable pins over sign-off's slew limit.
+For the same reason the ECO stage first checks the test nets with the
+case analysis lifted and repairs them: routing had left the test
+enable of the 234 clock gates at 470 ps at SS, against 320 ps.

@@ -22,30 +22,6 @@ set faults {}
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 
-# Hold at the ports against the register nearest the mean arrival at
-# FF. The extra minimum delays add to those of the constraints, and the
-# worse of the two is timed.
-foreach {clock inputs outputs} $hold_ports {
-    set arrivals [dict get [::clock_arrival::sinks $clock] fast]
-    set mean [::clock_arrival::mean $arrivals]
-    set reference ""
-    set nearest 1e9
-    dict for {pin time} $arrivals {
-        if {abs($time - $mean) < $nearest} {
-            set nearest [expr {abs($time - $mean)}]
-            set reference $pin
-        }
-    }
-    set_input_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $inputs]
-    set_output_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $outputs]
-    puts $report "hold at the $clock ports from [get_full_name $reference], [format %.1f $mean] ps at FF, the mean"
-}
-lassign [note_slack "routed, extracted" $report] setup_before hold_before
-
-# -------------------------------------------------------------------
-# Last violations
-# -------------------------------------------------------------------
-
 # Changed cells are placed with every other cell locked, and only
 # their nets are routed again
 proc start_change {} {
@@ -114,6 +90,52 @@ proc finish_change {masters label} {
     connect_supplies
     extract_parasitics -ext_model_file $extraction_rules -for_timing
 }
+
+# -------------------------------------------------------------------
+# Test nets
+# -------------------------------------------------------------------
+
+# The test controls are constant under the functional constraints, so
+# the timer hides the slews of their nets, and routing left the test
+# enable of the 234 clock gates 470 ps at SS against sign-off's 320 ps.
+# Their nets are checked and repaired with the case analysis lifted, as
+# in the clock stage, before the constraints are read again.
+unset_case_analysis [get_ports $test_controls]
+if {[limit_violators "test nets, routed"] > 0} {
+    set masters [start_change]
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    finish_change $masters "test net repair"
+    if {[limit_violators "test nets, repaired"] > 0} {
+        lappend faults "slew or load limits of the test nets still broken"
+    }
+}
+read_constraints
+set_propagated_clock [all_clocks]
+
+# Hold at the ports against the register nearest the mean arrival at
+# FF. The extra minimum delays add to those of the constraints, and the
+# worse of the two is timed.
+foreach {clock inputs outputs} $hold_ports {
+    set arrivals [dict get [::clock_arrival::sinks $clock] fast]
+    set mean [::clock_arrival::mean $arrivals]
+    set reference ""
+    set nearest 1e9
+    dict for {pin time} $arrivals {
+        if {abs($time - $mean) < $nearest} {
+            set nearest [expr {abs($time - $mean)}]
+            set reference $pin
+        }
+    }
+    set_input_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $inputs]
+    set_output_delay -clock $clock -reference_pin $reference -min 0 -add_delay [get_ports $outputs]
+    puts $report "hold at the $clock ports from [get_full_name $reference], [format %.1f $mean] ps at FF, the mean"
+}
+lassign [note_slack "routed, extracted" $report] setup_before hold_before
+
+
+# -------------------------------------------------------------------
+# Last violations
+# -------------------------------------------------------------------
 
 # Timing repair on the extracted wires, for setup and hold below their
 # margins, since sign-off read both worse than this stage. A layout that
