@@ -121,3 +121,16 @@ closing-report:
 	$(PYTHON_EXE) flow/layer_usage.py $(CLOSING_DEF) --tech-lef $(TECH_LEF) > $(CLOSING_DIR)/closing_layers.txt \
 	    || { cat $(CLOSING_DIR)/closing_layers.txt; exit 1; }
 	@cat $(CLOSING_DIR)/closing_layers.txt
+
+# -------------------------------------------------------------------
+# Paths to the clock gates' enables
+# -------------------------------------------------------------------
+
+# The five worst setup paths at SS and hold paths at FF that end at a
+# clock gate's enable, and the five worst of each path group, on the
+# ECO stage's database with the flow's extraction
+.PHONY: gate-report
+gate-report: $(FLOW_DIR)/eco.odb
+	$(FLOW_ENV) $(PNR_RUN) flow/report_gates.tcl > $(FLOW_DIR)/report_gates.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/report_gates.log; exit 1; }
+	@ls $(FLOW_DIR)/reports/gate_enables_setup.rpt $(FLOW_DIR)/reports/gate_enables_hold.rpt

@@ -27,6 +27,21 @@ lusaka_crs_1g,setup_slack_ns,0.048247
 lusaka_crs_1g,synth_cells,75846
 lusaka_crs_1g,timed_endpoints,56676
 lusaka_crs_1g,wire_length_um,943564
+lusaka_crs_1g_lp,bench_cycles_per_cluster,8.16
+lusaka_crs_1g_lp,cell_area_um2,12927.8
+lusaka_crs_1g_lp,core_area_um2,68528.3
+lusaka_crs_1g_lp,die_area_um2,70870.5
+lusaka_crs_1g_lp,excepted_endpoints,2500
+lusaka_crs_1g_lp,exceptions,16
+lusaka_crs_1g_lp,hold_slack_ns,0.008625
+lusaka_crs_1g_lp,logic_power_mw,7.58998
+lusaka_crs_1g_lp,max_delays_ns,23
+lusaka_crs_1g_lp,period_ns,1
+lusaka_crs_1g_lp,power_mw,99.2534
+lusaka_crs_1g_lp,setup_slack_ns,0.022538
+lusaka_crs_1g_lp,synth_cells,71132
+lusaka_crs_1g_lp,timed_endpoints,57106
+lusaka_crs_1g_lp,wire_length_um,966584
 lusaka_crs_1g_reset,bench_cycles_per_cluster,8.16
 lusaka_crs_1g_reset,cell_area_um2,12772
 lusaka_crs_1g_reset,core_area_um2,68528.3
