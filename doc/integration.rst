@@ -513,3 +513,127 @@ Every layer from V3 up, and the base layers, are release 2.0's
 
 The ECO uses no spare cell, so all 110 remain as section 11.5 gives
 them.
+
+13 Release 2.2, the low-power grade
+===================================
+
+Release 2.2 is the 1 GHz grade re-implemented with clock gates for
+lower logic power (Lusaka-CRS design specification, section 13). It
+is a drop-in replacement for release 2.1: the same ports, budgets,
+cycles, reset rules and register map, in the same die, with the same
+pin places, macro places, power grid and feed points. The figures are
+those of run 021, which run 022 rebuilt from a clean clone (README,
+section 1).
+
+13.1 Ports and cycles
+---------------------
+
+Every output port carries the same value at every ``clk`` and
+``reg_clk`` edge as in release 2.1 on the same inputs. ``make
+lockstep`` shows this by simulation on the twelve bench runs, and the
+register port keeps release 2.1's handling of a register-port reset.
+Latencies in cycles, the record order within a frame and the
+throughput (8.16 cycles a cluster on the workload) are release 2.1's.
+
+13.2 Power
+----------
+
+Power on the ``test=workload`` run at TT in ``func``, from sign-off's
+power check, is listed below in mW for one block and for the four
+blocks of the concentrator. The memories' figures rest on their
+typical-only views and on the specification's macro power, and are
+estimates.
+
+=========================== ============ ============ ============ ============
+Figure                      Release 2.0  Release 2.2  Four blocks  Four blocks
+                            (run 020)    (run 021)    2.0          2.2
+=========================== ============ ============ ============ ============
+Clock                       5.209        3.631        20.84        14.53
+Sequential                  11.165       2.679        44.66        10.71
+Combinational               1.499        1.280        6.00         5.12
+Logic power                 17.873       7.590        71.49        30.36
+Memories                    91.653       91.663       366.61       366.65
+Total                       109.526      99.253       438.10       397.01
+Leakage (part of the total) 2.747        2.758        10.99        11.03
+=========================== ============ ============ ============ ============
+
+The logic power falls by 10.28 mW, 57.5%, and the block's total by
+10.27 mW, since the memories and their clock taps are unchanged. The
+memories take 92% of release 2.2's power. Leakage rises by 0.011 mW
+with the clock gates and the extra tree and hold buffers. At 0.7 V
+the block draws about 142 mA a rail. The static drop with the feed
+points of the design specification section 7.2 is 12.3 mV (1.76%) on
+VDD and 13.0 mV (1.86%) on VSS, against release 2.0's 12.4 and 13.8
+mV, so the top level's budget for release 2.0 holds.
+
+13.3 Abstract and models
+------------------------
+
+``make views-compare`` compares release 2.2's views with release
+2.1's, built in release 2.1's own checkout by ``make release-2.1
+RELEASE_TARGET=eco-views``, and writes
+``reports/against_release_2_1.txt``. The abstract is equal: size, all
+297 signal pins, the supply straps and every obstruction. The timing
+models differ, since every cell was placed and routed again. No arc is
+added or removed, and the largest moves of each port group at SS are
+listed below in ps (a positive setup entry asks for the input earlier).
+
+============== ===================== ============== ==============
+Port group     Entry                 SS             FF
+============== ===================== ============== ==============
+``clk``        clock tree path       +28.8          not moved
+``hit_data``   setup                 +30.3 to +93.6 +13.0 to +53.3
+``hit_data``   hold                  -51.8 to -31.6 -14.3 to -11.7
+``hit_valid``  setup                 +121.0         +56.7
+``roi_data``   setup                 +23.6 to +99.7 +10.1 to +46.6
+``roi_valid``  setup                 +57.1          +23.2
+``rec_ready``  setup                 +33.2          hold -25.9
+``rec_data``   clock to output       -39.5 to +97.7 -46.4 to +51.6
+``rec_valid``  clock to output       +33.0          -33.4
+``reg_*``      setup, clock to       -47.5 to +51.2 -26.5 to +21.4
+               output
+``reg_clk``    minimum period        +54.6          +22.3
+============== ===================== ============== ==============
+
+Each figure is the pin's worst table entry, which for the setup
+entries lies at the largest input slew. The input paths are longer
+because the capture registers hang on a deeper tree and take more hold
+buffers, but every port budget of the specification still holds with
+the sign-off slack of section 13.4. A top level that timed release 2.1
+with the models must time release 2.2 with its own.
+
+13.4 Timing and port skew
+-------------------------
+
+Sign-off of run 021 measured the figures below. Every port budget of
+the specification is release 2.1's and holds.
+
+=============================== ================ ================
+Figure                          Release 2.0      Release 2.2
+                                (run 016)        (run 021)
+=============================== ================ ================
+Setup at SS, ``func``           +48.2 ps         +22.5 ps
+Setup at SS, ``shift``          +246.9 ps        +237.8 ps
+Hold at FF, both modes          +18.4 ps         +8.6 ps
+Clock latency at SS, TT, FF     326.8, 248.0,    405.3, 301.2,
+                                204.1 ps         242.9 ps
+Tree skew at SS                 72.9 ps          95.5 ps
+Port skew at SS, TT, FF         31.7, 22.2,      16.0, 18.1,
+(limit 50 ps)                   16.8 ps          19.7 ps
+Clock-pin slew at TT            48.3 ps          46.3 ps
+Worst slew at SS (limit 320)    238.7 ps         281.3 ps
+=============================== ================ ================
+
+The worst setup path of release 2.2 is an ROI input, ``roi_data[9]``
+to the ROI skid register, against the 640 ps budget. The clock latency
+rose by 78.5 ps at SS, which a top level that balances its own tree to
+the block must take from the new models (section 13.3). The worst hold
+path is a scan-input path inside an engine.
+
+13.5 Spare cells
+----------------
+
+The 110 spare cells of release 2.0 are placed again, of the same types
+and in the same groups. Each engine's group now lies inside its
+engine's region (design specification, section 13.7). A metal-only ECO
+of release 2.2 uses these, and none of release 2.1's places.

@@ -2073,7 +2073,7 @@ Registers' spread from the mean   36.3            36.7
 Port registers from the mean      21.5            16.7
 Memories' mean lead on registers  32.7            21.9
 Memories' farthest from the mean  64.5            46.8
-Hold buffers                      6,230           11,809
+Hold buffers                      6,230           11,805
 ================================= =============== ===============
 
 The gated branches add a gate and a root buffer ahead of their leaf
