@@ -941,7 +941,10 @@ the work itself showed.
      - Same die, pins, macros and grid; gates moved to their
        registers; port and memory taps; spare groups inside their
        engines' regions; downsizing in the ECO stage (sections 13.6
-       to 13.8).
+       to 13.8). The aim of keeping leakage at release 2.0's
+       2.747 mW is missed by 0.011 mW (2.758 mW), with the gates and
+       the extra tree and hold buffers. A recovery from LVT to RVT
+       by slack would meet it and was not run.
      - run 021: sign-off's checks, ``make flow-check`` and
        ``make check-layout``
    * - L4
@@ -961,7 +964,8 @@ the work itself showed.
    * - L6
      - The power goal could be missed after three attempts.
      - medium
-     - Not needed: the first layout with gates measured 7.324 mW.
+     - Not needed: a trial layout with gates measured 7.324 mW and
+       run 021 7.590 mW.
      - the ``goals`` check of runs 021 and 022
    * - Q1
      - A goal on total power (98.5 mW) could not be met without

@@ -2011,9 +2011,11 @@ queue and the pop still selects inside it. The engine's step counters
 and extent (24 bits) load on ``step``, also late, and the row counts
 (24 bits) on each window, and both keep their multiplexers. The skid
 buffers at the hit and ROI pins load from the pins and mostly in every
-cycle. The register port's fields, read data and control registers,
-the counters' event registers and the small state registers of every
-unit are under eight bits a load condition or change in most cycles.
+cycle. The register port's held fields and read data (17 and 32 bits)
+are clocked by ``reg_clk``, a tenth of ``clk``'s rate, and keep their
+multiplexers, as do the control registers (12 bits), the counters'
+event registers and the small state registers of every unit, which are
+under eight bits a load condition or change in most cycles.
 
 13.5 Cycle exactness
 --------------------
