@@ -572,35 +572,39 @@ mV, so the top level's budget for release 2.0 holds.
 ``make views-compare`` compares release 2.2's views with release
 2.1's, built in release 2.1's own checkout by ``make release-2.1
 RELEASE_TARGET=eco-views``, and writes
-``reports/against_release_2_1.txt``. The abstract is equal: size, all
-297 signal pins, the supply straps and every obstruction. The timing
-models differ, since every cell was placed and routed again. No arc is
-added or removed, and the largest moves of each port group at SS are
-listed below in ps (a positive setup entry asks for the input earlier).
+``reports/against_release_2_1.txt``. In run 022 the abstract is equal:
+size, all 297 signal pins, the supply straps and every obstruction.
+The timing models differ, since every cell was placed and routed again
+on a deeper clock tree. No arc is added or removed; 228 of 295 pins at
+SS and 246 at FF have an entry moved by more than 5 ps, and 155 and 98
+have a table of another size. The largest moves of each port group are
+listed below in ps, each the pin's worst table entry (a negative setup
+entry lets the input arrive later, a positive hold entry asks it to
+stay longer).
 
-============== ===================== ============== ==============
-Port group     Entry                 SS             FF
-============== ===================== ============== ==============
-``clk``        clock tree path       +28.8          not moved
-``hit_data``   setup                 +30.3 to +93.6 +13.0 to +53.3
-``hit_data``   hold                  -51.8 to -31.6 -14.3 to -11.7
-``hit_valid``  setup                 +121.0         +56.7
-``roi_data``   setup                 +23.6 to +99.7 +10.1 to +46.6
-``roi_valid``  setup                 +57.1          +23.2
-``rec_ready``  setup                 +33.2          hold -25.9
-``rec_data``   clock to output       -39.5 to +97.7 -46.4 to +51.6
-``rec_valid``  clock to output       +33.0          -33.4
-``reg_*``      setup, clock to       -47.5 to +51.2 -26.5 to +21.4
+============== ===================== =============== ===============
+Port group     Entry                 SS              FF
+============== ===================== =============== ===============
+``clk``        clock tree path       +94.4           not moved
+``hit_data``   setup                 -62.5 to +34.6  -44.6 to -26.6
+``hit_data``   hold                  +26.7 to +43.3  +18.9 to +32.2
+``roi_data``   hold                  +36.3 to +97.9  +30.1 to +64.8
+``roi_valid``  setup or hold         setup -57.4     hold +40.4
+``rec_ready``  hold                  +76.9           +20.5
+``rec_data``   clock to output       +36.5 to +189.6 +6.6 to +73.3
+``rec_valid``  clock to output       +72.6           +29.4
+``rst_n``      setup                 +189.1          +73.0
+``reg_*``      setup, clock to       -47.8 to +28.1  -22.1 to +13.2
                output
-``reg_clk``    minimum period        +54.6          +22.3
-============== ===================== ============== ==============
+============== ===================== =============== ===============
 
-Each figure is the pin's worst table entry, which for the setup
-entries lies at the largest input slew. The input paths are longer
-because the capture registers hang on a deeper tree and take more hold
-buffers, but every port budget of the specification still holds with
-the sign-off slack of section 13.4. A top level that timed release 2.1
-with the models must time release 2.2 with its own.
+The outputs leave later and the inputs are captured later because the
+registers hang on a tree 78.5 ps deeper at SS than release 2.0's
+(section 13.4), and the inputs take more hold buffers. Every port
+budget of the specification still holds with the sign-off slack of
+section 13.4. A top level that timed release 2.1 with the models must
+time release 2.2 with its own, and one that balances its tree to the
+block's clock latency must take the new one.
 
 13.4 Timing and port skew
 -------------------------

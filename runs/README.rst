@@ -35,6 +35,9 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 017   1 GHz grade, release, PASS   5eee464     +48.2     0.0        +18.4   0          0     12,772 um2
 018   reset ECO, whole, PASS       29fd036     +48.2     0.0        +18.4   0          0     12,772 um2
 019   release 2.0 and 2.1, PASS    1449e0a     +48.2     0.0        +18.4   0          0     12,772 um2
+020   power of release 2.0         5eee464     n/a       n/a        n/a     n/a        n/a   n/a
+021   low-power grade, PASS, rec.  7a76c20     +22.5     0.0        +8.6    0          0     12,928 um2
+022   release 2.2, PASS            1ab9644     +22.5     0.0        +8.6    0          0     12,928 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
@@ -54,5 +57,10 @@ layout, which changes three nets on M1 to M3 and no cell; it wrote the
 figures of ``lusaka_crs_1g_reset`` to the record. Run 019 rebuilt
 release 2.0 and release 2.1 from a clean clone and signed off both at
 the release bars.
+Run 020 measured the power of release 2.0's layout alone, before the
+low-power grade. Run 021 is release 2.2, the clock-gated RTL on the
+same slot, in the working tree, and it wrote the figures of
+``lusaka_crs_1g_lp`` to the record. Run 022 rebuilt it from a clean
+clone and signed it off at the release bars.
 Hold is not judged before the clock tree, and overflow and DRC only
 after routing.
