@@ -2128,3 +2128,30 @@ buffers once left 1,367 scan-enable pins over sign-off's slew limit.
 For the same reason the ECO stage first checks the test nets with the
 case analysis lifted and repairs them: routing had left the test
 enable of the 234 clock gates at 470 ps at SS, against 320 ps.
+
+13.9 Power budget
+-----------------
+
+At 1.19 uW for a flip-flop clocked in every cycle (section 13.1) and
+the change fractions of section 13.2 as the gates' open shares, the
+gated groups were estimated to save 8.6 mW of flip-flop power against
+about 0.6 mW for the gates, which puts the logic power near 10 mW,
+4.8 mW under the goal of 14.8 mW, before any saving in the tree. Run
+021 measured the sums below, in mW, on the same run and corner.
+
+=============================== ============ ============ ==========
+Class                           Release 2.0  Release 2.2  Change
+=============================== ============ ============ ==========
+Clock tree and gates            5.209        3.631        -1.578
+Flip-flops                      11.165       2.679        -8.486
+Logic                           1.499        1.280        -0.219
+Logic power                     17.873       7.590        -10.283
+=============================== ============ ============ ==========
+
+The logic power lies 7.21 mW under the goal. The flip-flops saved
+about what the plan expected, and the tree saved 1.58 mW net of the
+gates' own 0.118 mW, since most leaf nets now switch only when their
+gate opens. The combinational power fell by 15% with the multiplexers
+and with operands that no longer change while their stage is idle.
+The downsizing took 37 um2 of cell area; its saving in power is below
+the resolution of these sums.
