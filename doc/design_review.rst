@@ -167,6 +167,22 @@ form.
      - low
      - 1 um between pairs.
      - Run 005 (router violations)
+   * - F5
+     - Each page copied ``THRESH`` when the writer took the frame's
+       first word from the hit input buffer, not when the pins took
+       it. The buffer takes words while the writer still fills the
+       previous page (up to 2,047 cycles) and while no page is free,
+       so a ``THRESH`` write performed in that time reached the
+       waiting frame. A frame whose first word was taken with 1,080
+       words of the previous page still to fill was searched at Ts 4
+       instead of Ts 8 and gave 12 records instead of none.
+     - high
+     - Each word of the hit input buffer carries the thresholds held
+       at its transfer, and the page copies them from the buffer's
+       head (interface specification, section 3.5).
+     - The thresholds run's last two cases (the writer still filling,
+       no page free), which fail on release 3.0's RTL, and sign-off's
+       planted fault ``threshold_copy_at_writer``; run 026
 
 3 Findings of a second plan review
 ==================================

@@ -15,8 +15,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lcrs_model import (  # noqa: E402
     ADDR_ENGINE_EN, ADDR_ID, ADDR_STATUS, ADDR_THRESH, COUNTER_ADDR, COUNTERS,
-    GROWTH_STEPS, ID_VALUE, REGION_HIGH, REGION_LOW, SEED_CONSUMED, SIZE, Model, closing_word,
-    end_of_frame_word, pixel_word, rectangle_word,
+    GROWTH_STEPS, ID_VALUE, PAGE_FULL, PAGE_SEARCHING, REGION_HIGH, REGION_LOW, SEED_CONSUMED, SIZE,
+    Model, closing_word, end_of_frame_word, pixel_word, rectangle_word,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -827,8 +827,115 @@ def run_thresholds():
     run.release_hits()
     run.wait_idle()
     run.check_counters()
+
+    add_write_while_filling(run, 0x02)
+    add_write_without_page(run, 0x05)
     run.end()
     return run
+
+
+def row_frame(row, columns, charge):
+    frame = Frame()
+    for column in columns:
+        frame.pixels[(row, column)] = charge
+    return frame
+
+
+# Seeds of 6: none at Ts = 8, twelve records at Ts = 4
+WAITING_COLUMNS = range(10, 231, 20)
+
+
+def add_write_while_filling(run, first_number):
+    """THRESH write while the next frame's first word waits in the hit
+    skid buffer behind the zero fill of the previous page."""
+    whole = [(0, 255, 0, 255)]
+    run.write(ADDR_THRESH, 0x108)
+
+    # The first frame stops in page word 967, so 1,080 words are zero-filled after it
+    quiet = row_frame(120, range(0, SIZE, 4), 2)
+    assert max(row * 8 + column // 32 for row, column in quiet.pixels) == 967
+    run.add_frame(quiet, first_number)
+    start_waiting = run.add_frame(row_frame(0, WAITING_COLUMNS, 6), first_number + 1)[0]
+    run.add_frame(row_frame(0, WAITING_COLUMNS, 6), first_number + 2)
+    run.add_list([], first_number)
+    run.add_list(whole, first_number + 1)
+    run.add_list(whole, first_number + 2)
+    run.release_rois()
+
+    # Waiting frame's first word taken at the pins
+    searches = len(run.model.searches)
+    run.release_hits(start_waiting + 1)
+    run.wait_hits(start_waiting + 1)
+    run.wait_cycles(3)
+    run.write(ADDR_THRESH, 0x104)
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+
+    counts = [len(search.records) for search in run.model.searches[searches:]]
+    assert counts == [0, 0, len(WAITING_COLUMNS)], counts
+
+
+# Seed of 12 over pixels of 2, well clear of row 0: its mask takes the
+# pixels of 2 at Tn = 1 and leaves them at Tn = 3
+SPREAD_SEED = {(40, 120): 12, (40, 121): 2, (41, 119): 2, (41, 120): 2}
+
+
+def spread_frame():
+    frame = row_frame(0, WAITING_COLUMNS, 6)
+    frame.pixels.update(SPREAD_SEED)
+    return frame
+
+
+def add_write_without_page(run, first_number):
+    """THRESH write while the next frame's first word waits in the hit
+    skid buffer with both pages in use: one searched and held by the full
+    record queue, the other full and waiting for its list."""
+    whole = [(0, 255, 0, 255)]
+    run.write(ADDR_THRESH, 0x108)
+    run.ready(READY_NEVER)
+
+    # Isolated seeds, one record each, more than the record queue holds
+    busy = Frame()
+    for row in range(0, 41, 2):
+        for column in range(3, 251, 13):
+            busy.pixels[(row, column)] = 12
+    assert len(busy.pixels) > 300
+    run.add_frame(busy, first_number)
+    end_full = run.add_frame(busy, first_number + 1)[1]
+    start_waiting, end_waiting = run.add_frame(spread_frame(), first_number + 2)
+    run.add_frame(spread_frame(), first_number + 3)
+    run.add_list(whole, first_number)
+    run.release_rois()
+    searches = len(run.model.searches)
+    run.release_hits(end_full)
+    run.wait_hits()
+    run.wait_rois()
+
+    # Page states, with the searched page's list still closed
+    list_closed = 1 << 4
+    both_busy = (PAGE_SEARCHING | (PAGE_FULL << 2) | list_closed,
+                 PAGE_FULL | (PAGE_SEARCHING << 2) | list_closed)
+    run.op(OP_WAIT_STATUS, a=both_busy[0], b=both_busy[1])
+
+    # Waiting frame's first word taken at the pins with no page free
+    run.release_hits(start_waiting + 1)
+    run.wait_hits(start_waiting + 1)
+    run.op(OP_READ_STATUS, a=both_busy[0], b=both_busy[1])
+    run.write(ADDR_THRESH, 0x304)
+    run.release_hits(end_waiting)
+    for number in range(first_number + 1, first_number + 4):
+        run.add_list(whole, number)
+    run.release_rois()
+    run.ready(READY_ALWAYS)
+    run.release_hits()
+    run.wait_idle()
+    run.check_counters()
+
+    counts = [len(search.records) for search in run.model.searches[searches:]]
+    assert counts == [len(busy.pixels), len(busy.pixels), 1, len(WAITING_COLUMNS) + 1], counts
+    spread = [search.records[-1].count for search in run.model.searches[searches + 2:]]
+    assert spread == [len(SPREAD_SEED), 1], spread
 
 
 def dense_run(rng, rows):

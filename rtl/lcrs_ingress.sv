@@ -62,19 +62,22 @@ module lcrs_ingress (
     // Hit skid buffer
     // ---------------------------------------------------------------
 
-    // Bits [30:20] of a hit word carry nothing, so they are not stored
-    logic [20:0] head_data;
+    // Bits [30:20] of a hit word carry nothing, so they are not stored.
+    // Each word carries the thresholds held at the edge that took it at
+    // the pins, so that a page copies the values of its first word's
+    // transfer however long that word waits here.
+    logic [28:0] head_data;
     logic        head_valid;
     logic        head_ready;
 
     lcrs_skid #(
-        .WIDTH (21)
+        .WIDTH (29)
     ) u_hit_skid (
         .clk       (clk),
         .reset     (reset),
         .in_valid  (hit_valid),
         .in_ready  (hit_ready),
-        .in_data   ({hit_data[31], hit_data[19:0]}),
+        .in_data   ({nbr_thr, seed_thr, hit_data[31], hit_data[19:0]}),
         .out_valid (head_valid),
         .out_ready (head_ready),
         .out_data  (head_data)
@@ -86,6 +89,8 @@ module lcrs_ingress (
     logic [4:0]  head_pixel;
     logic [3:0]  head_charge;
     logic [7:0]  head_frame;
+    logic [3:0]  head_seed_thr;
+    logic [3:0]  head_nbr_thr;
 
     assign head_end = head_data[20];
     assign head_position = head_data[15:0];
@@ -93,6 +98,8 @@ module lcrs_ingress (
     assign head_pixel = head_data[4:0];
     assign head_charge = head_data[19:16];
     assign head_frame = head_data[7:0];
+    assign head_seed_thr = head_data[24:21];
+    assign head_nbr_thr = head_data[28:25];
 
     // ---------------------------------------------------------------
     // Page registers
@@ -250,8 +257,8 @@ module lcrs_ingress (
     always_ff @(posedge clk) begin
         for (int p = 0; p < 2; p++) begin
             if (take_page && (take_choice == p[0])) begin
-                page_seed_thr[p] <= seed_thr;
-                page_nbr_thr[p] <= nbr_thr;
+                page_seed_thr[p] <= head_seed_thr;
+                page_nbr_thr[p] <= head_nbr_thr;
             end
             if (end_frame && (fill_page == p[0])) begin
                 page_frame[p] <= head_frame;

@@ -69,3 +69,10 @@ fails = "bench"
 name  = "fields_cleared_by_reset"
 patch = "tests/cases/faults/fields_cleared_by_reset.patch"
 fails = "bench"
+
+# Each page's threshold copy taken when the writer takes the first word
+# from the hit input buffer again, and the thresholds run must catch it
+[[fault]]
+name  = "threshold_copy_at_writer"
+patch = "tests/cases/faults/threshold_copy_at_writer.patch"
+fails = "bench"
