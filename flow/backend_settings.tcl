@@ -77,10 +77,12 @@ set repair_utilization 80
 # theirs, since the M7 obstructions already take a third of M7
 set route_adjustments  {M2 0.40 M3 0.25 M4 0.0 M5 0.05 M6 0.0 M7 0.0}
 # M4 holds back capacity for the memories' pins only over their pin
-# edge and within this reach of it, half a pair channel
+# edge and within this reach of it, a third of a pair channel. At half
+# a channel the two held-back zones met, and the routes along the
+# channel overflowed M4 at the inner edge of a zone.
 set macro_pin_layer      M4
 set macro_pin_adjustment 0.10
-set macro_pin_reach      6.0
+set macro_pin_reach      4.0
 set route_iterations   100
 set route_drc_report   route_drc.rpt
 

@@ -17,14 +17,16 @@ repair_design
 # Spare cells
 # -------------------------------------------------------------------
 
-# Each group stands at the mean place of its unit's cells and is
-# legalized with them. Inputs are tied low, outputs stay open, and the
-# flip-flop takes clk, since a metal-only ECO cannot add a clock branch.
-# The spares come after scan stitching, so they lie on no chain, and
-# they are kept from repair, which would otherwise remove them or give
-# each tied pin a tie cell of its own. An engine's group joins its
-# engine's region, without which legalization pushed it out of the
-# region to the first free rows beside it.
+# Each group stands at the unit's cell nearest the mean place of the
+# unit's cells and is legalized with them. Inputs are tied low, outputs
+# stay open, and the flip-flop takes clk, since a metal-only ECO cannot
+# add a clock branch. The spares come after scan stitching, so they lie
+# on no chain, and they are kept from repair, which would otherwise
+# remove them or give each tied pin a tie cell of its own. A group joins
+# the region of that cell, without which legalization pushed it out of
+# the region to the first free rows beside it. The mean alone can fall
+# inside a region that the unit is kept out of (the register file
+# around the matcher), and two groups were then pushed to one place.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set clock_net [[$block findBTerm $core_clock] getNet]
@@ -32,7 +34,7 @@ set spare_count 0
 foreach {group pattern} $spare_groups {
     set sum_x 0.0
     set sum_y 0.0
-    set members 0
+    set members {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock] || ![regexp $pattern [$inst getName]]} {
             continue
@@ -40,19 +42,26 @@ foreach {group pattern} $spare_groups {
         lassign [$inst getLocation] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        incr members
+        lappend members $inst
     }
-    if {$members == 0} {
+    if {[llength $members] == 0} {
         fail "no cell of spare group $group matches $pattern"
     }
-    set x [expr {round($sum_x / $members)}]
-    set y [expr {round($sum_y / $members)}]
-    set region_group NULL
-    if {[regexp {^engine([0-9]+)$} $group -> engine]} {
-        set region_group [$block findGroup engine_$engine]
-        if {$region_group eq "NULL"} {
-            fail "no region for spare group $group"
+    set mean_x [expr {$sum_x / [llength $members]}]
+    set mean_y [expr {$sum_y / [llength $members]}]
+    set nearest_distance Inf
+    foreach inst $members {
+        lassign [$inst getLocation] member_x member_y
+        set distance [expr {hypot($member_x - $mean_x, $member_y - $mean_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $inst
         }
+    }
+    lassign [$nearest getLocation] x y
+    set region_group [$nearest getGroup]
+    if {[regexp {^engine([0-9]+)$} $group -> engine] && $region_group ne [$block findGroup engine_$engine]} {
+        fail "spare group $group is not placed in the region of engine $engine"
     }
 
     foreach tie {a b} {
