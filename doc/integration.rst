@@ -196,8 +196,9 @@ in run 006) and the top register receive the same edge within the top's own
 skew. Views written before routing do not give the routed block's
 latency, so the top is balanced to the routed views only. Hold inside
 the block can read a few picoseconds worse in flat timing than in the
-block alone, and the block's repair keeps a hold margin of 25 ps at
-FF for it.
+block alone. The block's flow repairs hold at FF to a margin of 12 ps
+at the clock stage and global route and of 10 ps in the ECO stage, and
+release 3.0 signs off with +10.3 ps at FF (section 14.3).
 
 4 Port budgets
 ==============
@@ -218,7 +219,7 @@ Ports                           Clock    Top's max  Notes
 ``roi_*``                       clk      640 ps     from the trigger interface
 ``rec_*``                       clk      470 ps     to the concentrator
 ``reg_*``                       reg_clk  5 ns       register port
-``rst_n``, ``scan_en``,         clk      588 ps     half the period (5 ns in shift
+``rst_n``, ``scan_en``,         clk      500 ps     half the period (5 ns in shift
 ``test_mode``, ``scan_*[6:0]``                      mode)
 ``scan_in[7]``, ``scan_out[7]`` reg_clk  5 ns       half the period
 =============================== ======== ========== =================================
@@ -226,9 +227,9 @@ Ports                           Clock    Top's max  Notes
 The block was closed with every input driven by a
 ``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. A weaker
 driver or a larger load must come out of the top's share. The port
-registers of ``clk`` lie within 20.9 ps of the mean at SS in run 006
-(15.2 ps at TT, 12.2 ps at FF), against the limit of 58.8 ps (5% of
-the period).
+registers of ``clk`` must lie within 50 ps (5% of the period) of the
+mean at every corner, and section 14.3 gives the figures of release
+3.0.
 
 5 Resets
 ========
@@ -243,7 +244,7 @@ so that the register-port reset has withdrawn any request before the
 core leaves its reset. The internal reset changes on the third rising edge
 after the pin, or on the fourth when the pin changes within a setup
 time of an edge. The path from ``rst_n`` to its synchronizer is
-bounded to two ``clk`` periods (2.352 ns), and that of ``reg_rst_n``
+bounded to two ``clk`` periods (2.000 ns), and that of ``reg_rst_n``
 to two ``reg_clk`` periods (20 ns). The flip-flops have no
 asynchronous reset, so the block cannot be reset with its clocks
 stopped.
@@ -374,15 +375,15 @@ whose layout the release run rebuilt (README, section 1).
 11.1 Ports and cycles
 ---------------------
 
-The ports, their budgets in picoseconds, the reset rules and the
-register port are those of release 1.1. In cycles, hits, ROIs and the
-register port are unchanged. Each record leaves one cycle later than
-in release 1.1, since the moments gained a row totals stage: a typical
-cluster's record is at the pins 23 + k div 2 cycles after the closing
-ROI word and 24 + k div 2 after the end-of-frame word, a worst one 39
-and 40 (design specification, section 4.7). The interface
-specification fixes no record latency, and the record order within a
-frame stays free.
+The ports, the reset rules and the register port are those of release
+1.1, and so are the budgets of the hit, ROI, record and register
+ports. The half-period budgets on ``clk`` and the bound on ``rst_n``
+follow the period of 1.000 ns (sections 4 and 5). In cycles, hits,
+ROIs and the register port are unchanged. Each record leaves one
+cycle later than in release 1.1, since the moments gained a row
+totals stage. The design specification, section 4.7, gives the
+record latencies. The interface specification fixes none, and the
+record order within a frame stays free.
 
 11.2 Abstract and models
 ------------------------
@@ -698,8 +699,8 @@ block's clock latency must take the new latency (section 14.3).
 14.3 Timing and port skew
 -------------------------
 
-Sign-off measured the figures below. Every port budget of the
-specification is release 2.2's and holds.
+Sign-off measured the figures below. Every port budget of section 4
+holds.
 
 =============================== ================ ================
 Figure                          Release 2.2      Release 3.0

@@ -11,10 +11,13 @@ sensor sector and a list of regions of interest (ROIs) for each frame.
 It finds the charge clusters of the frame and sends one 128-bit record
 for each cluster whose seed lies inside an ROI. This document gives
 everything that is seen at the ports and registers. All figures and
-rules needed to verify the block are stated here once. Release 2.2
-adds clock gates inside the block and changes nothing stated here:
-every output has the same value at every clock edge as in release 2.1
-on the same inputs.
+rules needed to verify the block are stated here once. Every output
+has the same value at every clock edge as in release 2.1 on the same
+inputs, except when a ``THRESH`` write is performed at or after the
+edge at which the pins take a frame's first word and before the
+writer takes a page for that frame. Release 2.1 gave that frame the
+new thresholds, and the block gives it those held at the transfer
+(section 3.5).
 
 1 Ports
 =======
@@ -162,8 +165,10 @@ The frame store has two pages, each a full 256 x 256 image of 4-bit
 pixels. The writer takes a free page at the first word of a frame and
 writes every pixel of it, filling the pixels that had no hit with 0.
 An end-of-frame word makes the page full and records its frame number.
-It is counted in ``FRAMES``. The frame that follows goes to the other
-page. While no page is free, ``hit_ready`` stays 0.
+It is counted in ``FRAMES``. After a core reset the first frame goes
+to page 0, and the frame that follows goes to the other page. While
+no page is free, the writer waits and the hit port fills its input
+buffer (section 3.6).
 
 3.4 Candidates
 --------------
@@ -176,23 +181,35 @@ the 1,024th of a page are dropped and counted in ``CAND_OVERFLOW``.
 3.5 Threshold copies
 --------------------
 
-Each page keeps its own copy of the seed and neighbour thresholds. The
-copy is taken from the ``THRESH`` register when the writer accepts the
-first word (pixel or end-of-frame) of the frame, and it serves both
-candidate logging and the search of that page. A ``THRESH`` write that
-is acknowledged before the first word of a frame is accepted applies
-to that frame. A write that is requested after the first word of a
-frame is accepted applies from the next frame on. Between those two
-points, the frame that takes the new value is not defined.
+Each page keeps its own copy of the seed and neighbour thresholds,
+which serves both candidate logging and the search of that page. The
+copy is the value that ``THRESH`` holds at the edge at which the pins
+take the first word (pixel or end-of-frame) of the frame, however
+long that word then waits in the input buffer. A ``THRESH`` write
+therefore applies to every frame whose first word the pins take at a
+later edge than the one that performs the write (section 7.1).
 
 3.6 Rate
 --------
 
-The writer accepts one word a cycle while it is not filling. It writes
-one 32-pixel word a cycle and holds ``hit_ready`` at 0 while it fills
-words that have no hit, so a frame takes at least 2,048 cycles of
-writing. The search of the previous frame runs at the same time on
-the other page.
+The hit port holds up to two words ahead of the writer in an input
+buffer whose ready comes from a flip-flop. Outside a core reset,
+``hit_ready`` is 0 while both entries are held and 1 otherwise.
+
+The writer takes the buffered words in order, at most one a cycle and
+at the earliest in the cycle after the pins take the word. A pixel
+lies in word row x 8 + column div 32 of the page. The writer holds
+one word of the page at a time, from word 0 on, and writes one
+32-pixel word of the page a cycle. A pixel word in the held word, in
+an earlier one or in the word after it is taken at once. Before a
+pixel word further on, the writer first fills the words between, one
+a cycle, and before an end-of-frame word it fills the words after the
+held one up to word 2047 in the same way. A frame therefore takes at
+least 2,048 cycles of writing. The writer closes the page in the
+cycle after an end-of-frame word and takes the next page in a cycle
+of its own, so it takes no word for two cycles between an
+end-of-frame word and the next frame's first word. The search of the
+previous frame runs at the same time on the other page.
 
 4 ROI interface
 ===============
@@ -218,12 +235,20 @@ A rectangle whose row low exceeds its row high contains no pixel.
 4.2 Lists
 ---------
 
-The block holds two ROI lists. A list takes rectangle words in
-arrival order, and its closing word ends it. The first 16 rectangles
-of a list are kept, with index 0 to 15 in arrival order. Rectangles
-past the 16th are dropped and counted in ``DROPPED_RECTS``. While
-both lists hold words that the search has not released, ``roi_ready``
-stays 0. A list of no rectangles is allowed and admits no seed.
+The block holds two ROI lists, which fill two slots in turn. A list
+takes rectangle words in arrival order, and its closing word ends it.
+The first 16 rectangles of a list are kept, with index 0 to 15 in
+arrival order. Rectangles past the 16th are dropped and counted in
+``DROPPED_RECTS``. A list of no rectangles is allowed and admits no
+seed.
+
+ROI words pass a two-entry input buffer whose ready comes from a
+flip-flop. Outside a core reset, ``roi_ready`` is 0 while both
+entries are held and 1 otherwise. A list fills its slot while the
+other slot holds a closed list. While both slots hold closed lists
+that the search has not released, the ROI unit takes no word, so the
+port fills the buffer with the next two words and then holds
+``roi_ready`` at 0.
 
 5 Pairing of frames and lists
 =============================
@@ -364,15 +389,23 @@ register-port reset (section 7.2). If the host keeps
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` then hold, and
 ``reg_ack`` stays high until ``reg_req`` falls. The host may raise
 ``reg_req`` again in the first ``reg_clk`` cycle in which it sees
-``reg_ack`` low, so accesses can follow each other back to back. An access takes about 3
-``reg_clk`` and 4 ``clk`` cycles in each direction. The request is
-registered on ``reg_clk`` together with ``reg_write``, ``reg_addr``
-and ``reg_wdata``, passes a two-stage synchronizer into the ``clk``
-domain, and is performed in the ``clk`` cycle after it leaves the
-synchronizer. The acknowledge returns through a two-stage
-synchronizer on ``reg_clk``, and the read data is captured on
-``reg_clk`` with it. A write therefore takes effect in the ``clk``
-domain about two ``reg_clk`` cycles before ``reg_ack`` rises.
+``reg_ack`` low, so accesses can follow each other back to back.
+
+The request is registered on ``reg_clk`` together with ``reg_write``,
+``reg_addr`` and ``reg_wdata``, passes a two-stage synchronizer into
+the ``clk`` domain, and is performed in the ``clk`` cycle after it
+leaves the synchronizer, at the third ``clk`` edge after the request
+register rises. The core raises its acknowledge at that edge. The
+acknowledge returns through a two-stage synchronizer on ``reg_clk``,
+and ``reg_ack`` rises, with the read data captured, at the third
+``reg_clk`` edge after the ``clk`` edge that performs the access. The
+request register falls at the first ``reg_clk`` edge after ``reg_req``
+falls. The core's acknowledge falls at the third ``clk`` edge after
+that, and ``reg_ack`` at the third ``reg_clk`` edge after the core's
+acknowledge falls. Each count is one edge longer where the signal
+changes within a setup time of an edge. A write therefore takes
+effect in the ``clk`` domain more than two ``reg_clk`` cycles before
+``reg_ack`` rises.
 
 7.2 Accesses during a reset
 ---------------------------
@@ -461,7 +494,8 @@ access that the core performed before the clearing edge or in the two
 ``clk`` edges after it is then performed a second time, so a counter
 can be cleared twice and lose the events between the two clears. A
 host that must not repeat an access lowers ``reg_req`` while
-``reg_rst_n`` is low.
+``reg_rst_n`` is low. ``reg_ack`` can still rise for that access until
+the register-port internal reset is asserted.
 
 Releases 1.0 to 2.0 cleared the held fields together with the request
 register. There, an access that waited in a core reset released
@@ -481,11 +515,14 @@ Address  Name               Type Content                                        
 0x00     ``ID``             RO   0x4C435253                                           0x4C435253
 0x01     ``THRESH``         RW   [3:0] seed threshold Ts, [11:8] neighbour            0x00000104
                                  threshold Tn, other bits 0
-0x02     ``ENGINE_EN``      RW   bit e enables engine e, for e below NUM_ENGINES      all built
-                                                                                      engines on
+0x02     ``ENGINE_EN``      RW   bit e enables engine e, for e below NUM_ENGINES,     all built
+                                 bits from NUM_ENGINES up read 0                      engines on
 0x03     ``STATUS``         RO   [3:0] NUM_ENGINES, [5:4] page 0 state,               none
                                  [7:6] page 1 state (0 free, 1 filling, 2 full,
-                                 3 searching), [8] a closed ROI list waits
+                                 3 searching), [8] a closed ROI list is held,
+                                 from its closing word until the search
+                                 releases it (the list under search included),
+                                 [31:9] 0
 0x10     ``FRAMES``         CNT  end-of-frame words accepted                          0
 0x11     ``HITS``           CNT  pixel words stored                                   0
 0x12     ``DROPPED_HITS``   CNT  pixel words dropped as out of order                  0
@@ -506,7 +543,12 @@ Address  Name               Type Content                                        
 
 A counter (CNT) is 32 bits and wraps. A write of any value clears it.
 When a clear and an event meet in one cycle, the clear wins and the
-event is not counted.
+event is not counted. A word that waits in a port's input buffer is
+counted when its unit takes it from the buffer. For ``FRAMES``,
+``HITS``, ``DROPPED_HITS``, ``CANDIDATES`` and ``CAND_OVERFLOW`` that
+can be a page fill or more after the pins took the word (section
+3.6), and ``DROPPED_RECTS`` waits likewise while both ROI slots hold
+closed lists (section 4.2).
 
 Only ``DISPATCHED`` and ``HOLDS`` depend on timing. A seed that is
 held and lies under the mask of the cluster that held it is dropped

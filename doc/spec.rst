@@ -500,8 +500,9 @@ c steps that added pixels, the moment unit takes rows 5 + d and 5 - d
 for d from min(c, 6) down to 0, one pair a cycle, and its pipeline
 adds three cycles, so the record is offered in cycle f + min(c, 6) + 4.
 Clears start in cycle f + 2, and each holds its bank for two cycles
-(read, then write-back). With m clears at the busiest bank, the last
-write-back is in cycle f + 2m + 1. ``eng_done`` follows in the cycle
+(read, then write-back). A region row takes one clear for each of its
+words that holds mask pixels. With m clears at the busiest bank, the
+last write-back is in cycle f + 2m + 1. ``eng_done`` follows in the cycle
 after the later of the two. A seed that waits is dispatched to the
 engine in that cycle, so the engine takes it one cycle later.
 
@@ -510,15 +511,22 @@ which a testbench can see at the ports. They hold with one engine
 enabled (``ENGINE_EN`` at 1), no search in progress, an empty record
 queue and ``rec_ready`` high. The search of a page starts from the
 later of two port events, the end-of-frame word or the closing ROI
-word, each counted from the cycle in which the pins take it. The
-candidate index k counts from 0 in list order, and the candidates
-ahead of the seed must lie outside every rectangle. The figures after
-the end-of-frame word assume that the writer already holds word 2047
-of the page (a stored pixel in row 255 at column 224 or above). The
-writer otherwise fills the words up to 2047 first, one a cycle, and
-each of those figures grows by 2047 - w, where w is the word of the
-last stored pixel (row x 8 + column div 32). The latencies are listed
-below.
+word, each counted from the cycle in which the pins take it. A cycle
+ends with its rising ``clk`` edge, so cycle r, in which the pins take
+a word, ends with the transfer edge, and an event in cycle r + n is
+seen at edge r + n. The candidate index k counts from 0 in list
+order, and the candidates ahead of the seed must lie outside every
+rectangle. The figures after the end-of-frame word hold when the
+writer takes that word in cycle c + 1, the cycle after the pins. That
+needs every earlier word of the frame taken by the writer in cycle c
+or before and the last stored pixel in word 2047 of the page (row
+255, column 224 or above). Each figure grows by one for every further
+cycle that the word waits in the hit input buffer, and the interface
+specification, section 3.6, gives the cycle in which the writer takes
+each word. The figures after the closing ROI word likewise hold when
+the ROI unit takes that word in the cycle after the pins, and grow by
+every cycle that it waits in the ROI input buffer (interface
+specification, section 4.2). The latencies are listed below.
 
 ==================================== ================== ===================
 Event                                After closing ROI  After end-of-frame
