@@ -28,9 +28,9 @@ include lockstep/lockstep.mk
 
 .PHONY: all ci ci-function ci-floorplan
 
-# Every target at this commit builds release 3.0, the compact derivative
+# Every target at this commit builds release 3.1, the compact derivative
 # of the low-power 1 GHz grade, from rtl/ on the updated kit. Releases
-# 1.0 to 2.2 are built by the release-* targets below, each in a
+# 1.0 to 3.0 are built by the release-* targets below, each in a
 # checkout of its own commit.
 all: backend views
 
@@ -57,7 +57,7 @@ ci: ci-function xcheck latency reset-window reset-window-fault lockstep lockstep
 # Sign-off
 # -------------------------------------------------------------------
 
-# Rebuilds release 3.0 to GDS and signs it off, and rebuilds release
+# Rebuilds release 3.1 to GDS and signs it off, and rebuilds release
 # 2.2's layout and views in its own checkout for the comparison. Every
 # step runs even when an earlier one fails, and the target fails if any
 # of them did.
@@ -89,18 +89,20 @@ signoff:
 
 # Release 1.0 (850 MHz, frozen and kit update databases), release 1.1
 # (850 MHz, crossing ECO on the kit update database), release 2.0 (the
-# 1 GHz grade), release 2.1 (register-port reset ECO on release 2.0)
-# and release 2.2 (the low-power grade). A checkout in the build folder
-# has no locked files beside it, so sign-off judges it against the
-# limits committed with it. Releases 2.0 to 2.2 rebuild their layouts
-# byte for byte at THREADS=8 only.
+# 1 GHz grade), release 2.1 (register-port reset ECO on release 2.0),
+# release 2.2 (the low-power grade) and release 3.0 (the compact
+# derivative before the threshold copy was mended). A checkout in the
+# build folder has no locked files beside it, so sign-off judges it
+# against the limits committed with it. Releases 2.0 to 3.0 rebuild
+# their layouts byte for byte at THREADS=8 only.
 RELEASE_1_0    := 7f306ddb35df768218162993ccf7b2167c912d54
 RELEASE_1_1    := 7ae8568
 RELEASE_2_0    := 5eee464dabad01aaabc156c3e8c125a2e7c052ff
 RELEASE_2_1    := 1449e0a7f202dc75e00d388ec042d895c769e228
 RELEASE_2_2    := 1ab96444333cf0cd98b3fcdcf2fbc4cfe1700f0e
+RELEASE_3_0    := 1ae7bb0a252ea72396949e104a54b1fe1cef32c0
 RELEASE_TARGET ?= signoff
-RELEASES       := 1.0 1.1 2.0 2.1 2.2
+RELEASES       := 1.0 1.1 2.0 2.1 2.2 3.0
 
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix release-checkout-,$(RELEASES))
 
