@@ -27,6 +27,27 @@ set report [open $build/reports/cts.txt w]
 # comes back with the constraints.
 unset_case_analysis [get_ports $test_controls]
 buffer_ports -inputs -outputs
+
+# The port buffers are kept from every later repair. A hold buffer put
+# between a port and its buffer makes the buffer an ordinary one, and
+# the setup repair on global routes once removed such a chain, leaving
+# roi_data[1] on two logic gates.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "port buffers kept: $port_buffers"
+if {$port_buffers == 0} {
+    fail "no port buffer found after buffering the ports"
+}
 repair_design
 read_constraints
 detailed_placement

@@ -162,7 +162,8 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
 # takes its LVT twin, which has the same footprint and pins, so no wire
 # changes. Swaps go in batches, worst slack last, and a batch that
 # takes the worst slack below the figure before the step, or below
-# zero, is undone.
+# zero, is undone. The port buffers, kept from every repair, keep
+# their threshold too.
 proc cell_slack {cell} {
     set worst -1e9
     set pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
@@ -218,6 +219,10 @@ foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *] {
     set master [get_property $cell ref_name]
     set twin [regsub {_SL$} $master _L]
     if {[string match FILLER* $master] || [$db findMaster $twin] eq "NULL"} {
+        continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         continue
     }
     set slack [cell_slack $cell]

@@ -603,9 +603,8 @@ class Capacity:
         reach = round(settings["pin_reach"] * layout.units)
         x1, _, x2, _ = layout.die
         self.pin_regions = []
-        # Widen each pin region to whole gcells, as the router adjusts whole
-        # gcells. The middle of the old layout's 12 um pair channels lies just
-        # past the 6 um reach but inside the adjusted gcells.
+        # Widen each pin region to whole gcells, as the router adjusts every
+        # gcell that a region touches.
         for macro in layout.macros:
             px1, py1, px2, py2 = macro["pins"]
             self.pin_regions.append((self.gcell("X", max(px1 - reach, x1)), self.gcell("X", min(px2 + reach, x2)),
