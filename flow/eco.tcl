@@ -155,6 +155,36 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
 }
 
 # -------------------------------------------------------------------
+# Port buffers
+# -------------------------------------------------------------------
+
+# The port buffers are kept from repair since the clock stage. The two
+# recoveries below may still give one its twin of another threshold,
+# which has the same footprint and pins, and the buffer is let go for
+# that swap alone.
+set port_buffers [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[$inst isDoNotTouch] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        dict set port_buffers [$inst getName] 1
+    }
+}
+puts $report "port buffers kept: [dict size $port_buffers]"
+
+proc swap_master {cell master} {
+    global block
+    set inst [$block findInst [get_full_name $cell]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $cell $master
+    $inst setDoNotTouch $kept
+}
+
+# -------------------------------------------------------------------
 # Threshold recovery
 # -------------------------------------------------------------------
 
@@ -162,8 +192,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
 # takes its LVT twin, which has the same footprint and pins, so no wire
 # changes. Swaps go in batches, worst slack last, and a batch that
 # takes the worst slack below the figure before the step, or below
-# zero, is undone. The port buffers, kept from every repair, keep
-# their threshold too.
+# zero, is undone.
 proc cell_slack {cell} {
     set worst -1e9
     set pins [get_pins -quiet -of_objects $cell -filter "direction == output"]
@@ -222,7 +251,7 @@ foreach cell [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *] {
         continue
     }
     set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![dict exists $port_buffers [$inst getName]])} {
         continue
     }
     set slack [cell_slack $cell]
@@ -239,12 +268,12 @@ for {set first 0} {$first < [llength $candidates]} {incr first $threshold_batch}
     set done {}
     foreach candidate $batch {
         lassign $candidate slack cell twin master
-        replace_cell $cell $twin
+        swap_master $cell $twin
     }
     if {[worst_slack -max -scene slow] < $setup_floor} {
         foreach candidate $batch {
             lassign $candidate slack cell twin master
-            replace_cell $cell $master
+            swap_master $cell $master
         }
         incr undone [llength $batch]
     } else {
@@ -317,7 +346,7 @@ proc swap_in_batches {candidates size setup_floor hold_floor} {
         set queue [lassign $queue batch]
         foreach candidate $batch {
             lassign $candidate slack cell new_master old_master
-            replace_cell $cell $new_master
+            swap_master $cell $new_master
         }
         if {[worst_slack -max -scene slow] >= $setup_floor && [worst_slack -min -scene fast] >= $hold_floor
             && [limit_count] <= $limit_floor} {
@@ -326,7 +355,7 @@ proc swap_in_batches {candidates size setup_floor hold_floor} {
         }
         foreach candidate $batch {
             lassign $candidate slack cell new_master old_master
-            replace_cell $cell $old_master
+            swap_master $cell $old_master
         }
         if {[llength $batch] > $size / 4} {
             set half [expr {[llength $batch] / 2}]
@@ -503,7 +532,7 @@ foreach cell [get_cells -quiet *] {
         continue
     }
     set inst [$block findInst [get_full_name $cell]]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]
+    if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![dict exists $port_buffers [$inst getName]])
         || [dict exists $test_cone [$inst getName]]
         || [regexp {^(ICG|FILLER|TAP|TIE|DECAP)} $master]
         || [regexp {^(clkbuf_|memory_clock_buffer|\w+_root_buffer|spare_)} [$inst getName]]} {
