@@ -264,9 +264,14 @@ both occur. ``NE`` is ``NUM_ENGINES``.
 -----------
 
 The ingress unit takes hit words behind a two-entry skid buffer whose
-ready output comes from a flip-flop. It keeps the state of both pages
-(free, filling, full, searching) and the threshold copy, frame number
-and candidate count of each. The packer holds one 128-bit word. A hit
+ready output comes from a flip-flop. Each buffer entry holds the word's
+21 used bits and the seed and neighbour thresholds that ``THRESH``
+held at the edge that took the word at the pins. The unit keeps the
+state of both pages (free, filling, full, searching) and the threshold
+copy, frame number and candidate count of each. A page takes its copy
+from the buffer's head when the writer takes the frame's first word,
+so the copy is the value of the pins' transfer however long the word
+waited (interface specification, section 3.5). The packer holds one 128-bit word. A hit
 in the current word is merged into it. A hit in a later word writes the
 current word, then writes zero words up to the hit's word, one word a
 cycle. The end-of-frame word writes the rest of the page the same way
@@ -2179,7 +2184,9 @@ carries four blocks and needs them smaller, so release 3.0 puts the
 same netlist on a die of 311.04 x 194.40 um (60,466 um2, 85.3% of
 release 2.2's 70,870 um2). The RTL, the function cycle for cycle, the
 ports, the scan chains, the modes and every limit of release 2.2 are
-kept. The limits add three goals, so that the outline is paid for by
+kept. Release 3.1 is release 3.0 with the threshold copy of section
+4.3 taken at the pins' transfer, laid out again in the same floorplan
+(section 14.9). The limits add three goals, so that the outline is paid for by
 the floorplan and the clock tree and not by cells or power: the
 standard-cell area at most 12,928 um2 (release 2.2's), the leakage at
 most 2.75 mW (release 2.0's 2.747 mW) and the logic power at most

@@ -28,20 +28,20 @@ lusaka_crs_1g,synth_cells,75846
 lusaka_crs_1g,timed_endpoints,56676
 lusaka_crs_1g,wire_length_um,943564
 lusaka_crs_1g_compact,bench_cycles_per_cluster,8.16
-lusaka_crs_1g_compact,cell_area_um2,12088.5
+lusaka_crs_1g_compact,cell_area_um2,12088.4
 lusaka_crs_1g_compact,core_area_um2,58301.3
 lusaka_crs_1g_compact,die_area_um2,60466.2
 lusaka_crs_1g_compact,excepted_endpoints,2500
 lusaka_crs_1g_compact,exceptions,16
-lusaka_crs_1g_compact,hold_slack_ns,0.010343
-lusaka_crs_1g_compact,logic_power_mw,7.6546
+lusaka_crs_1g_compact,hold_slack_ns,0.011908
+lusaka_crs_1g_compact,logic_power_mw,7.42009
 lusaka_crs_1g_compact,max_delays_ns,23
 lusaka_crs_1g_compact,period_ns,1
-lusaka_crs_1g_compact,power_mw,99.3054
-lusaka_crs_1g_compact,setup_slack_ns,0.01603
-lusaka_crs_1g_compact,synth_cells,71132
-lusaka_crs_1g_compact,timed_endpoints,57106
-lusaka_crs_1g_compact,wire_length_um,959581
+lusaka_crs_1g_compact,power_mw,99.0725
+lusaka_crs_1g_compact,setup_slack_ns,0.037126
+lusaka_crs_1g_compact,synth_cells,71205
+lusaka_crs_1g_compact,timed_endpoints,57170
+lusaka_crs_1g_compact,wire_length_um,957140
 lusaka_crs_1g_lp,bench_cycles_per_cluster,8.16
 lusaka_crs_1g_lp,cell_area_um2,12927.8
 lusaka_crs_1g_lp,core_area_um2,68528.3
