@@ -182,7 +182,7 @@ form.
        head (interface specification, section 3.5).
      - The thresholds run's last two cases (the writer still filling,
        no page free), which fail on release 3.0's RTL, and sign-off's
-       planted fault ``threshold_copy_at_writer``; run 026
+       planted fault ``threshold_copy_at_writer``; runs 026 to 029
 
 3 Findings of a second plan review
 ==================================
@@ -1288,11 +1288,13 @@ the work itself showed.
        engine, where the ECO stage kept 23.9 ps by its own extraction,
        4.0 ps under the 20 ps that the job asks the stage to keep.
      - medium
-     - Open. Floors of 30 ps in every recovery reached 28.7 ps in the
-       stage but cost leakage margin (2.2 uW under the bound), and a
-       second try lost 4 ps to routing the downsized nets again; neither
-       was signed off (run 023, attempt h).
-     - ``slack`` (run 025)
+     - Open in release 3.0. Floors of 30 ps in every recovery reached
+       28.7 ps in the stage but cost leakage margin (2.2 uW under the
+       bound), and a second try lost 4 ps to routing the downsized nets
+       again; neither was signed off (run 023, attempt h). Release 3.1,
+       laid out again with the same floors, reads +37.1 ps by sign-off
+       and 33.3 ps in the stage.
+     - ``slack`` (runs 025 and 029)
    * - C9
      - The abstract check took every track of the reserved phase whose
        centre lies in the core, and on the new die expected the track

@@ -8,9 +8,9 @@ Lusaka-CRS integration notes
 
 Lusaka-CRS is delivered as one flat hard block, ``lusaka_crs``, on
 ASAP7. Its signal pins lie on M4 and M5 at the die edges, its supply
-pins on M9, and the concentrator carries four copies. Release 3.0, the
-compact derivative, has a die of 311.04 x 194.40 um, and section 14
-gives what it changes for the top level. Releases 1.0 to 2.2 have a
+pins on M9, and the concentrator carries four copies. Releases 3.0
+and 3.1, the compact derivative, have a die of 311.04 x 194.40 um, and
+section 14 gives what they change for the top level. Releases 1.0 to 2.2 have a
 die of 334.80 x 211.68 um. Release 2.0, the 1 GHz grade, runs at
 1 GHz on ``clk`` and 100 MHz on ``reg_clk``, and section 11 gives what
 it changes: views, latency, port skew, power, drop and the differences
@@ -27,7 +27,7 @@ to 9.
 1.1 Views
 ---------
 
-``make views`` writes the views of the head's release, release 3.0,
+``make views`` writes the views of the head's release, release 3.1,
 from the routed layout (``build/flow/final.def`` and ``final.gds``),
 timed with the updated kit's layer RC and extraction rules. The views
 of earlier releases are written in a checkout of their own commit
@@ -36,8 +36,9 @@ of earlier releases are written in a checkout of their own commit
 ============================================== ================== ======================================
 Folder                                         Database           Kit
 ============================================== ================== ======================================
-``build/views``                                release 3.0        updated kit (extraction rules and
+``build/views``                                release 3.1        updated kit (extraction rules and
                                                                   layer RC)
+``build/release-3.0/build/views``              release 3.0        updated kit
 ``build/release-2.2/build/views``              release 2.2        updated kit
 ``build/release-2.1/build/views_reset``        release 2.1        updated kit
 ``build/release-2.0/build/views``              release 2.0        updated kit
@@ -134,8 +135,8 @@ update, and the crossing ECO of release 1.1 on that kit update.
 The pins are grouped by edge as listed below. Their order along each
 edge was chosen by the pin placer for release 1.0 and is given by the
 abstract. Releases 1.1 to 2.2 keep every signal pin where release 1.0
-placed it, and release 3.0 keeps the edges, layers and order on its
-smaller die (section 14.1).
+placed it, and releases 3.0 and 3.1 keep the edges, layers and order
+on their smaller die (section 14.1).
 
 ====== ===================================================== ===== =====
 Edge   Ports                                                 Layer Pins
@@ -198,7 +199,7 @@ latency, so the top is balanced to the routed views only. Hold inside
 the block can read a few picoseconds worse in flat timing than in the
 block alone. The block's flow repairs hold at FF to a margin of 12 ps
 at the clock stage and global route and of 10 ps in the ECO stage, and
-release 3.0 signs off with +10.3 ps at FF (section 14.3).
+release 3.1 signs off with +11.9 ps at FF (section 14.3).
 
 4 Port budgets
 ==============
@@ -229,7 +230,7 @@ The block was closed with every input driven by a
 driver or a larger load must come out of the top's share. The port
 registers of ``clk`` must lie within 50 ps (5% of the period) of the
 mean at every corner, and section 14.3 gives the figures of release
-3.0.
+3.1.
 
 5 Resets
 ========
@@ -537,7 +538,8 @@ section 1).
 
 Every output port carries the same value at every ``clk`` and
 ``reg_clk`` edge as in release 2.1 on the same inputs. ``make
-lockstep`` shows this by simulation on the twelve bench runs, and the
+lockstep`` showed this by simulation on the twelve bench runs of
+release 2.2, and the
 register port keeps release 2.1's handling of a register-port reset.
 Latencies in cycles, the record order within a frame and the
 throughput (8.16 cycles a cluster on the workload) are release 2.1's.
@@ -649,16 +651,21 @@ and in the same groups. Each engine's group now lies inside its
 engine's region (design specification, section 13.7). A metal-only ECO
 of release 2.2 uses these, and none of release 2.1's places.
 
-14 Release 3.0, the compact derivative
-======================================
+14 Releases 3.0 and 3.1, the compact derivative
+===============================================
 
 Release 3.0 is release 2.2 in a smaller outline (Lusaka-CRS design
-specification, section 14). The ports, budgets, cycles, reset rules,
-register map, scan chains and modes are release 2.2's, and every
-output carries the same value at every clock edge as release 2.2's on
-the same inputs, since the RTL is the same. The abstract, the pin
-places, the feed points and the timing models are new, so release 3.0
-is not a drop-in replacement for release 2.2.
+specification, section 14), and release 3.1 is release 3.0 with each
+frame's threshold copy taken when the pins take its first word. The
+ports, budgets, cycles, reset rules, register map, scan chains and
+modes are release 2.2's. Every output carries the same value at every
+clock edge as release 2.2's on the same inputs, but where a
+``THRESH`` write meets a frame's first word waiting in the hit input
+buffer (interface specification, opening and section 3.5). The
+abstract, the pin places, the feed points and the timing models differ
+from release 2.2's, so the compact releases are no drop-in
+replacement for release 2.2. The figures below are release 3.1's, and
+section 14.7 sets them beside release 3.0's.
 
 14.1 Outline and pins
 ---------------------
@@ -671,7 +678,8 @@ release 2.2's scaled by the ratio of the edge lengths and put on the
 span along the edge.
 
 ====== ===================================================== ===== ===== ==================== ====================
-Edge   Ports                                                 Layer Pins  Release 3.0 (um)     Release 2.2 (um)
+Edge   Ports                                                 Layer Pins  Releases 3.0, 3.1    Release 2.2 (um)
+                                                                         (um)
 ====== ===================================================== ===== ===== ==================== ====================
 West   ``hit_*``                                             M4    34    y = 0.73 to 193.64   y = 0.78 to 210.83
 East   ``rec_*``                                             M4    130   y = 53.77 to 122.75  y = 58.57 to 133.64
@@ -687,9 +695,9 @@ middle. The place of every pin is in the abstract
 14.2 What the top level changes
 -------------------------------
 
-The four blocks of the concentrator take 241,865 um2 of die in release
-3.0 against 283,480 um2 in release 2.2, 41,615 um2 less. A top level
-that places release 3.0 must take its abstract, its pin places and
+The four blocks of the concentrator take 241,865 um2 of die in the
+compact releases against 283,480 um2 in release 2.2, 41,615 um2 less.
+A top level that places release 3.1 must take its abstract, its pin places and
 its timing models, move its bumps or straps to the feed points of
 section 14.4, and leave the block's reserved M7 tracks free: every
 third M7 track over the block, now 1,597 tracks from x = 2.256 to 308.688 um, with
@@ -703,29 +711,27 @@ Sign-off measured the figures below. Every port budget of section 4
 holds.
 
 =============================== ================ ================
-Figure                          Release 2.2      Release 3.0
-                                (run 021)        (run 025)
+Figure                          Release 2.2      Release 3.1
+                                (run 021)        (run 029)
 =============================== ================ ================
-Setup at SS, ``func``           +22.5 ps         +16.0 ps
-Setup at SS, ``shift``          +237.8 ps        +61.5 ps
-Hold at FF, both modes          +8.6 ps          +10.3 ps
-Registers' mean clock arrival   419.3 ps         336.4 ps
+Setup at SS, ``func``           +22.5 ps         +37.1 ps
+Setup at SS, ``shift``          +237.8 ps        +91.7 ps
+Hold at FF, both modes          +8.6 ps          +11.9 ps
+Registers' mean clock arrival   419.3 ps         317.9 ps
 at SS (clock stage)
-Port skew at SS, TT, FF         16.0, 18.1,      16.3, 12.5,
-(limit 50 ps)                   19.7 ps          14.3 ps
-Clock-pin slew at TT            46.3 ps          32.5 ps
-Worst slew at SS (limit 320)    281.3 ps         300.9 ps
+Port skew at SS, TT, FF         16.0, 18.1,      25.8, 22.0,
+(limit 50 ps)                   19.7 ps          19.5 ps
+Clock-pin slew at TT            46.3 ps          39.2 ps
+Worst slew at SS (limit 320)    281.3 ps         306.3 ps
 =============================== ================ ================
 
-The worst setup path in ``func`` runs from bank 7's read register in
-the east bank block to a region register of engine 0, inside the block.
-The worst port path is the ROI input ``roi_data[30]`` into its skid
-register, +19.2 ps at SS against the 640 ps budget, in the closing
-report on sign-off's parasitics (``make closing-report``). The clock reaches the registers 83 ps
-earlier than in release 2.2 at SS, so a top level that balances its
-tree to the block must take the latency from the new models (section
-14.5). The worst hold path is the scan input ``scan_in[1]`` into an
-engine's region register, +10.3 ps at FF.
+The worst setup path in ``func`` is a port path, the ROI input
+``roi_data[13]`` into its skid register, +37.1 ps at SS against the
+640 ps budget. The clock reaches the registers 101 ps earlier than in
+release 2.2 at SS, so a top level that balances its tree to the block
+must take the latency from the new models (section 14.5). The worst
+hold path is a scan link inside engine 1's moment unit, +11.9 ps at
+FF.
 
 14.4 Power and drop
 -------------------
@@ -736,14 +742,14 @@ their typical-only views and the specification's macro power, and are
 estimates.
 
 =========================== ============ ============ ============ ============
-Figure                      Release 2.2  Release 3.0  Four blocks  Four blocks
-                            (run 021)    (run 025)    2.2          3.0
+Figure                      Release 2.2  Release 3.1  Four blocks  Four blocks
+                            (run 021)    (run 029)    2.2          3.1
 =========================== ============ ============ ============ ============
-Clock tree and gates        3.631        3.739        14.52        14.96
-Sequential                  2.679        2.698        10.72        10.79
-Combinational               1.280        1.218        5.12         4.87
-Logic power                 7.590        7.655        30.36        30.62
-Total                       99.253       99.305       397.01       397.22
+Clock tree and gates        3.631        3.495        14.52        13.98
+Sequential                  2.679        2.708        10.72        10.83
+Combinational               1.280        1.217        5.12         4.87
+Logic power                 7.590        7.420        30.36        29.68
+Total                       99.253       99.073       397.01       396.29
 Leakage (part of the total) 2.758        2.746        11.03        10.98
 =========================== ============ ============ ============ ============
 
@@ -757,7 +763,7 @@ column takes the strap of its net nearest its point: VSS within 0.24 um,
 VDD 6.0 um east of it and, in the last column, 6.5 um west, on the strap
 that a bump pad of 16 um at that point covers. VDD's last two columns
 are therefore 37.5 um apart. The static drop is 13.3 mV (1.90%) on VDD
-and 14.5 mV (2.07%) on VSS (run 025), within the 19.0 mV a rail that
+and 14.5 mV (2.07%) on VSS (run 029), within the 19.0 mV a rail that
 the concentrator's budget leaves the block (release 2.2: 12.3 and
 13.0 mV). The concentrator's grid must keep its own drop up to the
 block's M9 straps within its total less 19.0 mV, and feed the straps
@@ -766,10 +772,10 @@ at these points or more densely.
 14.5 Abstract and models
 ------------------------
 
-``make views-compare`` compares release 3.0's views with release
+``make views-compare`` compares release 3.1's views with release
 2.2's, built in release 2.2's own checkout by ``make release-2.2
 RELEASE_TARGET=views``, and writes ``reports/against_release_2_2.txt``.
-In run 025 the abstract differs from release 2.2's in its size
+In run 029 the abstract differs from release 2.2's in its size
 (311.040 x 194.400 um against 334.800 x 211.680 um), in the shapes of
 all 295 signal pins, which moved along their edges, and in the supply
 straps, 24 on VDD and 25 on VSS against 26 and 27, of the same 2.0 um
@@ -779,34 +785,34 @@ the same phase (1,597 tracks against 1,721). The comparison fails on
 any difference of names, directions, layers or that share.
 
 The timing models differ, since the block was placed and routed again
-on a shallower tree. No arc is added or removed; 252 of 295 pins at
-SS and 250 at FF have an entry moved by more than 5 ps, and 145 and
-121 have a table of another size. The largest moves of each port
-group are listed below in ps, each the pin's worst table entry (a
+on a shallower tree. No arc is added or removed; 255 of 295 pins at
+SS and 252 at FF have an entry moved by more than 5 ps, and 147 and
+151 have a table of another size. The moves of each port group are
+listed below in ps, each the range of its pins' worst table entries (a
 negative setup entry lets the input arrive later, a positive hold
 entry asks it to stay longer).
 
 ============== ===================== =================== ===================
 Port group     Entry                 SS                  FF
 ============== ===================== =================== ===================
-``clk``        clock tree path       -76.6               -63.8
-``hit_data``   setup, hold           setup +98.0 to      -81.6 to +79.9
-                                     +139.2
-``hit_valid``  hold                  -91.2               -62.6
-``roi_data``   setup, hold           -84.8 to +139.7     -73.4 to +63.9
-``roi_ready``  clock to output       -215.6              -73.6
-``rec_data``   clock to output       -228.8 to +109.7    -94.8 to +20.7
-``rec_ready``  setup                 +96.6               +37.0
-``rst_n``      setup                 -219.5              -83.0
-``reg_req``    setup                 +220.5              +134.7
-``reg_clk``    minimum period        +223.9              +123.4
+``clk``        clock tree path       -75.9               -51.3
+``hit_data``   setup, hold           -88.0 to +92.5      -58.4 to +59.1
+``hit_valid``  setup                 +96.1               +65.0
+``roi_data``   setup, hold           -150.4 to +129.4    -85.8 to +74.5
+``roi_ready``  output transition     -236.9              -82.4
+``rec_data``   clock to output,      -344.2 to -98.6     -156.5 to -31.2
+               output transition
+``rec_ready``  hold                  -81.8               -42.7
+``rst_n``      setup                 -166.0              -48.5
+``reg_req``    setup                 +138.1              +61.6
+``reg_clk``    minimum period        +696.3              +359.0
 ============== ===================== =================== ===================
 
-The clock reaches the registers about 77 ps earlier at SS than in
+The clock reaches the registers about 101 ps earlier at SS than in
 release 2.2, so outputs tend to leave earlier and inputs to be captured
 earlier, while each port's own path moved with its new place along the
 edge. Every port budget of the specification still holds with the
-sign-off slack of section 14.3. A top level must time release 3.0 with
+sign-off slack of section 14.3. A top level must time release 3.1 with
 its own models, and one that balances its tree to the block's clock
 latency must take the new latency.
 
@@ -814,7 +820,55 @@ latency must take the new latency.
 ----------------
 
 The 110 spare cells of release 2.2 are placed again, of the same types
-and in the same eleven groups. Each engine's group lies inside its
-engine's region, at the mean place of the engine's cells (x = 152.8 to
-153.1 um, y = 23.4, 56.3, 89.5 and 122.2 um), and no two groups lie
-within 5 um of each other (the placement stage's check).
+and in the same eleven groups. Each group stands at its unit's cell
+nearest the mean place of the unit's cells and lies in that cell's
+placement region. The engines' groups lie inside their regions (x =
+153.8 to 154.1 um, y = 23.6, 56.6, 89.2 and 121.9 um), and no two
+groups lie within 5 um of each other (the placement stage's check).
+
+14.7 Release 3.1 against release 3.0
+------------------------------------
+
+Release 3.1 differs from release 3.0 at the ports only where a
+``THRESH`` write meets a frame's first word waiting in the hit input
+buffer: release 3.0 gave that frame the new thresholds, release 3.1
+gives it those held when the pins took the word (interface
+specification, section 3.5). Its abstract is release 3.0's. Run 029's
+views were compared with release 3.0's, rebuilt in release 3.0's own
+checkout by ``make release-3.0 RELEASE_TARGET=views`` to run 024's
+routed DEF (checksum 2645de9cb65c8115d2a74fe4863383f1), by
+``flow/compare_views.py`` without ``--new-outline``, which passed: the
+size, all 297 pins, the supply straps, the obstructions and the open
+M7 share (49.29%) are equal. That rebuild ends with an error, since
+release 3.0's own abstract check expects the M7 track on the core's
+east edge to be open (design review row C9), after the views are
+written. A top level that placed release 3.0 keeps its floorplan,
+bumps and routes over the block and takes release 3.1's netlist, GDS,
+parasitics and timing models.
+
+The timing models moved, since the block was laid out again: 255 of
+295 pins at SS and 251 at FF have an entry moved by more than 5 ps,
+and none has an arc added or removed. The largest moves at SS are the
+record outputs' transitions (up to -323.5 ps, the port buffers being
+kept at their inserted drive), ``hit_ready`` (-146.0 ps), the setup
+entries of ``hit_data`` (-117.6 to +92.3 ps) and the minimum period of
+``reg_clk`` (+472.4 ps, far inside the 10 ns period). The sign-off
+figures of the two releases are listed below.
+
+=============================== ================ ================
+Figure                          Release 3.0      Release 3.1
+                                (run 025)        (run 029)
+=============================== ================ ================
+Setup at SS, ``func``           +16.0 ps         +37.1 ps
+Setup at SS, ``shift``          +61.5 ps         +91.7 ps
+Hold at FF, both modes          +10.3 ps         +11.9 ps
+Registers' mean clock arrival   336.4 ps         317.9 ps
+at SS (clock stage)
+Port skew at SS, TT, FF         16.3, 12.5,      25.8, 22.0,
+                                14.3 ps          19.5 ps
+Worst slew at SS (limit 320)    300.9 ps         306.3 ps
+Logic power                     7.655 mW         7.420 mW
+Leakage                         2.746 mW         2.746 mW
+Total power, workload at TT     99.305 mW        99.073 mW
+Static drop, VDD and VSS        13.3, 14.5 mV    13.3, 14.5 mV
+=============================== ================ ================

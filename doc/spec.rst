@@ -2045,12 +2045,14 @@ enable above either equals the old load condition or covers every
 cycle in which the register is read afterwards. ``make lockstep``
 checks this by simulation. It builds release 2.1's RTL (release 2.0's
 ``rtl/`` with its patch, from its commit) and the working tree's under
-one shim, runs the twelve bench runs on both with the same stimulus
-and compares every output port at every ``clk`` and ``reg_clk`` edge.
-Both copies start from zeros, since unknowns after reset are the
+one shim, runs the bench runs on both with the same stimulus and
+compares every output port at every ``clk`` and ``reg_clk`` edge. It
+leaves out the thresholds run, whose last two cases differ from
+release 2.1 by the threshold copy of release 3.1 (section 14.9). Both
+copies start from zeros, since unknowns after reset are the
 four-state check's subject. ``make lockstep-planted`` delays the
 enable of the sums' gate by a cycle and must fail, and it fails in all
-twelve runs. With ``scan_en`` or ``test_mode`` high every gate is open,
+eleven runs. With ``scan_en`` or ``test_mode`` high every gate is open,
 and a register that resets loads its reset value through an open
 gate, since the reset is part of its enable.
 
@@ -2498,3 +2500,55 @@ the candidate macros with them centred (run 024). With the nearest
 strap to each grid point, run 025 read 13.3 mV (1.90%) on VDD and
 14.5 mV (2.07%) on VSS. The block's share at the top level is
 19.0 mV a rail (design review row K5), held by ``make ir-share``.
+
+14.9 Release 3.1
+----------------
+
+Release 3.1 takes each page's threshold copy from the hit input
+buffer's head, where every word carries the thresholds held at its
+transfer at the pins (section 4.3), which adds 16 flip-flops to the
+ingress unit. It keeps release 3.0's outline, floorplan, pins, regions,
+tree and feed points, and was laid out again from synthesis with four
+changes to the flow:
+
+- Each spare group stands at its unit's cell nearest the mean place of
+  the unit's cells and joins that cell's region. The mean alone can
+  fall inside a region that keeps the unit out, as the register file's
+  does around the matcher region.
+- M4 is held back for the memories' pins within 4 um of a pin edge,
+  a third of a pair channel, instead of 6 um, which the estimate of
+  section 14.4 assumed. The middle third of each channel keeps its
+  whole M4 for the routes along the channel.
+- The clock stage keeps every port buffer from later repairs. A hold
+  buffer between a port and its buffer otherwise lets the setup
+  repair remove the port buffer.
+- The ECO stage's threshold and leakage recoveries may still give a
+  kept port buffer its twin of another threshold, which has the same
+  footprint and pins.
+
+The figures of the clock stage and of sign-off are listed below at SS
+in ps unless given otherwise, for releases 3.0 (runs 024 and 025) and
+3.1 (runs 028 and 029).
+
+================================= =============== ===============
+Figure                            Release 3.0     Release 3.1
+================================= =============== ===============
+Tree buffers (``clkbuf_*``)       1,647           1,533
+Registers' mean arrival           336.4           317.9
+Registers' spread from the mean   55.9            94.0
+Port registers from the mean      19.1            27.3
+Memories' mean lead on registers  33.8            36.3
+Memories' farthest from the mean  61.1            43.8
+Setup at SS, ``func``             +16.0           +37.1
+Hold at FF                        +10.3           +11.9
+Leakage                           2.746 mW        2.746 mW
+Logic power                       7.655 mW        7.420 mW
+================================= =============== ===============
+
+The worst setup path is now the ROI input ``roi_data[13]`` into its
+skid register, and the bank-to-engine read path of release 3.0 has
+more slack. One branch of the tree arrives late, at 411.8 ps against
+the mean of 317.9 ps, and the cause was not traced; the hold repair
+pays for it only where a path needs it. The ECO stage swapped 2,400
+SLVT cells to LVT, resized 3,874 cells and moved 2,375 LVT cells to
+RVT, and the leakage lies 3.8 uW under its goal.

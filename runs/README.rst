@@ -44,6 +44,7 @@ Run   Stage reached                Commit      WNS (ps)  TNS (ns)   Hold ps Over
 026   threshold copy, sign-off     c949c04     +25.5     0.0        +11.2   0          0     12,090 um2
 027   port buffers kept, PASS, rec b434b50     +37.6     0.0        +12.2   0          0     12,088 um2
 028   release 3.1 candidate, rec.  644b7a4     +37.1     0.0        +11.9   0          0     12,088 um2
+029   release 3.1, PASS            8363b77     +37.1     0.0        +11.9   0          0     12,088 um2
 ===== ============================ =========== ========= ========== ======= ========== ===== ===========
 
 Run 001 is the synthesis estimate with ideal clocks and fan-out wires.
@@ -76,11 +77,12 @@ in the working tree and wrote the figures of ``lusaka_crs_1g_compact``
 to the record, with ``ir`` failing on the feed points that commit
 0575ef2 replaced. Run 025 rebuilt the same layout from a clean clone
 and signed it off at the release bars.
-Runs 026 to 028 are release 3.1, the threshold copy taken at the
+Runs 026 to 029 are release 3.1, the threshold copy taken at the
 pins' transfer, on release 3.0's floorplan. Run 026 failed sign-off's
 ``electrical`` check on a port left without its buffer, run 027
 signed off the layout that keeps the port buffers, and run 028 signed
 off the same layout after the ECO stage gave the kept port buffers
-their other-threshold twins, and wrote the record.
+their other-threshold twins, and wrote the record. Run 029 rebuilt it
+from a clean clone and signed it off at the release bars.
 Hold is not judged before the clock tree, and overflow and DRC only
 after routing.
