@@ -1185,12 +1185,16 @@ M6    0%
 M7    0%
 ===== ===================
 
+M4 is held back only over the memories' pin edges and within 4 um of
+them (section 14.9), and keeps its whole capacity elsewhere.
+
 The design is routed globally with up to 100 congestion iterations,
 repaired on the global routes (setup with a 10 ps margin at SS, hold
-with a 25 ps margin at FF, at most 80% utilization) and routed
-globally again before detailed routing. The hold margin is wide
-because sign-off reads hold at the scan inputs a few picoseconds
-worse than the flow's extraction at FF. The fillers come in each
+with a 12 ps margin at FF, at most 80% utilization) and routed
+globally again before detailed routing. Hold keeps a margin because
+sign-off reads hold at the scan inputs a few picoseconds worse than
+the flow's extraction at FF (section 14.6 gives the margin's
+derivation). The fillers come in each
 threshold flavour, to continue its implant. The kit states no antenna rules. A
 route with overflow after the second global route, whose guides
 detailed routing follows, router violations or a lost obstruction is
@@ -1227,7 +1231,7 @@ flow. It extracts the routed layout and adds minimum port delays
 counted from the register nearest the mean arrival at FF, since
 sign-off times each corner in a session of its own and a session of
 both corners takes a register near the mean at both. It repairs setup
-below 0 ps and hold below 10 ps, places only the new and resized cells
+below 25 ps and hold below 10 ps, places only the new and resized cells
 and routes only their nets again, as the repair stage does. It then
 swaps SLVT cells with setup slack to spare for their LVT twins
 (section 11.3) and writes the final DEF and netlist and its database
