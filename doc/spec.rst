@@ -17,8 +17,10 @@ ran at 850 MHz (1.176 ns), and section 11 gives what the 1 GHz grade,
 release 2.0, changed. Release 2.1 closed a register-port reset window
 by an ECO (section 12), and release 2.2, the low-power grade, adds the
 clock gates of section 13. Release 3.0, the compact derivative, puts
-release 2.2 on a smaller die (section 14), and sections 5 to 8 give the
-floorplan of releases 1.0 to 2.2 where section 14 differs. Ports,
+release 2.2 on a smaller die (section 14), and release 3.1, which this
+document describes, takes each frame's threshold copy at the pins'
+transfer (section 14.9). Sections 5 to 8 give the floorplan of
+releases 1.0 to 2.2 where section 14 differs. Ports,
 word formats and registers are given
 in the Lusaka-CRS interface specification. This document gives the
 organisation, the memories, the units, the floorplan and the clocking.
